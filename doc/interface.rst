@@ -1,0 +1,279 @@
+Beaver-DCOH interface
+=====================
+
+The block takes full-line writes from the accelerator fabric on an AXI4 write slave and sends each one to the host as a CXL.cache
+ItoMWr or WrCur request, with its data on D2H Data after the host's GO_WritePull. This note states what is seen at the ports and
+in the registers. It is the reference for the testbench and the reference model.
+
+Conventions
+-----------
+
+* Cycle numbers on the link side count rising edges of clk_cxl. An input is *sampled* at an edge. An output changes just after
+  an edge and is *sampled by the host* at the next edge. A latency "pin to pin" is the host's sampling edge minus the block's
+  sampling edge.
+* Every input except ``axi_bready`` is registered before any logic, and every output comes from a flop.
+* Line addresses are 46 bits: byte address bits 51 to 6.
+* ``TRACKERS`` is 64. CQID is 12 bits and carries the tracker index in bits 5 to 0, with bits 11 to 6 zero.
+* "Reset" of a domain means its pin is low. A domain is *in reset* from the falling edge of its pin until its synchronised
+  reset has been released.
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ===  =========  ======================================================================
+port               dir  width      meaning
+=================  ===  =========  ======================================================================
+clk_cxl            in   1          link clock, 1.125 GHz, from the link PLL
+rst_cxl_n          in   1          link reset, asynchronous, active low
+clk_fab            in   1          fabric clock, 1.0 GHz, from the fabric PLL, asynchronous to clk_cxl
+rst_fab_n          in   1          fabric reset, asynchronous, active low
+clk_ring           in   1          register ring clock, 200 MHz, asynchronous
+rst_ring_n         in   1          ring reset, asynchronous, active low
+clk_scan           in   1          scan shift clock, 100 MHz
+test_mode          in   1          0 in functional mode, 1 in scan shift and capture
+scan_en            in   1          1 in shift, 0 in capture; 0 in functional mode
+scan_in            in   8          chain inputs
+scan_out           out  8          chain outputs
+=================  ===  =========  ======================================================================
+
+AXI4 write slave (clk_fab)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ===  =====  ==============================================================
+port               dir  width  meaning
+=================  ===  =====  ==============================================================
+axi_awvalid        in   1      write address valid
+axi_awready        out  1      write address ready
+axi_awid           in   4      stream number (0 to 15)
+axi_awaddr         in   52     byte address
+axi_awlen          in   8      beats minus one
+axi_awsize         in   3      beat size code
+axi_awburst        in   2      burst type
+axi_awuser         in   1      request opcode: 0 ItoMWr, 1 WrCur
+axi_wvalid         in   1      write data valid
+axi_wready         out  1      write data ready
+axi_wdata          in   512    line data, byte k in bits 8k+7 to 8k
+axi_wstrb          in   64     byte strobes
+axi_wlast          in   1      last beat of the burst
+axi_wuser          in   1      the line is poisoned
+axi_bvalid         out  1      write response valid
+axi_bready         in   1      write response ready
+axi_bid            out  4      stream number of the response
+axi_bresp          out  2      OKAY (00) or SLVERR (10)
+=================  ===  =====  ==============================================================
+
+CXL.cache channels (clk_cxl)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ===  =====  ===============================================================
+port                dir  width  meaning
+==================  ===  =====  ===============================================================
+d2h_req_valid       out  1      D2H request
+d2h_req_opcode      out  5      ItoMWr (00110) or WrCur (00111)
+d2h_req_cqid        out  12     tracker index
+d2h_req_address     out  46     line address
+d2h_req_crd         in   1      one D2H Req credit returned in each cycle it is high
+d2h_rsp_valid       out  1      D2H response
+d2h_rsp_opcode      out  5      always RspIHitI (00100)
+d2h_rsp_uqid        out  12     UQID of the snoop answered
+d2h_rsp_crd         in   1      one D2H Rsp credit returned in each cycle it is high
+d2h_data_valid      out  1      one 64-byte line
+d2h_data_uqid       out  12     UQID of the GO_WritePull answered
+d2h_data_bogus      out  1      the payload must be dropped
+d2h_data_poison     out  1      the line was written with ``axi_wuser`` set
+d2h_data_data       out  512    line data, byte k in bits 8k+7 to 8k
+d2h_data_crd        in   1      one D2H Data credit returned in each cycle it is high
+h2d_req_valid       in   1      snoop
+h2d_req_opcode      in   3      SnpData (001), SnpInv (010) or SnpCur (011)
+h2d_req_address     in   46     line address
+h2d_req_uqid        in   12     UQID to return in the response
+h2d_req_crd         out  1      one H2D Req credit returned to the host in each cycle it is high
+h2d_rsp0_valid      in   1      response slot 0
+h2d_rsp0_opcode     in   4      GO_WritePull (0101) or GO_ERR_WritePull (1111); others are unexpected
+h2d_rsp0_rsp_data   in   12     UQID for the D2H Data
+h2d_rsp0_cqid       in   12     tracker addressed
+h2d_rsp1_*          in          response slot 1, same fields as slot 0
+==================  ===  =====  ===============================================================
+
+Register ring (clk_ring)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ===  =====  ==============================================================
+port               dir  width  meaning
+=================  ===  =====  ==============================================================
+ring_in_valid      in   1      a frame is present
+ring_in_write      in   1      1 for a write, 0 for a read
+ring_in_hop        in   4      nodes still to pass before the target; 0 addresses this node
+ring_in_addr       in   6      register address
+ring_in_data       in   32     write data, or read data of an earlier node
+ring_out_*         out         the frame passed on, same fields
+=================  ===  =====  ==============================================================
+
+Fabric side
+-----------
+
+Accepting a write
+~~~~~~~~~~~~~~~~~
+
+A write is one AW transfer and the W beats up to and including the next beat with ``axi_wlast`` set. AW and W are independent
+channels, each with a two-entry buffer behind a registered ready, and W beats may lead or lag their AW by any number of cycles.
+The slave accepts one write per clk_fab cycle when both channels keep up.
+
+A write is *legal* when ``axi_awlen`` is 0, ``axi_awsize`` is 6, ``axi_awburst`` is INCR (01), ``axi_awaddr`` bits 5 to 0 are
+zero, its single beat has ``axi_wlast`` set and all 64 strobes are set, and its stream is enabled in STREAM_EN. Every accepted
+write takes one slot of the 128-entry queue and, on the link side, one tracker. A legal write stores its line and is sent to the
+host. Any other write is never sent, and completes with SLVERR in its stream's order. Where AWLEN is not 0 the
+write still consumes its beats up to WLAST, so the next write pairs with the right beat.
+
+``axi_awready`` is low while any of these holds: the fabric side is in reset or within three clk_fab cycles of leaving it; the
+link side is not up (see Resets); 128 writes are accepted and not yet answered on B; the queue has no free slot.
+
+Write responses
+~~~~~~~~~~~~~~~
+
+Every accepted write gets exactly one B response, with ``axi_bid`` equal to its AWID. Within one stream, responses come in the
+order in which the AW transfers were accepted. Between streams the order is free. BRESP is OKAY for a line answered with
+GO_WritePull, and SLVERR for an illegal write, a write to a disabled stream, a line answered with GO_ERR_WritePull, and every
+write answered during a link reset.
+
+``axi_bready`` may be held low for any time. The block never drops a response for this, and back-pressure on B never delays
+D2H Data (the completion buffer holds 128 entries and at most 128 writes are unanswered).
+
+Link side
+---------
+
+Requests
+~~~~~~~~
+
+Each legal write is sent as one D2H Req with its opcode, its line address and the CQID of its tracker. Requests leave in any
+order, within and across streams, with these rules:
+
+* Same line. Writes to one line reach the host in acceptance order. A request for line X is not sent until the D2H Data of the
+  previous accepted legal write to X has been sent, so at most one request per line is outstanding. Error writes take no part
+  in this rule: they neither wait for nor hold back any write.
+* Same CQID. A tracker has at most one request outstanding. A CQID is used again only after its write has been released or, on
+  a replay, after the bogus D2H Data of its earlier request.
+* Credits. The block holds one credit counter per D2H channel, 0 after reset, incremented by each cycle of the channel's
+  ``*_crd`` input and decremented by each message sent. The host gives at most 255 credits per channel. The last D2H Req credit
+  is kept for a request whose tracker is the head of its stream, so a stream head can always be sent.
+
+GO and data
+~~~~~~~~~~~
+
+Both H2D Rsp slots are accepted in every cycle. A GO_WritePull or GO_ERR_WritePull whose CQID names a tracker that has sent its
+request and has no GO yet stores the UQID in that tracker. A tracker with a GO is *eligible* when it is the oldest unanswered
+write of its stream (the stream head). Error writes are eligible as soon as they are stream heads, and complete without D2H Data.
+
+One line is released per cycle, and only with a D2H Data credit. Among eligible trackers the one that became eligible first is
+released (ties: slot 0 before slot 1, then the lower tracker index). The released line is read from the data buffer and sent on
+D2H Data with the stored UQID, ``bogus`` 0 and ``poison`` as written. A GO_ERR_WritePull line is sent the same way and then
+completes with SLVERR. Exactly one D2H Data message answers every GO_WritePull and GO_ERR_WritePull.
+
+Latency bound. Let edge g be the latest of: the edge at which the GO is sampled, the edge at which the tracker becomes its
+stream head, and the last edge at which an older eligible tracker or a waiting bogus answer still precedes it. If a D2H Data
+credit is held from edge g on, the host samples the line's D2H Data at edge g+4 at the latest (bound 5 cycles).
+
+Bogus answers. A GO_WritePull or GO_ERR_WritePull that names no tracker waiting for one is unexpected: a CQID with nonzero upper
+bits, an index of 64 or more, a free tracker, a tracker that has not sent its request, or a tracker that already has a GO. It is
+answered with one D2H Data carrying its UQID and ``bogus`` 1, and counted in UNEXPECTED_RSP. When both slots of one cycle name
+the same tracker, slot 0 is the GO and slot 1 is unexpected. Other opcodes are ignored and counted. Up to 8 unexpected GOs wait
+for their answers; more are counted and dropped. Bogus answers go ahead of releases.
+
+Snoops
+~~~~~~
+
+The block starts with no H2D Req credits at the host. After the link side leaves reset it returns 8 credits, one per cycle, and
+then one for each D2H Rsp sent. Every snoop is answered with one D2H Rsp RspIHitI carrying its UQID, in snoop order. With a
+D2H Rsp credit and no older response waiting, a snoop sampled at edge s is answered at host edge s+3 (bound 4).
+
+A snoop sampled at edge s *hits* a tracker when the line addresses are equal, the tracker's D2H Req was sampled by the host at an
+edge up to s+1, and its line's D2H Data was not sampled by the host at an edge up to s+4. The release is the ordering point: a
+line released in the snoop's compare cycle or earlier is ordered before the snoop and is not affected. A hit tracker is
+replayed. Its GO, held or still to come, is answered with one bogus D2H Data carrying that GO's UQID, and the tracker then sends
+its request again with the same CQID. A tracker that is waiting to send (new, behind the same line, or already replaying) is
+not hit. A second snoop to a replaying tracker changes nothing.
+
+Throughput
+~~~~~~~~~~
+
+With the GO latency L (D2H Req sampled by the host to GO_WritePull sampled by the block) and credits always present, the block
+sustains one line per clk_fab cycle (64 GB/s) for L up to 64 cycles. Beyond that, it sustains about 64 / (L + 5) lines per
+clk_cxl cycle. Writes to one line are serialised: one per about L + 5 cycles.
+
+Host assumptions
+~~~~~~~~~~~~~~~~
+
+* The host returns D2H Req credits and sends GOs without waiting for the data of other requests, with up to 64 pulls open.
+* The host drops the payload of a D2H Data with ``bogus`` set. The block uses Bogus on ItoMWr and WrCur pulls after a snoop.
+* A write completes once the host stops snooping its line. A host that snoops a line in every window between request and GO
+  replays that write for as long as it does so.
+* The host sends no H2D Rsp for requests made before a link reset.
+
+Resets
+------
+
+Each reset pin must be held low for at least 16 cycles of the slowest clock that uses it: 16 ns for rst_fab_n and rst_cxl_n,
+80 ns for rst_ring_n. At power-up all three are held low together for at least 80 ns while the clocks run. No port accepts a
+transfer while the logic behind it is in reset. As AXI requires, the fabric holds its valid signals low while rst_fab_n is
+low. Inside, every reset pin passes a synchroniser that asserts asynchronously, so a pulse of any width is caught, and logic
+sees the reset only through one more register, so it asserts and releases at a clock edge.
+
+=========  =====================================================================================================================
+reset      what happens when it alone is applied
+=========  =====================================================================================================================
+fabric     The AXI logic resets. AWREADY, WREADY and BVALID are low from the second clk_fab edge after the pin falls, and
+           AWREADY and WREADY stay low until three clk_fab cycles after the reset ends.
+           The queue's write pointer, the completion buffer's read pointer and the per-stream counts of
+           unanswered writes are kept. The link side finishes every write already in the queue, and the fabric side drops the
+           responses of writes accepted before the reset. An access in the first cycle after the three cycles is accepted.
+link       Trackers, credits, counters and the link side of the queue clear. D2H outputs go low. The fabric side stops
+           accepting, answers every accepted and unanswered write with SLVERR in stream order, and empties its crossing state.
+           The link side then drops every queued write, so no write accepted before the reset is sent after it, and comes up.
+           The fabric side accepts again once it sees the link side up. The block returns H2D Req credits from the first cycle
+           after the reset ends and accepts D2H credits in that cycle.
+ring       Ring registers return to their reset values (every stream enabled). The fabric side follows within three clk_fab
+           cycles. Ring outputs are invalid during the reset.
+=========  =====================================================================================================================
+
+Register ring
+-------------
+
+Frames move through the ring's nodes in a daisy chain, one per clk_ring cycle. A node registers each frame and passes it on two
+cycles later with ``hop`` decreased by one (modulo 16). A valid frame that arrives with ``hop`` 0 addresses this node: a write
+loads the register and is passed on unchanged apart from ``hop``, and a read is passed on with the register's value in ``data``.
+Writes to read-only or unused addresses are ignored, and reads of unused addresses return zero.
+
+Link-side counters reach the ring as snapshots, taken again every few clk_ring cycles, so a read returns a value at most
+16 clk_ring cycles old. Counters are 32 bits, clear on a link reset and wrap.
+
+=======  ==============  ====  =========  ======================================================================
+address  name            type  reset      content
+=======  ==============  ====  =========  ======================================================================
+0x00     ID              RO    0xDC010040 bits 31 to 16 block code, 15 to 8 version, 7 to 0 TRACKERS
+0x01     STREAM_EN       RW    0x0000FFFF bit k enables stream k
+0x02     STATUS          RO    0          bit 0 link side up; bits 15 to 8 trackers in use
+0x03     LINES_SENT      RO    0          D2H Data messages with real data
+0x04     ERROR_WRITES    RO    0          writes completed with SLVERR as illegal or disabled
+0x05     GO_ERR          RO    0          GO_ERR_WritePull taken by a waiting tracker
+0x06     SNOOPS          RO    0          H2D Req received
+0x07     SNOOP_REPLAYS   RO    0          snoops that caused a replay
+0x08     UNEXPECTED_RSP  RO    0          H2D Rsp that matched no waiting tracker, or had another opcode
+=======  ==============  ====  =========  ======================================================================
+
+Test modes
+----------
+
+=========  =========  =======  ===================================================================================
+mode       test_mode  scan_en  clocks
+=========  =========  =======  ===================================================================================
+func       0          0        each domain on its own clock pin
+shift      1          1        every domain on clk_scan; chains shift
+capture    1          0        clk_cxl and clk_fab give exactly two pulses at their PLL period after scan_en falls;
+                               clk_ring runs from its pin
+=========  =========  =======  ===================================================================================
+
+Each chain holds flops of one domain: chains 0 to 4 clk_cxl, 5 and 6 clk_fab, 7 clk_ring. A chain shifts on the rising edge of
+clk_scan and its output changes after that edge.
