@@ -128,7 +128,11 @@ write takes one slot of the 128-entry queue and, on the link side, one tracker. 
 host. Any other write is never sent, and completes with SLVERR in its stream's order. Where AWLEN is not 0 the
 write still consumes its beats up to WLAST, so the next write pairs with the right beat.
 
-``axi_awready`` is low while any of these holds: the fabric side is in reset or within three clk_fab cycles of leaving it; the
+A new STREAM_EN value applies to every write whose AW is accepted 20 ns or more after the ring node samples the frame
+that writes it. Writes accepted earlier may see either value.
+
+``axi_wready`` is low while the fabric side is in reset or within three clk_fab cycles of leaving it, and while the W buffer
+is full. ``axi_awready`` is low while any of these holds: the fabric side is in reset or within three clk_fab cycles of leaving it; the
 link side is not up (see Resets); 128 writes are accepted and not yet answered on B; the queue has no free slot.
 
 Write responses
@@ -164,8 +168,9 @@ GO and data
 ~~~~~~~~~~~
 
 Both H2D Rsp slots are accepted in every cycle. A GO_WritePull or GO_ERR_WritePull whose CQID names a tracker that has sent its
-request and has no GO yet stores the UQID in that tracker. A tracker with a GO is *eligible* when it is the oldest unanswered
-write of its stream (the stream head). Error writes are eligible as soon as they are stream heads, and complete without D2H Data.
+request and has no GO yet stores the UQID in that tracker. A tracker with a GO is *eligible* when it is the oldest unreleased
+write of its stream (the stream head). Error writes are eligible as soon as they are stream heads, take their turn in the
+release order like lines, and complete without D2H Data, so they need no D2H Data credit.
 
 One line is released per cycle, and only with a D2H Data credit. Among eligible trackers the one that became eligible first is
 released (ties: slot 0 before slot 1, then the lower tracker index). The released line is read from the data buffer and sent on
@@ -173,8 +178,9 @@ D2H Data with the stored UQID, ``bogus`` 0 and ``poison`` as written. A GO_ERR_W
 completes with SLVERR. Exactly one D2H Data message answers every GO_WritePull and GO_ERR_WritePull.
 
 Latency bound. Let edge g be the latest of: the edge at which the GO is sampled, the edge at which the tracker becomes its
-stream head, and the last edge at which an older eligible tracker or a waiting bogus answer still precedes it. If a D2H Data
-credit is held from edge g on, the host samples the line's D2H Data at edge g+4 at the latest (bound 5 cycles).
+stream head (its predecessor's release), and the edge at which the last older eligible line is released or the last waiting
+bogus answer is sent. If a D2H Data credit is held from edge g on, the host samples the line's D2H Data at edge g+4 at the
+latest (bound 5 cycles).
 
 Bogus answers. A GO_WritePull or GO_ERR_WritePull that names no tracker waiting for one is unexpected: a CQID with nonzero upper
 bits, an index of 64 or more, a free tracker, a tracker that has not sent its request, or a tracker that already has a GO. It is
@@ -190,7 +196,7 @@ then one for each D2H Rsp sent. Every snoop is answered with one D2H Rsp RspIHit
 D2H Rsp credit and no older response waiting, a snoop sampled at edge s is answered at host edge s+3 (bound 4).
 
 A snoop sampled at edge s *hits* a tracker when the line addresses are equal, the tracker's D2H Req was sampled by the host at an
-edge up to s+1, and its line's D2H Data was not sampled by the host at an edge up to s+4. The release is the ordering point: a
+edge up to s+1, and its line's D2H Data was not sampled by the host at an edge up to s+3. The release is the ordering point: a
 line released in the snoop's compare cycle or earlier is ordered before the snoop and is not affected. A hit tracker is
 replayed. Its GO, held or still to come, is answered with one bogus D2H Data carrying that GO's UQID, and the tracker then sends
 its request again with the same CQID. A tracker that is waiting to send (new, behind the same line, or already replaying) is
@@ -218,7 +224,7 @@ Resets
 Each reset pin must be held low for at least 16 cycles of the slowest clock that uses it: 16 ns for rst_fab_n and rst_cxl_n,
 80 ns for rst_ring_n. At power-up all three are held low together for at least 80 ns while the clocks run. No port accepts a
 transfer while the logic behind it is in reset. As AXI requires, the fabric holds its valid signals low while rst_fab_n is
-low. Inside, every reset pin passes a synchroniser that asserts asynchronously, so a pulse of any width is caught, and logic
+low. Inside, every reset pin passes a synchroniser that asserts asynchronously, so a short pulse is caught, and logic
 sees the reset only through one more register, so it asserts and releases at a clock edge.
 
 =========  =====================================================================================================================
@@ -230,7 +236,8 @@ fabric     The AXI logic resets. AWREADY, WREADY and BVALID are low from the sec
            unanswered writes are kept. The link side finishes every write already in the queue, and the fabric side drops the
            responses of writes accepted before the reset. An access in the first cycle after the three cycles is accepted.
 link       Trackers, credits, counters and the link side of the queue clear. D2H outputs go low. The fabric side stops
-           accepting, answers every accepted and unanswered write with SLVERR in stream order, and empties its crossing state.
+           accepting, answers every write accepted since the last fabric reset and not yet answered with SLVERR
+           in stream order, and empties its crossing state.
            The link side then drops every queued write, so no write accepted before the reset is sent after it, and comes up.
            The fabric side accepts again once it sees the link side up. The block returns H2D Req credits from the first cycle
            after the reset ends and accepts D2H credits in that cycle.
@@ -249,19 +256,19 @@ Writes to read-only or unused addresses are ignored, and reads of unused address
 Link-side counters reach the ring as snapshots, taken again every few clk_ring cycles, so a read returns a value at most
 16 clk_ring cycles old. Counters are 32 bits, clear on a link reset and wrap.
 
-=======  ==============  ====  =========  ======================================================================
-address  name            type  reset      content
-=======  ==============  ====  =========  ======================================================================
-0x00     ID              RO    0xDC010040 bits 31 to 16 block code, 15 to 8 version, 7 to 0 TRACKERS
-0x01     STREAM_EN       RW    0x0000FFFF bit k enables stream k
-0x02     STATUS          RO    0          bit 0 link side up; bits 15 to 8 trackers in use
-0x03     LINES_SENT      RO    0          D2H Data messages with real data
-0x04     ERROR_WRITES    RO    0          writes completed with SLVERR as illegal or disabled
-0x05     GO_ERR          RO    0          GO_ERR_WritePull taken by a waiting tracker
-0x06     SNOOPS          RO    0          H2D Req received
-0x07     SNOOP_REPLAYS   RO    0          snoops that caused a replay
-0x08     UNEXPECTED_RSP  RO    0          H2D Rsp that matched no waiting tracker, or had another opcode
-=======  ==============  ====  =========  ======================================================================
+=======  ==============  ====  ==========  ======================================================================
+address  name            type  reset       content
+=======  ==============  ====  ==========  ======================================================================
+0x00     ID              RO    0xDC010040  bits 31 to 16 block code, 15 to 8 version, 7 to 0 TRACKERS
+0x01     STREAM_EN       RW    0x0000FFFF  bit k enables stream k
+0x02     STATUS          RO    0           bit 0 link side up; bits 15 to 8 trackers in use
+0x03     LINES_SENT      RO    0           D2H Data messages with real data
+0x04     ERROR_WRITES    RO    0           writes completed with SLVERR as illegal or disabled
+0x05     GO_ERR          RO    0           GO_ERR_WritePull taken by a waiting tracker
+0x06     SNOOPS          RO    0           H2D Req received
+0x07     SNOOP_REPLAYS   RO    0           snoops that caused a replay
+0x08     UNEXPECTED_RSP  RO    0           H2D Rsp that matched no waiting tracker, or had another opcode
+=======  ==============  ====  ==========  ======================================================================
 
 Test modes
 ----------

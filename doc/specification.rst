@@ -1,0 +1,919 @@
+Beaver-DCOH specification
+=========================
+
+Beaver-DCOH is the CXL.cache write-request agent of one x16 port. It takes full-line AXI4 writes from the accelerator fabric
+on clk_fab, keeps their data and commands in two-clock SRAMs, and sends each line to the host as ItoMWr or WrCur on clk_cxl.
+Requests leave in any order. A commit pointer per stream lets D2H Data and AXI write responses leave in stream order.
+
+The block is implemented flat as one level, top module ``dcoh``. At about 48,000 cells a hierarchy would buy nothing, and the
+flat timing is then the sign-off timing. What the ports and registers show is specified in the Beaver-DCOH interface, which
+is the reference for the testbench. This note gives the design behind it, its sizes and its budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 56
+
+   * - unit
+     - instance
+     - clock
+     - job
+   * - axi_write_slave
+     - u_axi
+     - clk_fab
+     - AXI4 write slave, queue write side, B responses, fabric side of the link handshake
+   * - request_tracker
+     - u_tracker
+     - clk_cxl
+     - 64 trackers, allocation, same-line order, stream lists, snoop compare
+   * - issue_arbiter
+     - u_issue
+     - clk_cxl
+     - one D2H Req per cycle, out of order, D2H Req credits
+   * - go_unit
+     - u_go
+     - clk_cxl
+     - two H2D Rsp slots per cycle, stream heads, release of the oldest eligible head
+   * - snoop_unit
+     - u_snoop
+     - clk_cxl
+     - one H2D Req per cycle, D2H Rsp, H2D Req credits, replay marks
+   * - d2h_data_path
+     - u_d2h
+     - clk_cxl
+     - SRAM read, one D2H Data message per cycle, bogus answers
+   * - event_counters
+     - u_counters
+     - clk_cxl
+     - event counters and their snapshot for the ring
+   * - register_ring_node
+     - u_ring
+     - clk_ring
+     - ring node, STREAM_EN, counter registers
+   * - clock_controller
+     - u_occ_cxl, u_occ_fab
+     - PLL, clk_scan
+     - functional clock, shift clock, two capture pulses
+   * - sram_2clk_128x64
+     - u_data_ram[0..7], u_cmd_ram[0..1]
+     - both
+     - line data and command queue
+
+The queue's read side and the link handshake sit on the link clock beside the tracker. The number of trackers is the
+parameter ``TRACKERS``. It is 64, inside the accepted range of 48 to 80, and the first synthesis records how its cell count
+compares with the planned 48,000 in the run table. CQID carries the tracker index in its low six bits.
+
+Fabric side
+-----------
+
+AXI inputs are registered at the west edge. AWREADY and WREADY come from flops, so each channel has a two-entry skid buffer.
+Each AW takes W beats up to and including the next beat with WLAST, so a burst of any length consumes its own beats and the
+next write pairs with the right beat. One write is accepted per fabric cycle when both channels keep up.
+
+An accepted write goes into slot ``wr_ptr`` of the data buffer (eight SRAMs of 64 bits) and of the command queue (two SRAMs,
+one 128-bit entry), and ``wr_ptr`` then advances. The line is written for every accepted write, legal or not. The fabric side
+does not judge legality. It records each condition as a bit of the command word, and the link side combines them. This keeps
+the 64-input strobe AND off the one-cycle accept path.
+
+``axi_awready`` is asserted only when the fabric side is running (see `Link handshake`_), fewer than 128 writes are
+unanswered, and the queue has a free slot (``wr_ptr`` minus the synchronised ``free_ptr`` is below 128).
+
+B responses come from the completion FIFO (see `Completion FIFO`_). BREADY is the one input that reaches logic before a flop.
+It drives the load enable of the B output register directly, because a registered BREADY cannot tell whether the response
+was taken at the last edge.
+
+Queue and command word
+----------------------
+
+The queue has 128 slots. Both pointers are eight bits, a 7-bit slot number and a wrap bit, and cross in Gray code.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - content
+   * - 45:0
+     - line address (``axi_awaddr`` bits 51 to 6)
+   * - 49:46
+     - stream (``axi_awid``)
+   * - 50
+     - opcode (``axi_awuser``: 0 ItoMWr, 1 WrCur)
+   * - 51
+     - poison (``axi_wuser`` of the first beat)
+   * - 52
+     - stream disabled at acceptance
+   * - 53
+     - ``axi_awlen`` is 0
+   * - 54
+     - ``axi_awsize`` is 6
+   * - 55
+     - ``axi_awburst`` is INCR
+   * - 56
+     - ``axi_awaddr`` bits 5 to 0 are zero
+   * - 57
+     - WLAST set on the first beat
+   * - 63:58
+     - zero
+   * - 127:64
+     - ``axi_wstrb`` of the first beat
+
+A command is legal when bit 52 is clear, bits 53 to 57 are set and all 64 strobes are set. Any other command is an error
+entry. It takes a slot and a tracker like a legal write, is never issued, and completes with SLVERR when it reaches the head
+of its stream.
+
+Link side
+---------
+
+Cycle numbers below count clk_cxl edges as the interface's latencies do. An input sampled at edge *e* is in its input
+register after *e*. A value loaded into an output register at edge *e* is sampled by the host at *e* + 1.
+
+Queue read and allocation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue is read only while ``link_up`` is set. One command per cycle moves through this pipeline. The read is decided in
+the cycle before edge q, when the synchronised ``wr_ptr`` shows an unread slot, and the address comes straight from the
+``rd_ptr`` flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - step
+   * - q
+     - command SRAM samples the read of slot ``rd_ptr``, command word valid about 220 ps later (estimate)
+   * - q+1
+     - command register loaded, with legality judged on the way in
+   * - q+2
+     - tracker written (allocation, same-line compare, stream position)
+   * - q+3
+     - D2H Req output register loaded (issue)
+
+The command register holds its entry while no tracker is free. The next command then waits in the SRAM's own output
+register, which holds while no read is issued, and no further read is made.
+
+Same-line order
+~~~~~~~~~~~~~~~
+
+The newest tracker of each line carries a *last* flag. A new legal command compares its address with the flagged trackers,
+so it matches at most one. On a match it waits on that tracker and takes the flag over. Otherwise it takes the flag and is
+ready at once. A tracker drops its flag when it is released. A command that matches a tracker released in the same cycle
+still waits on it, and is woken by the registered release at the next edge, so no waiter is left without a wake.
+
+Error entries take no part in the compare. They neither take the flag nor wait, because an error entry that held the flag
+would free at its stream head with no regard to the line, and release a later write to that line while an older one is
+still outstanding.
+
+A tracker released at edge *r* has its line loaded into the D2H Data output register at *r* + 1. Its waiter is woken at
+*r* + 1 and its request is loaded into the D2H Req output register at *r* + 2 at the earliest, one edge after the data. At
+most one request per line is outstanding, and writes to one line reach the host in acceptance order.
+
+Stream order
+~~~~~~~~~~~~
+
+Each tracker keeps its *distance*, the number of older live trackers of its stream, and the tracker at distance 0 is the
+stream head. A count per stream gives a new tracker its distance, and every release in the stream lowers the distance of the
+others by one, so the successor becomes head at the edge of its predecessor's release. Error entries count like any other.
+When a tracker of the stream is released in the cycle in which a new tracker joins it, the new tracker takes the count less
+one. A stream's only tracker released in that cycle therefore leaves the new one as head.
+
+Issue and credits
+~~~~~~~~~~~~~~~~~
+
+The issue arbiter picks one ready tracker per cycle, round robin over the ready vector without regard to stream, and loads the
+D2H Req output register when a D2H Req credit is held. The last credit is kept for a tracker that is the head of its stream.
+A stream head can then always be sent, even with a host that returns credits only when data arrives. Every D2H channel has
+its own credit counter (eight bits), and the snoop unit returns H2D Req credits as its response queue drains.
+
+GO and release
+~~~~~~~~~~~~~~
+
+GO_WritePull and GO_ERR_WritePull arrive on two H2D Rsp slots per cycle. A GO whose CQID names a tracker that has sent its
+request and has no GO stores its UQID there. A tracker that holds a GO and is the head of its stream is *eligible*. An error
+entry is eligible as soon as it is the head of its stream.
+
+Eligible heads wait in an age-ordered list, at most one per stream, entered in the order in which they became eligible (ties:
+slot 0 before slot 1, then the lower tracker index). One D2H Data message is sent per cycle. A waiting bogus answer goes
+first. Otherwise the oldest entry of the list is released, and a line needs a D2H Data credit for it. An error entry at the
+front of the list completes in its turn, needs no credit and reads no data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - step
+   * - g
+     - GO sampled into the H2D Rsp input register
+   * - g+1
+     - GO taken by its tracker (UQID stored), an eligible head enters the age list
+   * - g+2
+     - release. The list's oldest entry leaves, the tracker frees, the stream head advances, the completion is pushed, and
+       the SRAMs sample the read (line valid about 227 ps later, estimate)
+   * - g+3
+     - D2H Data output register loaded
+   * - g+4
+     - host samples D2H Data
+
+Latency bound. Let *g* be the latest of these edges: the edge at which the GO is sampled, the edge at which the line's
+predecessor in its stream is released (so that the line becomes head), and the edge at which the last older eligible line is
+released or the last waiting bogus answer is sent. If a D2H Data credit is held from *g* on, the host samples the line's data
+at *g* + 4 at the latest. A line that became head or waited behind an older line already holds its place in the list and is
+released at *g* + 1, so its data is sampled at *g* + 3. A line whose GO is the last event is released at *g* + 2. This meets
+the bound stated in the Beaver-DCOH interface (Link side, GO and data). A burst of GOs for several heads is served one per
+cycle in GO order.
+
+Snoops and replays
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - step
+   * - s
+     - snoop sampled into the H2D Req input register
+   * - s+1
+     - 46-bit compare with every tracker against its state at *s*, hit registered, response queued
+   * - s+2
+     - hit tracker marked and taken out of the age list, D2H Rsp output register loaded (RspIHitI, with a D2H Rsp credit
+       and no older response waiting)
+   * - s+3
+     - host samples D2H Rsp
+
+The agent holds no cached lines, so every snoop gets RspIHitI. A snoop hits a tracker whose request had been loaded into the
+D2H Req output register by edge *s* (so the host sampled it by *s* + 1) and which is not released by edge *s* + 1. A tracker
+that is waiting to send (new, behind the same line or already replaying) is not hit, and a second snoop to a replaying
+tracker changes nothing.
+
+The release cycle is the block's ordering point. A line released at edge *s* + 1 or earlier, that is in or before the
+compare cycle, has left its tracker. Its D2H Data could not be recalled without breaking stream order, so the snoop is
+ordered after it, and its data reaches the host at *s* + 3 at the latest. A hit tracker that would have been released at
+*s* + 2 is held back and replayed. A host does not snoop a line whose pull is outstanding, so this is safe for a host that
+keeps the CXL rules.
+
+A hit tracker keeps its first UQID. Its GO, held or still to come, is answered with one D2H Data carrying that UQID with Bogus
+set, and the tracker becomes ready again when that answer is sent. It then sends its request again with the same CQID.
+Exactly one D2H Data message follows every GO_WritePull and GO_ERR_WritePull.
+
+Unexpected GOs (a CQID that names no tracker waiting for one) are answered the same way from an 8-entry queue of UQIDs. The
+Beaver-DCOH interface (Link side, GO and data) lists the cases.
+
+Tracker states
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - state
+     - meaning
+     - leaves when
+   * - FREE
+     - no write
+     - allocated
+   * - WAIT
+     - behind an older write to the same line
+     - woken by that write's registered release
+   * - READY
+     - may be issued
+     - its request is loaded into the D2H Req output register
+   * - ISSUED
+     - request sent, no GO
+     - a GO arrives (HELD), or a snoop hits (SNOOPED, or BOGUS with a GO in the same cycle)
+   * - HELD
+     - GO held, waiting to be released
+     - released (FREE), or a snoop hits (BOGUS)
+   * - SNOOPED
+     - snoop hit, GO still to come
+     - its GO arrives (BOGUS)
+   * - BOGUS
+     - GO to be answered with bogus data
+     - its bogus answer is sent (READY)
+   * - ERROR
+     - error entry
+     - completed at its stream head (FREE)
+
+Completion FIFO
+---------------
+
+Every release pushes one entry ``{slverr, stream}`` into a 128-entry FIFO held in link-side flops, in release order, which is
+stream order within each stream. The fabric side reads it through a Gray write pointer and answers on B. The fabric never
+holds more than 128 writes unanswered, so the FIFO cannot overflow and has no full check. Back-pressure on B therefore never
+holds back a release, and the GO to D2H Data bound holds with BREADY low for any time. A testbench assertion checks that the
+FIFO never overflows.
+
+After a fabric reset alone the fabric side tells the completions of older writes from new ones with two counts per stream.
+``outstanding`` counts writes accepted and not yet answered or dropped, and survives the reset. ``live`` counts those accepted
+since the last fabric reset, and is cleared by it. A completion for a stream whose ``outstanding`` exceeds its ``live``
+belongs to a write from before the reset and is dropped.
+
+Throughput
+----------
+
+One line per clk_fab cycle is 1.0 / 1.125 = 0.889 lines per clk_cxl cycle (64 GB/s). Let L be the GO latency in clk_cxl
+cycles, from the host's sampling of D2H Req to the block's sampling of the GO. A tracker allocated at edge *a* is issued at
+*a* + 1, sampled by the host at *a* + 2, gets its GO at *a* + 2 + L, enters the age list at *a* + 3 + L and is released at
+*a* + 4 + L, and the next command takes it at *a* + 5 + L. Each tracker is therefore busy for L + 5 cycles per line. When
+the trackers limit the rate, they free one at a time and the issue arbiter adds no wait.
+
+The rate is the smaller of the fabric rate and TRACKERS / (L + 5). The fabric rate holds while
+TRACKERS / (L + 5) >= 0.889, that is L <= 1.125 TRACKERS - 5 = 67 at 64 trackers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - L (cycles)
+     - lines per clk_cxl cycle
+     - GB/s
+   * - 64
+     - 0.889 (fabric limited)
+     - 64.0
+   * - 72
+     - 64 / 77 = 0.831
+     - 59.8
+   * - 96
+     - 64 / 101 = 0.634
+     - 45.6
+   * - 128
+     - 64 / 133 = 0.481
+     - 34.6
+
+The other resources do not bind first. A slot is busy from its write until ``free_ptr`` passes it back to the fabric, about
+L + 20 cycles, so the slots in use are about 0.889 (L + 20) = 75 at L = 64, and stay below 128 for every L because the
+rate falls as L grows. A write is unanswered for about L + 25 cycles, about 79 writes at L = 64, so the limit of 128
+unanswered writes binds only while B is held back.
+
+Writes to one line are serialised. The next request leaves two edges after the previous line's release, at
+*a* + 6 + L, so one write per line leaves every L + 5 cycles.
+
+The workload run measures the main case and the GO latency sweep checks the law. Their figures are in the run table.
+
+Memories
+--------
+
+All ten memories are ``fakeregfile_128x64`` macros (8.36 x 33.6 um), each behind the wrapper ``sram_2clk_128x64``. The write
+port is on clk_fab and the read port on clk_cxl. The write mask is tied high, because only full lines are written. Read data
+comes from the macro's own output register after the read clock edge that samples the read enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - instances
+     - content
+   * - u_data_ram[k], k = 0 to 7
+     - line bits 64k + 63 down to 64k, 128 slots
+   * - u_cmd_ram[0]
+     - command word bits 63 to 0
+   * - u_cmd_ram[1]
+     - command word bits 127 to 64 (strobes)
+
+Every signal pin sits on one long edge in M4, at a pitch of 0.144 um. From one end of that edge the pins run read data,
+write data, read and write address, write mask, then the enables and both clocks.
+
+The kit's Liberty for the macro is typical only (0.7 V, 25 C). It gives 218 ps from the read clock to data at every load,
+with an output transition from 9 ps at 5 fF to 227 ps at 500 fF, and 50 ps setup and hold on every input. We budget 227 ps
+for the read access. The same view is used at the slow and fast corners, so every timing figure through these macros is an
+estimate. The kit's simulation model does not have the LEF's ports, so the project keeps its own model with the LEF's pins
+for simulation and sign-off. Each macro is taken as 3 mW for power and IR drop, as the specification's limit sets.
+
+Crossings
+---------
+
+Fabric to link paths pass only through the SRAMs and Gray-coded values. Every crossing signal leaves a flop of its source
+domain and enters a two-flop synchroniser (``sync_bit``) or, for held data, a register that loads it only after a
+synchronised handshake has shown it stable. Every crossing is bounded by ``set_max_delay`` of one link period (0.8889 ns) with
+``set_false_path -hold``. The bound keeps the skew between the bits of one Gray value below one source period, so a sample
+sees at most one bit in transition and reads either the old or the new value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 13 22 45
+
+   * - signal
+     - direction
+     - scheme
+     - reason it is safe
+   * - line and command data
+     - fab to cxl
+     - SRAM, two ports
+     - A slot is written at or before the edge that advances ``wr_ptr``. The link side reads it only after the pointer has
+       passed its synchroniser, at least two link cycles later.
+   * - ``q_wr_ptr_gray[7:0]``
+     - fab to cxl
+     - Gray, two flops per bit
+     - It advances by one per write and at most once per fabric cycle.
+   * - ``fab_ready``
+     - fab to cxl
+     - level, two flops
+     - A single bit, a one-bit Gray value. It changes only during the link handshake.
+   * - ``q_free_ptr_gray[7:0]``
+     - cxl to fab
+     - Gray, two flops per bit
+     - ``free_ptr`` walks the read-done vector one slot per link cycle, so the code changes one bit at a time even when slots
+       are read out of order. It may move two steps between fabric samples, and each sample is still a valid value. It jumps
+       only in the link handshake, while the fabric side accepts nothing.
+   * - ``cpl_wr_ptr_gray[7:0]``
+     - cxl to fab
+     - Gray, two flops per bit
+     - One push per release, one step per link cycle at most.
+   * - ``cpl_entries[639:0]``
+     - cxl to fab
+     - held data
+     - An entry is written at or before the edge that advances ``cpl_wr_ptr``. The fabric side reads it at least two fabric
+       cycles after the pointer's change reaches its synchroniser, more than one link period later.
+   * - ``link_up``
+     - cxl to fab
+     - level, two flops
+     - A single bit. It rises one link cycle after ``free_ptr`` is set in the handshake. Every slot is free at that point
+       and the fabric side enters RUN one cycle after it sees ``link_up``, so a pointer sample that still mixes old and new
+       bits can only hold acceptance back.
+   * - ``stream_en[15:0]``
+     - ring to fab
+     - one two-flop synchroniser per bit
+     - Each bit stands alone. A write seen one cycle later on one bit than another is harmless.
+   * - ``snap_req``, ``snap_ack``
+     - ring and cxl
+     - toggle, two flops
+     - Toggle handshake for the counter snapshot, one bit each way.
+   * - ``snap_data[223:0]``
+     - cxl to ring
+     - held data
+     - Loaded at or before the edge at which ``snap_ack`` toggles, and held until the next request. The ring copies it
+       once the toggle has passed its two-flop synchroniser, at least one ring cycle later.
+   * - rst_fab_n, rst_cxl_n
+     - pin to other domain
+     - reset synchroniser and register
+     - Each domain that reacts to the other's reset synchronises that pin itself.
+
+The completion FIFO's read pointer stays in the fabric domain, since the link side needs no full check.
+
+Resets
+------
+
+rst_cxl_n, rst_fab_n and rst_ring_n are asynchronous and active low. Each pin passes a ``reset_sync`` in its own domain
+(asynchronous assertion, synchronous release, unscanned DFFASRHQNx1 cells) and then one more plain flop. That registered
+signal (``cxl_rst_n``, ``fab_rst_n``, ``ring_rst_n``) is the domain's reset for all its logic, used as a synchronous reset. The
+link and fabric domains also synchronise each other's reset pin the same way.
+
+Reset assertion
+~~~~~~~~~~~~~~~
+
+Because all logic sees a reset only through that register, every flop enters and leaves reset at a clock edge. State that a
+reset keeps therefore never sees a reset edge between two clock edges, which could otherwise split one update (a ``wr_ptr``
+advance without its SRAM write, or a count change without its write). Kept state is written only from single decision flops,
+so every kept register takes the same decision at the same edge. Synchronous resets also let every flop be a scan flop,
+since the kit's scan flops have no asynchronous reset.
+
+Kept state
+~~~~~~~~~~
+
+Some state must survive a reset of its own domain alone, because it describes writes that the other domain still holds. It is
+cleared only when both domains are in reset (keep reset asserted when the own reset and the synchronised copy of the other's
+are both asserted).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - domain
+     - kept state
+     - why
+   * - fabric
+     - ``wr_ptr``
+     - The link side goes on reading the queue up to it. A pointer reset to 0 would show the link side a queue full of
+       stale slots.
+   * - fabric
+     - completion read pointer
+     - The link side goes on pushing completions of queued writes, and the fabric side must read and drop them in order.
+   * - fabric
+     - ``outstanding`` per stream
+     - Tells the completions of older writes from new ones, and keeps the limit of 128 unanswered writes, which protects
+       the completion FIFO.
+   * - fabric
+     - state of the link handshake
+     - A fabric reset alone must not start a flush, which would clear ``outstanding`` while old completions are still on
+       their way.
+   * - link
+     - ``cpl_wr_ptr``
+     - The fabric side discards the FIFO by copying this pointer after a link reset. A pointer reset to 0 would jump
+       several Gray bits at once.
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+* Fabric. The AXI logic resets and ``live`` clears. The kept state stays, and the link side completes every write already in
+  the queue. The fabric side drops those completions. AWREADY and WREADY stay low until three fabric cycles after the reset
+  ends, so that the enable synchronisers have settled.
+* Link. This is a link reset, after which the host sends nothing for earlier requests. Trackers, credits and counters clear
+  and D2H outputs go low. The link handshake below then flushes both sides. No write accepted before the reset is issued
+  after it.
+* Ring. Ring registers return to their reset values (every stream enabled), and the enable synchronisers follow within three
+  fabric cycles.
+
+No port accepts a transfer while the logic behind it is in reset. The Beaver-DCOH interface (Resets) gives what each reset
+shows at the ports.
+
+Link handshake
+~~~~~~~~~~~~~~
+
+After a link reset the link side must not read the queue until the fabric side has flushed, and the fabric side must not
+accept until the link side is up.
+
+Link side, after its reset:
+
+1. ``link_up`` is low. Wait until the synchronised ``fab_ready`` is low, then until it is high.
+2. Set ``rd_ptr`` and ``free_ptr`` to the synchronised ``wr_ptr``, which drops every queued write, and clear the read-done
+   vector.
+3. At the next edge, set ``link_up``. The queue is read only while ``link_up`` is set.
+
+Fabric side, with states RUN, FLUSH and READY:
+
+1. In RUN, a low synchronised ``link_up`` moves it to FLUSH, and so does the link reset as seen in the fabric domain.
+   ``fab_ready`` falls and nothing is accepted.
+2. In FLUSH, it drains the writes already in its skid buffers and answers them and each stream's other ``live`` writes with
+   SLVERR in stream order on B, honouring BREADY. Once the link reset has ended, it sets the completion read pointer to the
+   synchronised ``cpl_wr_ptr``, which discards the FIFO, and clears ``outstanding`` and ``live``.
+3. In READY, ``fab_ready`` is high and nothing is accepted yet. A high synchronised ``link_up`` moves it to RUN.
+
+Power-up, with both resets, starts in FLUSH with nothing to answer. The flush waits on BREADY, so a link reset ends only when
+the fabric has taken those responses.
+
+Pulse width
+~~~~~~~~~~~
+
+Each reset pin must be held low for at least 16 cycles of the slowest clock that watches it. The Beaver-DCOH interface
+(Resets) gives the figures. The asynchronous assertion makes a short pulse reach every domain that watches the pin, so the
+rule is not there to catch the pulse. It gives the synchronous logic of the slowest domain a reset that lasts many edges and
+gives the testbench one width to apply at every phase. A glitch shorter than the synchroniser cell's own minimum pulse width
+(about 50 ps at the slow corner) is outside the specification.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 23 14 20 30
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+     - path inside the block
+   * - clk_cxl
+     - link PLL
+     - 0.8889 ns
+     - 25 / 8 ps
+     - u_occ_cxl, then the tree
+   * - clk_fab
+     - fabric PLL
+     - 1.0 ns
+     - 30 / 8 ps
+     - u_occ_fab, then the tree
+   * - clk_ring
+     - chip ring clock
+     - 5.0 ns
+     - 150 / 8 ps
+     - u_ring_clk_mux, then the tree
+   * - clk_scan
+     - tester, shift only
+     - 10.0 ns
+     - 300 / 8 ps
+     - the three clock muxes
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks
+   * - func
+     - 0
+     - 0
+     - each domain on its own pin
+   * - shift
+     - 1
+     - 1
+     - every domain on clk_scan
+   * - capture
+     - 1
+     - 0
+     - two pulses at the PLL period on clk_cxl and clk_fab, clk_ring from its pin
+
+Clock controllers
+~~~~~~~~~~~~~~~~~
+
+Each controller passes its PLL clock through one clock gate (an SLVT ICG) and then a NAND-NAND clock mux to clk_scan, with the
+mux select ``test_mode & scan_en``. The functional and capture clocks take the same cells, so insertion and skew are the same
+in both modes. The gate enable is ``!test_mode`` or the capture window.
+
+In capture, the fall of ``scan_en`` is synchronised to the PLL clock, and a small counter then opens the gate for exactly two
+PLL cycles, which gives a launch and a capture pulse at the PLL period. The counter is loaded while ``scan_en`` is high, so it
+needs no reset. The gate's own test-enable pin is tied low, because tying it to ``scan_en`` would add a third pulse. The ring
+domain has only the mux and runs from its own pin in capture.
+
+The flow's constraints leave ``test_mode`` and ``scan_en`` free, so every clock reaches its registers through the gate in the
+flow's timer. The sign-off modes fix them by case analysis.
+
+Scan chains
+~~~~~~~~~~~
+
+Chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` and shift on clk_scan. Each chain holds flops of one domain, five for
+the link domain, two for the fabric domain and one for the ring, since the link side holds about three quarters of the flops.
+No chain ends on the first stage of a synchroniser. The controllers' flops and the reset synchronisers are not scanned.
+``scan_en`` has its own buffer tree. The chain lengths come from scan insertion and are recorded in the run table.
+
+Protocol models
+---------------
+
+The snoop, GO and replay rules are model-checked in Murphi before the tracker, GO and snoop RTL is written. The message model
+has two or three trackers, one or two streams, two line addresses, a host with a bounded pool of pulls that may hold D2H Req
+credits until data arrives, and unordered H2D Req and H2D Rsp channels. The pipeline model follows the cycles of this note:
+allocation with the same-line compare, issue with the kept credit, two GO slots, stream heads, the oldest-first release, the
+release pipeline, and the snoop compare and mark, with only the stalls and bypasses written here.
+
+Both check that every accepted line reaches the host once with real data and in stream order, that one D2H Data follows each
+GO_WritePull, that no CQID and no line has two requests outstanding, that nothing deadlocks, and that every write completes
+once the host stops snooping its line. Their results and what each model leaves out are recorded in the run table.
+
+Host assumptions
+----------------
+
+The design relies on three host behaviours. The Beaver-DCOH interface (Link side, Host assumptions) states them for the
+testbench.
+
+* The host returns D2H Req credits and sends GOs without waiting for other requests' data, with up to TRACKERS pulls open.
+  A host that returned credits only when data arrived could otherwise leave a stream head with no credit while a later write
+  of its stream holds the last one.
+* A host that snoops a line in every window between request and GO replays that write for as long as it does so. The models
+  check that every write completes once the snoops stop.
+* The host drops the payload of a D2H Data with Bogus set. CXL defines Bogus for evict data only, so its use on ItoMWr and
+  WrCur pulls after a snoop is an assumption.
+
+Floorplan
+---------
+
+Die size
+~~~~~~~~
+
+The outline is W by 2W. The core keeps a margin m = 1.08 um (four rows) inside the die on every side. The first estimate is
+6,900 um2 of standard cells after scan insertion. The ten macros take 10 x 8.36 x 33.6 = 2,809 um2. At 52% starting
+utilisation, counted over the core less the keep-out, the core needs (6,900 + 2,809) / 0.52 = 18,671 um2 outside the
+keep-out, whose share of the core is (24 - m)\ :sup:`2` = 525 um2. Then
+
+   (W - 2m) (2W - 2m) = 18,671 + 525 = 19,196 um2, W = 99.6 um.
+
+W is rounded up to a whole number of 1.08 um steps, which keeps rows and sites whole. The die is then 100.44 x 200.88 um and
+the core 98.28 x 198.72 um. The utilisation is 9,709 / (19,530 - 525) = 51.1%. The floorplan script repeats this
+calculation from the synthesised netlist, and the die is fixed from it at RTL freeze.
+
+Regions
+~~~~~~~
+
+The link side holds about three quarters of the cells (5,175 um2) and the fabric side a quarter (1,725 um2), both estimates.
+Two columns of five macros stand back to back on the keep-out's top edge, as far west as the fabric logic allows. A column is
+5 x 33.6 = 168 um tall and ends at y = 192 um, 7.8 um below the core's top. Each column has a pin channel of 7 um at its pin
+face for escape routing and hold cells, kept free for the global placer by a soft blockage. The fabric strip is sized for a
+density of 55%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 16 24
+
+   * - region
+     - extent (x, y in um)
+     - area um2
+     - density
+   * - fabric logic
+     - 1.08 to 18.92, 24 to 199.8
+     - 3,136
+     - 1,725 / 3,136 = 55%
+   * - west pin channel
+     - 18.92 to 25.92, 24 to 192
+     - 1,176
+     - hold cells, buffers
+   * - macro columns
+     - 25.92 to 42.64, 24 to 192
+     - 2,809
+     - macros
+   * - east pin channel
+     - 42.64 to 49.64, 24 to 192
+     - 1,176
+     - hold cells, buffers
+   * - link logic
+     - 49.64 to 99.36 at full height, and 24 to 49.64 below the columns
+     - 10,468
+     - 5,175 / 10,468 = 49%
+   * - keep-out
+     - 0 to 24, 0 to 24
+     - 525 in the core
+     - none
+
+The strip of 7.8 um above the columns joins the rows on both sides and takes cells of either region. With the columns
+placed east of the keep-out instead (the west channel starting at x = 24), the link logic would get about 44.6 x 198.7 =
+8,870 um2 and reach 58%. That is the imbalance that this placement avoids.
+
+Rows that reach the keep-out start again at its east edge, so every row is at least 24 um long. Rows shorter than 14 um
+beside a macro or the keep-out are removed when the rows are cut around them, because they would get no tap. Density and
+overflow are checked at the first global route.
+
+Macros
+~~~~~~
+
+The western column holds u_data_ram[0..3] and u_cmd_ram[0] and faces west (orientation R0). The eastern column holds
+u_data_ram[4..7] and u_cmd_ram[1] and faces east (MY). Data macros k and k + 4 share a row, with data 0 and 4 at the top, and
+the command macros share the bottom row on the keep-out's edge. Each macro then has one port near the logic that drives or
+reads it and one port that crosses the columns once on M6. The macros block M1 to M4 only, so M5 to M7 pass over them. The
+columns' bottom edge is on the M4 pitch, so every macro pin sits on a track.
+
+Per 33.6 um row, M6 offers 33.6 / 0.064 = 525 tracks across the columns. The crossing signals are 64 read data bits of the
+western macro, 64 write data bits of the eastern one and about 20 address and enable bits, 148 in all, 28% of the tracks
+before the power straps take their share.
+
+Pins
+~~~~
+
+Pins on the west and east edges are on M4 and pins on the north edge on M5, both at a 48 nm track pitch, with at least two
+tracks (0.096 um) between pins. M6 and M7 stay free for the nets that leave the pins. The line data pins of both long edges
+are placed beside the macro row that holds their bits, 128 bits per 33.6 um row, which takes 12.3 um of each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 18 22
+
+   * - edge
+     - signals
+     - pins
+     - usable length
+     - length taken at 0.096 um
+   * - west
+     - AXI, clk_fab, rst_fab_n
+     - 662
+     - 176 um above the keep-out
+     - 63.6 um, 36%
+   * - east
+     - D2H Req, Rsp, Data, H2D Req, Rsp, clk_cxl, rst_cxl_n
+     - 735
+     - 199 um
+     - 70.6 um, 36%
+   * - north
+     - ring, test, clk_ring, rst_ring_n
+     - 109
+     - 98 um
+     - 10.5 um, 11%
+
+On the west edge, clk_fab and rst_fab_n sit just above the keep-out, near the fabric PLL, and the other AXI pins beside the
+command row. On the east edge, clk_cxl and rst_cxl_n sit at mid height and the other CXL pins below the data rows. On the
+north edge, the fabric chains sit over the fabric strip, the test controls over the columns and the ring pins at the west end
+of the link region.
+
+Timing budgets
+--------------
+
+The budgets below are at the slow corner, with about 90 ps from clock to output and 40 ps setup for a scan flop, read from
+the kit's slow Liberty at a moderate load. Figures through the SRAMs rest on the typical-only view and are estimates. The
+input and output delays left to the chip are 400 ps on the AXI pins, 440 ps on the CXL pins and 2.0 ns on the ring. They are
+counted from the mean clock arrival at the registers, so the insertion delay does not come out of them. Every port but
+BREADY, the static test controls and the clocks has a flop next to it. Drivers are BUFx2_ASAP7_75t_R and loads 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - path
+     - derivation (ps)
+     - left for logic and wire (ps)
+   * - AXI input to its register
+     - 1000 - 400 - 30 - 40
+     - 530
+   * - AXI output from its register
+     - 1000 - 400 - 30 - 90
+     - 480
+   * - BREADY to the B register enable
+     - 1000 - 400 - 30 - 40
+     - 530
+   * - CXL input to its register
+     - 889 - 440 - 25 - 40
+     - 384
+   * - CXL output from its register
+     - 889 - 440 - 25 - 90
+     - 334
+   * - ring input and output
+     - 5000 - 2000 - 150 - 90
+     - 2,760
+   * - fabric register to SRAM write pins
+     - 1000 - 30 - 90 - 50 (SRAM setup)
+     - 830 less the macro clock lead
+   * - link register to SRAM read address
+     - 889 - 25 - 90 - 50
+     - 724 less the lead
+   * - SRAM read data to D2H Data register
+     - 889 - 25 - 227 - 40 (estimate)
+     - 597 plus the lead
+   * - snoop compare and mark
+     - 889 - 25 - 90 - 40
+     - 734
+   * - GO match and age list entry
+     - 889 - 25 - 90 - 40
+     - 734
+
+The requirements name the snoop fanout and the 512-bit line as risks. These and the other tight paths are worked through
+below, and every figure in this list is an estimate.
+
+* SRAM read data to the east edge. The line from the western column travels about 80 um (from its pin face at x = 26 to
+  the east edge), from the eastern column about 57 um. On M5 to M7 with repeaters this costs a few tens of picoseconds for
+  every 20 um at the slow corner, far inside 597 ps.
+* Snoop compare. Each of the 46 address bits fans out to 64 comparators spread over the link region. We expect about 150 ps
+  for the fanout tree and its wire, 30 ps for the XNOR, about 100 ps for the 46-input reduction in three levels and about
+  60 ps for the qualification and the next state, about 340 ps against 734 ps. The same compare in allocation starts from
+  the command register and has the same budget.
+* GO match. The CQID decode of both slots, the match against the trackers that wait for a GO and the entry into the age
+  list take about ten levels, well inside 734 ps. The release then takes the list's oldest entry from a register, and the
+  SRAM read address comes straight from it.
+* Macro hold. The SRAM needs 50 ps hold at every corner, since its view is typical only. A fast-corner flop gives about 40 to
+  47 ps from clock to output. A modest lead of the macro clocks, within the 80 ps skew target, covers part of it, and hold
+  cells placed in the pin channels cover the rest. Each macro has 80 data, address and enable inputs that need hold (the
+  mask is tied). At two hold buffers on each of these 800 pins the cells take about 130 um2, about 6% of the two channels.
+
+Synthesis and placement results for these paths are recorded in the run table.
+
+Power grid
+----------
+
+* M1 and M2 carry the followpins. Straps run on M5 and M6, then M7, then M8 and M9, which carry power only. Signals stay on
+  M1 to M7. M5 and M7 straps are denser over the macro columns, where M5 connects to the macros' M4 supply pins every 0.77 um.
+* The keep-out has no grid on any layer.
+* Sign-off feeds each rail at points on a 40 um pitch on M9, each joining 16 um of the M9 strap below it, with one column of
+  feeds over the macro pair.
+
+The drop limit is 3% per rail. The sign-off IR check runs at the typical corner, so the budget is 0.03 x 0.7 V = 21 mV. The
+ten SRAMs take 10 x 3 mW = 30 mW, 43 mA at 0.7 V, in 2,809 um2. A feed column over the 168 um of the macro pair has about
+five feeds per rail, so each feed serves about 40 um of column, 2.4 macros or about 10 mA. With about a third of the budget
+(7 mV) for the M9 and M8 spreading and a third for the M7 to M5 straps and their vias, each feed's path to the macro pins
+must stay below 0.7 ohm in each part. The platform's RC settings give about 6.3 ohm for one V8 cut and 8.2 ohm for one V6 or
+V7 cut. To keep one via level within a fifth of its part (0.14 ohm), the cuts of that level under one feed must number at
+least 45 for V8 and 60 for V6 and V7, spread over the straps that the 16 um feed segment crosses. Sign-off uses the kit's
+own resistances, so these counts are a starting point. The grid over the logic is sized from the power of the workload
+run, and the sign-off drop is recorded in the run table.
+
+The block is implemented as one level, so the whole 3% is spent inside it, measured from the feed points. Drop in the chip's
+own grid up to those points is outside this budget.
+
+Clock trees
+-----------
+
+Each controller sits at its domain's sink centroid, and each clock pin has a repeater. Trees are built from SLVT buffers on
+M5 to M7. Skew must stay within 80 ps in each domain, with the macro clock lead inside that figure. Insertion from the pin must
+stay within 350 ps in functional and capture modes, which take the same cells. The parts below are budgets, estimated from
+the kit's slow Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - part (ps)
+     - clk_cxl
+     - clk_fab
+     - clk_ring
+   * - pin wire with its repeater
+     - 45
+     - 45
+     - 45
+   * - controller (SLVT gate and mux)
+     - 100
+     - 100
+     - 40 (mux only)
+   * - tree
+     - 200
+     - 170
+     - 100
+   * - total
+     - 345
+     - 315
+     - 185
+   * - margin to 350
+     - 5
+     - 35
+     - 165
+
+The longest pin wire is clk_fab's, from the pin just above the keep-out to the fabric centroid at about (10, 112), which
+is about 98 um long. On M7 (12.5 ohm and 0.147 fF per um) that is 1.2 kohm and 14 fF, about 7 ps of wire delay, plus about 35 ps for an SLVT
+BUFx4 driving it at the slow corner, 42 ps in all. The link tree has the most sinks and the thinnest margin, so its
+insertion is measured at the clock-tree trial on the first placement, from each pin at the slow corner with derates, in
+functional and capture modes. In shift, clk_scan reaches all three trees through the muxes from the north edge. Shift runs
+at 100 MHz, so its insertion matters only for hold, which sign-off checks in that mode.
+
+Cells
+-----
+
+Logic uses RVT and LVT cells. SLVT cells are used for the clock trees, the controllers and where timing repair needs them,
+and must stay at or below 32% of all cells. Every flop is a scan flop except the reset synchronisers and the controllers'
+flops. The SLVT share is measured after routing and recorded in the run table.
