@@ -1,0 +1,21 @@
+# SYNTHESIS
+SYNTH         := gatesyn
+SYNTH_THREADS := 8
+SYNTH_RUN      = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl
+
+# PLACE AND ROUTE
+# --no-guess stops a run at any constraint that matches nothing and at anything else that the tool would drop or
+# guess, so the flow fails there.
+PNR           := laypnr
+PNR_THREADS   := 8
+PNR_RUN        = $(PNR) -threads $(PNR_THREADS) --no-guess -exit
+PNR_HOOKS     := tools/hooks
+
+# SIMULATION
+SIM           := poppy
+
+# EQUIVALENCE
+EQUIV         := eqcheck
+EQUIV_THREADS := 8
+EQUIV_WALL_S  := 3600
+EQUIV_PREPARE  = tclsh tools/equivalence.tcl
