@@ -1,0 +1,79 @@
+# KIT
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_ $vt _1x_220121a.lef }]
+set macro_master fakeregfile_128x64
+set macro_lef $platform_dir/lef/$macro_master.lef
+set macro_lib $lib_dir/$macro_master.lib
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Slow corner of all three thresholds. The first file gives the units.
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  foreach group {INVBUF_VT_SS_nldm_220122 AO_VT_SS_nldm_211120 OA_VT_SS_nldm_211120 SIMPLE_VT_SS_nldm_211120} {
+    lappend slow_libs $lib_dir/asap7sc7p5t_[string map [list VT $vt] $group].lib.gz
+  }
+}
+lappend slow_libs $macro_lib
+
+# Flip-flops without a scan twin, latches, stock clock gates and the narrow cells that crowd the pins.
+set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# BUILD
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
+set synth_netlist $build_dir/synth/dcoh.v
+set flow_sdc constraints/dcoh.sdc
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
+# FLOORPLAN
+set utilisation 0.52
+set die_width ""                     ;# fixed at RTL freeze; empty sizes the die from the netlist
+set core_margin 1.08                 ;# four rows, twenty sites
+set die_step 1.08                    ;# W snaps to whole rows and sites
+set keepout {0 0 24 24}              ;# fabric PLL, south-west corner of the die
+set keepout_rows 0.54                ;# rows west of the keep-out start this far above it
+set macro_pitch_y 0.048              ;# M4 pitch, so every macro pin sits on a track
+set pin_channel 7.0                  ;# free width at each macro pin face
+set fabric_prefixes {u_axi.}         ;# instances that belong to the fabric region
+set fabric_density 0.55              ;# planned density west of the macro columns
+set row_min_width 14.0               ;# shorter rows beside a macro or the keep-out get no tap
+set macro_halo 0.54                  ;# rows stay this far from a macro, clear of its grid
+set tap_distance 25
+set edge_pin_layer M4
+set north_pin_layer M5
+set pin_pitch 0.096                  ;# two M4 tracks between edge pins
+
+# SCAN
+# Chains 0 to 4 take clk_cxl, 5 and 6 clk_fab, 7 clk_ring. The controllers' own registers stay out of the chains.
+set chain_domains {clk_cxl {0 1 2 3 4} clk_fab {5 6} clk_ring {7}}
+set domain_roots {clk_cxl u_occ_cxl clk_fab u_occ_fab clk_ring u_ring_clk_mux}
+set unscanned_prefixes {u_occ_cxl. u_occ_fab.}
+set scan_twins {DFFHQN SDFH DFFLQN SDFL}
+
+# POWER GRID
+set layer_rc_m8 {-resistance 8.4e-3}
+set layer_rc_m9 {-resistance 8.9e-3}
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M5-M7
+set place_density 0.62
+set max_fanout 24
+
+# CLOCK TREE
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_max_skew 80
+set cts_extra_args {}
+
+# HOOKS
+# The tools' own settings and checks for a stage, from FLOW_HOOKS/STAGE.tcl where that file exists.
+proc stage_hook {stage} {
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$stage.tcl]} {
+    uplevel #0 [list source $::env(FLOW_HOOKS)/$stage.tcl]
+  }
+}
+stage_hook settings

@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+# TOOLS PRESENT
+for tool in signoff verilator openroad sta yosys make python3; do
+  if ! command -v "$tool" >/dev/null; then
+    echo "ci: $tool is not installed"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name="$1"
+  shift
+  local log="build/ci/$name.log"
+  local start=$SECONDS
+  echo "ci: $name"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
+    tail -n 30 "$log"
+  fi
+}
+
+verdict() {
+  local log="$1"
+  tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+function_checks() {
+  signoff run signoff/dcoh.toml --only "$CI_FUNCTION_CHECKS" --out build/signoff/ci-function -j 12 | tee build/ci/function.out
+  verdict build/ci/function.out
+}
+
+early_checks() {
+  signoff run signoff/dcoh.toml --early build/place/placed.def --out build/signoff/ci-early -j 8 | tee build/ci/early.out
+  verdict build/ci/early.out
+}
+
+CI_FUNCTION_CHECKS="${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}"
+
+step function function_checks
+step place make place
+step checks make checks
+step eqcheck make eqcheck
+step early early_checks
+
+echo "ci: failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
