@@ -19,7 +19,7 @@ endif
 SDC    := $(sort $(wildcard constraints/*.sdc))
 COMMON := flow/settings.tcl flow/load.tcl flow/procs.tcl $(SDC) tools/tools.mk $(wildcard $(PNR_HOOKS)/*.tcl)
 
-.PHONY: all synth floorplan place cts-trial checks picture early eqcheck model bench signoff clean FORCE
+.PHONY: all ci synth floorplan place cts-trial checks picture early eqcheck model bench signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place checks
@@ -124,6 +124,10 @@ eqcheck: $(BUILD)/place/placed.v $(BUILD)/synth/dcoh.v
 	@mkdir -p $(EQUIV_DIR)
 	$(EQUIV_PREPARE) $(EQUIV_DIR) $(BUILD)/place/placed.v $(BUILD)/synth/stages $(RTL)
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash scripts/ci.sh
 
 # PROTOCOL MODELS
 model:

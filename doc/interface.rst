@@ -196,8 +196,8 @@ then one for each D2H Rsp sent. Every snoop is answered with one D2H Rsp RspIHit
 D2H Rsp credit and no older response waiting, a snoop sampled at edge s is answered at host edge s+3 (bound 4).
 
 A snoop sampled at edge s *hits* a tracker when the line addresses are equal, the tracker's D2H Req was sampled by the host at an
-edge up to s+1, and its line's D2H Data was not sampled by the host at an edge up to s+3. The release is the ordering point: a
-line released in the snoop's compare cycle or earlier is ordered before the snoop and is not affected. A hit tracker is
+edge up to s+1, and its line's D2H Data was not sampled by the host at an edge up to s+4. The release is the ordering point: a
+line whose release is decided before the hit is marked is ordered before the snoop and is not affected. A hit tracker is
 replayed. Its GO, held or still to come, is answered with one bogus D2H Data carrying that GO's UQID, and the tracker then sends
 its request again with the same CQID. A tracker that is waiting to send (new, behind the same line, or already replaying) is
 not hit. A second snoop to a replaying tracker changes nothing.
