@@ -13,6 +13,7 @@ PNR_HOOKS     := tools/hooks
 
 # SIMULATION
 SIM           := poppy
+NETLIST_SIM    = $(SIM) sim -nospecify --threads 4
 
 # EQUIVALENCE
 EQUIV         := eqcheck
