@@ -14,6 +14,7 @@ PNR_HOOKS     := tools/hooks
 # SIMULATION
 SIM           := poppy
 NETLIST_SIM    = $(SIM) sim -nospecify --threads 4
+XCHECK_SIM     = $(SIM) sim --top dcoh_xcheck_tb
 
 # EQUIVALENCE
 EQUIV         := eqcheck
