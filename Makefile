@@ -4,6 +4,8 @@ BUILD     := build
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD  ?= openroad
 SIGNOFF   ?= signoff
+SIGNOFF_JOBS ?= 8
+KLAYOUT   ?= klayout
 CONFIG    := signoff/dcoh.toml
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -19,7 +21,7 @@ endif
 SDC    := $(sort $(wildcard constraints/*.sdc))
 COMMON := flow/settings.tcl flow/load.tcl flow/procs.tcl $(SDC) tools/tools.mk $(wildcard $(PNR_HOOKS)/*.tcl)
 
-.PHONY: all ci synth floorplan place cts-trial checks picture early eqcheck model bench signoff clean FORCE
+.PHONY: all ci xcheck synth floorplan place cts route eco gds bumps checks picture early eqcheck model bench signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place checks
@@ -79,18 +81,58 @@ $(BUILD)/place/place_detail.sum: $(BUILD)/place/stitched.odb flow/place_detail.t
 $(BUILD)/place/placed.odb $(BUILD)/place/placed.def $(BUILD)/place/placed.v &: $(BUILD)/place/place_detail.sum
 	$(call layout_stage,place_detail)
 
-# CLOCK TREE TRIAL
-cts-trial: $(BUILD)/cts/clocks_func.rpt $(BUILD)/cts/clocks_capture.rpt
+# CLOCK TREES
+cts: $(BUILD)/cts/clocks_func.rpt $(BUILD)/cts/clocks_capture.rpt \
+  $(BUILD)/cts/macro_hold_func.rpt $(BUILD)/cts/macro_hold_shift.rpt $(BUILD)/cts/macro_hold_capture.rpt
 
-$(BUILD)/cts/cts_trial.sum: $(BUILD)/place/placed.odb flow/cts_trial.tcl $(COMMON)
-$(BUILD)/cts/cts.odb: $(BUILD)/cts/cts_trial.sum
-	$(call layout_stage,cts_trial)
+$(BUILD)/cts/cts.sum: $(BUILD)/place/placed.odb flow/cts.tcl $(COMMON)
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/cts.sum
+	$(call layout_stage,cts)
 
 $(BUILD)/cts/clock_report.sum: $(BUILD)/cts/cts.odb flow/clock_report.tcl $(COMMON)
 $(BUILD)/cts/clocks_%.rpt: $(BUILD)/cts/clock_report.sum
 	@echo "flow: clock report, $*"
 	@CLOCK_MODE=$* $(PNR_RUN) flow/clock_report.tcl > $(@D)/clock_report_$*.log 2>&1 || \
 	  { tail -n 40 $(@D)/clock_report_$*.log; exit 1; }
+
+$(BUILD)/cts/macro_hold.sum: $(BUILD)/cts/cts.odb flow/macro_hold.tcl $(COMMON)
+$(BUILD)/cts/macro_hold_%.rpt: $(BUILD)/cts/macro_hold.sum
+	@echo "flow: memory input hold, $*"
+	@CLOCK_MODE=$* $(PNR_RUN) flow/macro_hold.tcl > $(@D)/macro_hold_$*.log 2>&1 || \
+	  { tail -n 40 $(@D)/macro_hold_$*.log; exit 1; }
+	@head -n 1 $@
+
+# ROUTING
+route: $(BUILD)/route/routed.def
+
+$(BUILD)/route/route_global.sum: $(BUILD)/cts/cts.odb flow/route_global.tcl $(COMMON)
+$(BUILD)/route/global.odb: $(BUILD)/route/route_global.sum
+	$(call layout_stage,route_global)
+
+$(BUILD)/route/route_detail.sum: $(BUILD)/route/global.odb flow/route_detail.tcl $(COMMON)
+$(BUILD)/route/routed.odb $(BUILD)/route/routed.def $(BUILD)/route/routed.v &: $(BUILD)/route/route_detail.sum
+	$(call layout_stage,route_detail)
+
+# ECO
+# A round on the routed database. Where a sign-off run has left its parasitics, the round times with them, so the
+# stage runs again once they change.
+ECO_PARASITICS := $(BUILD)/signoff/full/parasitics
+export ECO_PARASITICS
+
+eco: $(BUILD)/eco/final.def
+
+$(BUILD)/eco/eco.sum: $(BUILD)/route/routed.odb flow/eco.tcl $(COMMON) $(wildcard $(ECO_PARASITICS)/*.spef)
+$(BUILD)/eco/final.odb $(BUILD)/eco/final.def $(BUILD)/eco/final.v &: $(BUILD)/eco/eco.sum
+	$(call layout_stage,eco)
+
+# GDS
+gds: $(BUILD)/gds/dcoh.gds
+
+$(BUILD)/gds/gds.sum: $(BUILD)/eco/final.def flow/gds.py
+$(BUILD)/gds/dcoh.gds: $(BUILD)/gds/gds.sum
+	@echo "flow: gds"
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(BUILD)/eco/final.def -rd gds_file=$@ \
+	  > $(@D)/gds.log 2>&1 || { tail -n 40 $(@D)/gds.log; exit 1; }
 
 # PROJECT CHECKS
 checks: $(BUILD)/place/placed.def $(BUILD)/floorplan/floorplan.def
@@ -113,8 +155,23 @@ early: $(BUILD)/place/placed.def
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
-signoff: cts-trial checks
-	$(SIGNOFF) run $(CONFIG)
+# FEED POINTS
+# Sign-off feeds the grid at bumps on the M9 straps of the final layout. The configuration includes a committed copy,
+# which sign-off holds equal to this one; 'make bumps' renews it.
+$(BUILD)/signoff/bumps.toml: $(BUILD)/eco/final.def scripts/bumps.tcl
+	@mkdir -p $(@D)
+	@BUMPS_DEF=$< BUMPS_OUT=$@ $(OPENROAD) -no_splash -exit scripts/bumps.tcl > $(@D)/bumps.log 2>&1 || \
+	  { tail -n 40 $(@D)/bumps.log; exit 1; }
+
+bumps: $(BUILD)/signoff/bumps.toml
+	cp $< signoff/dcoh.bumps.toml
+
+# The whole run, and the project's own checks on the final layout.
+signoff: gds cts checks $(BUILD)/signoff/bumps.toml
+	@CHECK_DEF=$(BUILD)/eco/final.def $(OPENROAD) -no_splash -exit scripts/check_slvt.tcl > $(BUILD)/checks/check_slvt_final.log 2>&1 || \
+	  { tail -n 40 $(BUILD)/checks/check_slvt_final.log; exit 1; }
+	@tail -n 1 $(BUILD)/checks/check_slvt_final.log
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/full
 
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the real build folder.
@@ -125,6 +182,10 @@ eqcheck: $(BUILD)/place/placed.v $(BUILD)/synth/dcoh.v
 	$(EQUIV_PREPARE) $(EQUIV_DIR) $(BUILD)/place/placed.v $(BUILD)/synth/stages $(RTL)
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
 
+# FOUR-STATE RESET CHECK
+xcheck:
+	XCHECK_SIM="$(XCHECK_SIM)" sh scripts/xcheck.sh
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
@@ -134,4 +195,21 @@ model:
 	$(MAKE) -C model
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan place cts checks equivalence signoff)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan place cts route eco gds checks equivalence signoff)
+
+# SCAN SHIFT AND CAPTURE SIMULATIONS
+# NETLIST selects the netlist, the placed one until the routed one exists. NETLIST_SIM is the simulator's command
+# line from the tools' include, and the scripts fail without it.
+NETLIST      ?= $(BUILD)/place/placed.v
+CHAIN_RECORD ?= $(BUILD)/place/chains.txt
+DFT_SIM_DIR   = $(BUILD)/dftsim/$(basename $(notdir $(NETLIST)))
+
+.PHONY: dft-sims capture-pulses scan-shift
+
+dft-sims: capture-pulses scan-shift
+
+capture-pulses: $(NETLIST)
+	NETLIST_SIM="$(NETLIST_SIM)" tclsh scripts/capture_pulses.tcl $(NETLIST) $(DFT_SIM_DIR)/capture
+
+scan-shift: $(NETLIST)
+	NETLIST_SIM="$(NETLIST_SIM)" tclsh scripts/scan_shift.tcl $(NETLIST) $(CHAIN_RECORD) $(DFT_SIM_DIR)/shift

@@ -180,7 +180,7 @@ completes with SLVERR. Exactly one D2H Data message answers every GO_WritePull a
 Latency bound. Let edge g be the latest of: the edge at which the GO is sampled, the edge at which the tracker becomes its
 stream head (its predecessor's release), and the edge at which the last older eligible line is released or the last waiting
 bogus answer is sent. If a D2H Data credit is held from edge g on, the host samples the line's D2H Data at edge g+4 at the
-latest (bound 5 cycles).
+latest, 4 cycles pin to pin, inside the architecture's bound of 5.
 
 Bogus answers. A GO_WritePull or GO_ERR_WritePull that names no tracker waiting for one is unexpected: a CQID with nonzero upper
 bits, an index of 64 or more, a free tracker, a tracker that has not sent its request, or a tracker that already has a GO. It is
@@ -193,7 +193,7 @@ Snoops
 
 The block starts with no H2D Req credits at the host. After the link side leaves reset it returns 8 credits, one per cycle, and
 then one for each D2H Rsp sent. Every snoop is answered with one D2H Rsp RspIHitI carrying its UQID, in snoop order. With a
-D2H Rsp credit and no older response waiting, a snoop sampled at edge s is answered at host edge s+3 (bound 4).
+D2H Rsp credit and no older response waiting, a snoop sampled at edge s is answered at host edge s+3, 3 cycles pin to pin, inside the architecture's bound of 4.
 
 A snoop sampled at edge s *hits* a tracker when the line addresses are equal, the tracker's D2H Req was sampled by the host at an
 edge up to s+1, and its line's D2H Data was not sampled by the host at an edge up to s+4. The release is the ordering point: a
@@ -237,7 +237,10 @@ fabric     The AXI logic resets. AWREADY, WREADY and BVALID are low from the sec
            responses of writes accepted before the reset. An access in the first cycle after the three cycles is accepted.
 link       Trackers, credits, counters and the link side of the queue clear. D2H outputs go low. The fabric side stops
            accepting, answers every write accepted since the last fabric reset and not yet answered with SLVERR
-           in stream order, and empties its crossing state.
+           in stream order, and empties its crossing state. It sees the link reset within 8 clk_fab cycles of the
+           pin's fall. Until then it keeps accepting writes (which are then answered with SLVERR) and may present
+           responses with their normal status. A write whose D2H Data is in flight when the pin falls may be answered
+           with either status, since the host drops all state of a link reset.
            The link side then drops every queued write, so no write accepted before the reset is sent after it, and comes up.
            The fabric side accepts again once it sees the link side up. The block returns H2D Req credits from the first cycle
            after the reset ends and accepts D2H credits in that cycle.
