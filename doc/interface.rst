@@ -155,11 +155,11 @@ Requests
 Each legal write is sent as one D2H Req with its opcode, its line address and the CQID of its tracker. Requests leave in any
 order, within and across streams, with these rules:
 
-* Same line. Writes to one line reach the host in acceptance order. A request for line X is not sent until the D2H Data of the
-  previous accepted legal write to X has been sent, so at most one request per line is outstanding. Error writes take no part
+* Same line. Writes to one line reach the host in acceptance order. The host samples a request for line X no earlier than the edge at
+  which it samples the D2H Data of the previous accepted legal write to X, so at most one request per line is outstanding. Error writes take no part
   in this rule: they neither wait for nor hold back any write.
-* Same CQID. A tracker has at most one request outstanding. A CQID is used again only after its write has been released or, on
-  a replay, after the bogus D2H Data of its earlier request.
+* Same CQID. A tracker has at most one request outstanding. The host samples a request on a CQID no earlier than the edge at
+  which it samples the D2H Data (real or bogus) that answered that CQID's previous request.
 * Credits. The block holds one credit counter per D2H channel, 0 after reset, incremented by each cycle of the channel's
   ``*_crd`` input and decremented by each message sent. The host gives at most 255 credits per channel. The last D2H Req credit
   is kept for a request whose tracker is the head of its stream, so a stream head can always be sent.
@@ -177,9 +177,8 @@ released (ties: slot 0 before slot 1, then the lower tracker index). The release
 D2H Data with the stored UQID, ``bogus`` 0 and ``poison`` as written. A GO_ERR_WritePull line is sent the same way and then
 completes with SLVERR. Exactly one D2H Data message answers every GO_WritePull and GO_ERR_WritePull.
 
-Latency bound. Let edge g be the latest of: the edge at which the GO is sampled, the edge at which the tracker becomes its
-stream head (its predecessor's release), and the edge at which the last older eligible line is released or the last waiting
-bogus answer is sent. If a D2H Data credit is held from edge g on, the host samples the line's D2H Data at edge g+4 at the
+Latency bound. Let edge g be the first edge at which all of these hold: the GO has been sampled, the tracker is its
+stream head (its predecessor has been released), and no older eligible line and no bogus answer is waiting ahead of it. If a D2H Data credit is held from edge g on, the host samples the line's D2H Data at edge g+4 at the
 latest, 4 cycles pin to pin, inside the architecture's bound of 5.
 
 Bogus answers. A GO_WritePull or GO_ERR_WritePull that names no tracker waiting for one is unexpected: a CQID with nonzero upper
