@@ -118,7 +118,8 @@ Fabric side
 Accepting a write
 ~~~~~~~~~~~~~~~~~
 
-A write is one AW transfer and the W beats up to and including the next beat with ``axi_wlast`` set. AW and W are independent
+A write is one AW transfer and the W beats up to and including the next beat with ``axi_wlast`` set. It counts as
+accepted when both its AW and its last beat have been taken. AW and W are independent
 channels, each with a two-entry buffer behind a registered ready, and W beats may lead or lag their AW by any number of cycles.
 The slave accepts one write per clk_fab cycle when both channels keep up.
 
@@ -185,7 +186,8 @@ Bogus answers. A GO_WritePull or GO_ERR_WritePull that names no tracker waiting 
 bits, an index of 64 or more, a free tracker, a tracker that has not sent its request, or a tracker that already has a GO. It is
 answered with one D2H Data carrying its UQID and ``bogus`` 1, and counted in UNEXPECTED_RSP. When both slots of one cycle name
 the same tracker, slot 0 is the GO and slot 1 is unexpected. Other opcodes are ignored and counted. Up to 8 unexpected GOs wait
-for their answers; more are counted and dropped. Bogus answers go ahead of releases.
+for their answers; more are counted and dropped. Bogus answers go ahead of releases of lines. An error write needs no credit, so it is released in its turn even while
+a bogus answer waits for a D2H Data credit.
 
 Snoops
 ~~~~~~
@@ -236,10 +238,11 @@ fabric     The AXI logic resets. AWREADY, WREADY and BVALID are low from the sec
            responses of writes accepted before the reset. An access in the first cycle after the three cycles is accepted.
 link       Trackers, credits, counters and the link side of the queue clear. D2H outputs go low. The fabric side stops
            accepting, answers every write accepted since the last fabric reset and not yet answered with SLVERR
-           in stream order, and empties its crossing state. It sees the link reset within 8 clk_fab cycles of the
-           pin's fall. Until then it keeps accepting writes (which are then answered with SLVERR) and may present
-           responses with their normal status. A write whose D2H Data is in flight when the pin falls may be answered
-           with either status, since the host drops all state of a link reset.
+           in stream order, and empties its crossing state. It sees the link reset by the eighth rising clk_fab
+           edge after the pin's fall. Until then it keeps accepting writes (which are then answered with SLVERR)
+           and may present responses with their normal status. A write whose D2H Data the host sampled before the
+           pin fell, or which was in flight then, may be answered with either status, since the host drops all
+           state of a link reset.
            The link side then drops every queued write, so no write accepted before the reset is sent after it, and comes up.
            The fabric side accepts again once it sees the link side up. The block returns H2D Req credits from the first cycle
            after the reset ends and accepts D2H credits in that cycle.
