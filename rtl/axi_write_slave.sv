@@ -114,6 +114,10 @@ module axi_write_slave (
   logic         in_burst;
   logic         first_beat;
   logic         next_beat;
+  logic         last_beat;
+  logic [3:0]   burst_stream;           // stream of the burst in progress
+  logic [3:0]   done_stream;
+  logic         to_store;
   logic         to_queue;
   logic         to_flush;
 
@@ -129,8 +133,9 @@ module axi_write_slave (
   logic [8:0]   slot_demand;
   logic [8:0]   unanswered;
 
+  logic         queue_event;
   logic         flush_event;
-  logic [3:0]   flush_stream;
+  logic [3:0]   event_stream;
 
   logic [7:0]   outstanding [STREAMS];
   logic [7:0]   live [STREAMS];
@@ -299,11 +304,15 @@ module axi_write_slave (
   end
 
   // WRITE ASSEMBLY
-  // Each AW takes the beats up to and including WLAST, and only the first beat is stored.
+  // Each AW takes the beats up to and including WLAST, and only the first beat is stored. The slot is
+  // written with the first beat, but the write enters the queue with its last beat, so a burst cannot
+  // be answered before WLAST.
   assign first_beat = rst_n && !in_burst && aw_head_valid && w_head_valid;
   assign next_beat  = in_burst && w_head_valid;
-  assign to_queue   = first_beat && running;
-  assign to_flush   = first_beat && !running;
+  assign last_beat  = (first_beat || next_beat) && w_head[576];
+  assign to_store   = first_beat && running;
+  assign to_queue   = last_beat && running;
+  assign to_flush   = last_beat && !running;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -315,12 +324,20 @@ module axi_write_slave (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (first_beat) begin
+      burst_stream <= aw_head[49:46];
+    end
+  end
+
+  assign done_stream = in_burst ? burst_stream : aw_head[49:46];
+
   // QUEUE WRITE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       q_wr_en <= 1'b0;
     end else begin
-      q_wr_en <= to_queue;
+      q_wr_en <= to_store;
     end
   end
 
@@ -350,17 +367,19 @@ module axi_write_slave (
     end
   end
 
-  // Writes taken while the link is down are answered with SLVERR and never queued.
+  // Writes completed while the link is down are answered with SLVERR and never queued.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      queue_event <= 1'b0;
       flush_event <= 1'b0;
     end else begin
+      queue_event <= to_queue;
       flush_event <= to_flush;
     end
   end
 
   always_ff @(posedge clk) begin
-    flush_stream <= aw_head[49:46];
+    event_stream <= done_stream;
   end
 
   // PER-STREAM COUNTS
@@ -372,8 +391,8 @@ module axi_write_slave (
     logic delivered;
     logic answered;
 
-    assign queued    = q_wr_en && q_wr_cmd[49:46] == 4'(s);
-    assign flushed   = flush_event && flush_stream == 4'(s);
+    assign queued    = queue_event && event_stream == 4'(s);
+    assign flushed   = flush_event && event_stream == 4'(s);
     assign completed = cpl_valid && cpl_stream == 4'(s);
     assign delivered = deliver && cpl_stream == 4'(s);
     assign answered  = answer && answer_stream == 4'(s);
@@ -401,7 +420,7 @@ module axi_write_slave (
     if (!keep_rst_n || flush_done) begin
       outstanding_total <= 8'd0;
     end else begin
-      outstanding_total <= outstanding_total + {7'd0, q_wr_en} - {7'd0, cpl_valid};
+      outstanding_total <= outstanding_total + {7'd0, queue_event} - {7'd0, cpl_valid};
     end
   end
 
@@ -491,7 +510,7 @@ module axi_write_slave (
   assign drained = aw_count == 2'd0 && !aw_taken && !in_burst;
 
   assign flush_done = state == FLUSH && flush_wait == 3'd7 && link_rst_n && drained && !cpl_valid
-                      && !flush_event && !q_wr_en && live_nonzero == '0;
+                      && !flush_event && !queue_event && live_nonzero == '0;
 
   always_comb begin
     if (!link_rst_n) begin
@@ -524,11 +543,12 @@ module axi_write_slave (
   end
 
   // CHANNEL READY
-  // Both limits count the transfer that the current ready may still take.
+  // Both limits count the transfer that the current ready may still take and the burst still taking beats.
   assign slots_used  = wr_ptr - free_ptr;
-  assign slot_demand = {1'b0, slots_used} + {8'd0, aw_taken} + {7'd0, aw_count} + {8'd0, axi_awready};
-  assign unanswered  = {1'b0, outstanding_total} + {8'd0, aw_taken} + {7'd0, aw_count} + {8'd0, q_wr_en}
-                       + {6'd0, b_count} + {8'd0, axi_bvalid} + {8'd0, axi_awready};
+  assign slot_demand = {1'b0, slots_used} + {8'd0, aw_taken} + {7'd0, aw_count} + {8'd0, in_burst}
+                       + {8'd0, axi_awready};
+  assign unanswered  = {1'b0, outstanding_total} + {8'd0, aw_taken} + {7'd0, aw_count} + {8'd0, in_burst}
+                       + {8'd0, queue_event} + {6'd0, b_count} + {8'd0, axi_bvalid} + {8'd0, axi_awready};
 
   assign aw_room = aw_count_next == 2'd0 || (aw_count_next == 2'd1 && !axi_awready);
   assign w_room  = w_count_next == 2'd0 || (w_count_next == 2'd1 && !axi_wready);
