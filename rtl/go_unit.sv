@@ -567,9 +567,12 @@ module go_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (retire_valid) begin
-      cpl_entries[5*cpl_wr_ptr[6:0] +: 5] <= {retire_slverr, retire_stream};
+  // One write enable per entry keeps every part-select constant.
+  for (genvar e = 0; e < 128; e++) begin : g_cpl_entry
+    always_ff @(posedge clk) begin
+      if (retire_valid && cpl_wr_ptr[6:0] == 7'(e)) begin
+        cpl_entries[5*e +: 5] <= {retire_slverr, retire_stream};
+      end
     end
   end
 
