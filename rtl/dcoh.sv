@@ -1,6 +1,6 @@
 // CXL.cache write-request agent of one x16 port.
 module dcoh #(
-  parameter int TRACKERS    = 64,
+  parameter int TRACKERS    = 48,
   parameter int STREAMS     = 16,
   parameter int SCAN_CHAINS = 8
 ) (
@@ -279,6 +279,7 @@ module dcoh #(
   logic                   cmd_legal;
   logic [6:0]             cmd_slot;
   logic                   release_valid;
+  logic                   release_queued;
   logic [INDEX_BITS-1:0]  release_index;
   logic [STREAM_BITS-1:0] release_stream;
   logic [6:0]             release_slot;
@@ -317,6 +318,8 @@ module dcoh #(
   logic [STREAM_BITS-1:0]          new_error_stream;
   logic [TRACKERS-1:0]             issue_select;
   logic [TRACKERS-1:0]             ready;
+  logic                            new_valid;
+  logic [TRACKERS-1:0]             new_select;
   logic [TRACKERS-1:0]             head;
   logic [TRACKERS-1:0]             settled_head;
   logic [TRACKERS*46-1:0]          address_array;
@@ -369,6 +372,8 @@ module dcoh #(
     .new_error_stream (new_error_stream),
     .issue_select     (issue_select),
     .ready            (ready),
+    .new_valid        (new_valid),
+    .new_select       (new_select),
     .head             (head),
     .settled_head     (settled_head),
     .address_array    (address_array),
@@ -390,6 +395,7 @@ module dcoh #(
     .uqid_array       (uqid_array),
     .poison_array     (poison_array),
     .release_valid    (release_valid),
+    .release_queued   (release_queued),
     .release_index    (release_index),
     .release_stream   (release_stream),
     .bogus            (bogus),
@@ -411,6 +417,8 @@ module dcoh #(
     .clk             (clk_cxl_core),
     .rst_n           (cxl_rst_n),
     .ready           (ready),
+    .new_valid       (new_valid),
+    .new_select      (new_select),
     .head            (settled_head),
     .address_array   (address_array),
     .opcode_array    (opcode_array),
@@ -474,6 +482,7 @@ module dcoh #(
     .go_error0         (go_error0),
     .go_error1         (go_error1),
     .release_valid     (release_valid),
+    .release_queued    (release_queued),
     .release_index     (release_index),
     .release_stream    (release_stream),
     .release_slot      (release_slot),

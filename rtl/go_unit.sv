@@ -47,6 +47,7 @@ module go_unit #(
   output logic                            go_error0,
   output logic                            go_error1,
   output logic                            release_valid,
+  output logic                            release_queued,
   output logic [INDEX_BITS-1:0]           release_index,
   output logic [STREAM_BITS-1:0]          release_stream,
   output logic [6:0]                      release_slot,
@@ -130,6 +131,10 @@ module go_unit #(
   entry_t                 candidate;
   logic                   candidate_valid;
   logic                   release_from_order;
+  logic                   release_direct;
+  entry_t                 direct;
+  logic [6:0]             go_slot      [2];
+  logic [STREAM_BITS-1:0] go_stream    [2];
 
   logic [TRACKERS-1:0]    succession;
   logic                   go_head      [2];
@@ -137,7 +142,7 @@ module go_unit #(
 
   logic                   credit_in;
   logic [7:0]             credits;
-  logic [7:0]             credits_next;
+  logic [7:0]             credits_kept;
   logic                   credit_ok;
   logic                   bogus_any;
   logic                   data_send;
@@ -215,8 +220,9 @@ module go_unit #(
 
   // RELEASE
   // Entrants of the last cycle wait in their own registers and join the queue behind its kept entries. The release
-  // candidate is the queue head, or the first waiting entrant when the queue is empty. It leaves when the data
-  // channel holds a credit and no bogus answer waits. An error entry sends no data and needs neither.
+  // candidate is the queue head, or the first waiting entrant when the queue is empty, or else the GO on slot 0. It
+  // leaves when the data channel holds a credit and no bogus answer waits. An error entry sends no data and needs
+  // neither.
   assign waiting[0]       = staged[0];
   assign waiting[1]       = staged[1];
   assign waiting[2]       = staged[2];
@@ -243,14 +249,31 @@ module go_unit #(
           candidate = candidate | waiting[k];
         end
       end
+      if (!(|waiting_valid)) begin
+        candidate = direct;
+      end
     end
   end
 
   assign bogus_any          = unexpected_any || bogus_pending;
   assign candidate_valid    = order_valid[0] || |waiting_valid;
-  assign release_valid      = candidate_valid && !candidate.dead && (candidate.error || (credit_ok && !bogus_any));
-  assign release_from_order = release_valid && order_valid[0];
-  assign release_waiting    = first_waiting & {SOURCES{release_valid && !order_valid[0]}};
+  assign release_queued     = candidate_valid && !candidate.dead && (candidate.error || (credit_ok && !bogus_any));
+  assign release_valid      = release_queued || release_direct;
+  assign release_from_order = release_queued && order_valid[0];
+  assign release_waiting    = first_waiting & {SOURCES{release_queued && !order_valid[0]}};
+
+  // DIRECT RELEASE
+  // With nothing eligible and no hit marked, a stream head's GO on slot 0 is released in the cycle that takes it.
+  // A hit blocks this path, so the tracker's hit logic needs only the queued release.
+  assign release_direct = !candidate_valid && !hit_valid && credit_ok && !bogus_any
+                          && |(take[0] & ~snooped & head);
+
+  assign direct.index  = rsp_cqid[0][INDEX_BITS-1:0];
+  assign direct.slot   = go_slot[0];
+  assign direct.stream = go_stream[0];
+  assign direct.error  = 1'b0;
+  assign direct.slverr = is_err[0];
+  assign direct.dead   = 1'b0;
 
   // SNOOPED ENTRIES
   // An entry whose tracker a snoop hits is marked dead, unless it is released in this cycle: its data then reaches
@@ -277,29 +300,31 @@ module go_unit #(
   // ENTRANTS
   // A tracker becomes eligible when it is its stream head and holds a GO: by a GO on either slot, or by its
   // predecessor leaving. Within one cycle that is also the age order, and a new error head comes last.
+  // The fields are selected by the CQID alone, without the tracker states, because a direct release sends them
+  // on to the read address and the successor compare in the same cycle.
   for (genvar k = 0; k < 2; k++) begin : g_go_entrant
     logic [TRACKERS-1:0]    fresh;
-    logic [6:0]             slot_mux;
-    logic [STREAM_BITS-1:0] stream_mux;
+    logic [TRACKERS-1:0]    addressed;
 
     assign fresh = take[k] & ~snooped & ~hit_mark;
 
     always_comb begin
-      slot_mux   = '0;
-      stream_mux = '0;
+      go_slot[k]   = '0;
+      go_stream[k] = '0;
       for (int t = 0; t < TRACKERS; t++) begin
-        slot_mux   = slot_mux | (take[k][t] ? slot_array[7*t +: 7] : '0);
-        stream_mux = stream_mux | (take[k][t] ? stream_array[STREAM_BITS*t +: STREAM_BITS] : '0);
+        addressed[t] = rsp_cqid[k] == 12'(t);
+        go_slot[k]   = go_slot[k] | (addressed[t] ? slot_array[7*t +: 7] : '0);
+        go_stream[k] = go_stream[k] | (addressed[t] ? stream_array[STREAM_BITS*t +: STREAM_BITS] : '0);
       end
     end
 
     assign go_head[k]   = |(fresh & head);
-    assign go_second[k] = |(fresh & second) && stream_mux == candidate.stream;
-    assign enter[k]     = go_head[k] || (go_second[k] && release_valid);
+    assign go_second[k] = |(fresh & second) && go_stream[k] == candidate.stream;
+    assign enter[k]     = (go_head[k] && !(k == 0 && release_direct)) || (go_second[k] && release_valid);
 
     assign entrant[k].index  = rsp_cqid[k][INDEX_BITS-1:0];
-    assign entrant[k].slot   = slot_mux;
-    assign entrant[k].stream = stream_mux;
+    assign entrant[k].slot   = go_slot[k];
+    assign entrant[k].stream = go_stream[k];
     assign entrant[k].error  = 1'b0;
     assign entrant[k].slverr = is_err[k];
     assign entrant[k].dead   = 1'b0;
@@ -458,16 +483,20 @@ module go_unit #(
 
   assign data_send = (bogus_any && credit_ok) || data_read;
 
-  // The counter and its nonzero flag are both registers, so the release decision starts from flops.
-  assign credits_next = credits + 8'(credit_in) - 8'(data_send);
+  // The counter and its nonzero flag are both registers, so the release decision starts from flops. Both results
+  // are formed ahead of the send, which only selects one.
+  assign credits_kept = credits + 8'(credit_in);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits   <= '0;
       credit_ok <= 1'b0;
+    end else if (data_send) begin
+      credits   <= credits_kept - 1'b1;
+      credit_ok <= credits_kept > 8'd1;
     end else begin
-      credits   <= credits_next;
-      credit_ok <= credits_next != '0;
+      credits   <= credits_kept;
+      credit_ok <= credits_kept != '0;
     end
   end
 

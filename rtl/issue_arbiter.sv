@@ -7,6 +7,8 @@ module issue_arbiter #(
   input  logic                   rst_n,
 
   input  logic [TRACKERS-1:0]    ready,
+  input  logic                   new_valid,
+  input  logic [TRACKERS-1:0]    new_select,
   input  logic [TRACKERS-1:0]    head,
   input  logic [TRACKERS*46-1:0] address_array,
   input  logic [TRACKERS-1:0]    opcode_array,
@@ -33,6 +35,7 @@ module issue_arbiter #(
   logic [TRACKERS-1:0]   pool_below;
   logic [TRACKERS-1:0]   pick;
   logic                  issue_valid;
+  logic                  new_pick;
   logic [TRACKERS-1:0]   field_select;
   logic [TRACKERS-1:0]   select_below;
   logic [45:0]           address_mux;
@@ -75,6 +78,10 @@ module issue_arbiter #(
     pick = pool & ~pool_below;
   end
 
+  // A tracker in its allocation cycle is picked only when no older one is ready, and only while two credits are
+  // left, since it has no head flag yet.
+  assign new_pick = new_valid && credits_many && !(|candidates);
+
   // A second copy of the pick drives only the field mux, which has a load on every address bit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,9 +89,9 @@ module issue_arbiter #(
       field_select <= '0;
       issue_valid  <= 1'b0;
     end else begin
-      issue_select <= pick;
-      field_select <= pick;
-      issue_valid  <= |candidates;
+      issue_select <= new_pick ? new_select : pick;
+      field_select <= new_pick ? new_select : pick;
+      issue_valid  <= |candidates || new_pick;
     end
   end
 

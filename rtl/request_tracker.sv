@@ -26,6 +26,8 @@ module request_tracker #(
   // ISSUE
   input  logic [TRACKERS-1:0]             issue_select,
   output logic [TRACKERS-1:0]             ready,
+  output logic                            new_valid,
+  output logic [TRACKERS-1:0]             new_select,
   output logic [TRACKERS-1:0]             head,
   output logic [TRACKERS-1:0]             settled_head,
   output logic [TRACKERS*46-1:0]          address_array,
@@ -51,6 +53,7 @@ module request_tracker #(
 
   // RELEASE AND BOGUS ANSWERS
   input  logic                            release_valid,
+  input  logic                            release_queued,
   input  logic [INDEX_BITS-1:0]           release_index,
   input  logic [STREAM_BITS-1:0]          release_stream,
   output logic [TRACKERS-1:0]             bogus,
@@ -104,6 +107,7 @@ module request_tracker #(
   logic [TRACKERS-1:0]    match;
   logic [TRACKERS-1:0]    match_q;
   logic                   matched;        // the tracker allocated last cycle matched a flagged one
+  logic [TRACKERS-1:0]    same_line;
   logic [INDEX_BITS-1:0]  allocated_index;
   logic [INDEX_BITS-1:0]  match_index;
   logic                   match_wake;
@@ -168,7 +172,8 @@ module request_tracker #(
   // predecessor was released at the edge that allocated it.
   always_comb begin
     for (int t = 0; t < TRACKERS; t++) begin
-      match[t] = last[t] && !retire[t] && address[t] == cmd_address[46*(t/GROUP) +: 46];
+      same_line[t] = address[t] == cmd_address[46*(t/GROUP) +: 46];
+      match[t]     = last[t] && !retire[t] && same_line[t];
     end
   end
 
@@ -184,6 +189,11 @@ module request_tracker #(
     match_q         <= match;
     allocated_index <= alloc_index;
   end
+
+  // A legal command that matches no flagged tracker may be issued in the cycle that allocates it. The retiring
+  // trackers still count here, which keeps the release register off the issue path.
+  assign new_valid  = alloc_take && cmd_legal && !(|(last & same_line));
+  assign new_select = alloc_select;
 
   always_comb begin
     match_index = '0;
@@ -268,8 +278,9 @@ module request_tracker #(
     released_stream <= release_stream;
   end
 
+  // A release straight from a GO slot never happens while a hit is marked, so only queued releases count here.
   assign hit_retiring = released_valid && released_index == mark_index;
-  assign hit_released = release_valid && release_index == mark_index;
+  assign hit_released = release_queued && release_index == mark_index;
 
   // SNOOP COMPARE
   // The hit is taken against the state before the compare cycle, so a request issued in that cycle is not hit.
