@@ -13,7 +13,7 @@ Conventions
   sampling edge.
 * Every input except ``axi_bready`` is registered before any logic, and every output comes from a flop.
 * Line addresses are 46 bits: byte address bits 51 to 6.
-* ``TRACKERS`` is 64. CQID is 12 bits and carries the tracker index in bits 5 to 0, with bits 11 to 6 zero.
+* ``TRACKERS`` is 48. CQID is 12 bits and carries the tracker index in bits 5 to 0, with bits 11 to 6 zero.
 * "Reset" of a domain means its pin is low. A domain is *in reset* from the falling edge of its pin until its synchronised
   reset has been released.
 
@@ -183,7 +183,7 @@ stream head (its predecessor has been released), and no older eligible line and 
 latest, 4 cycles pin to pin, inside the architecture's bound of 5.
 
 Bogus answers. A GO_WritePull or GO_ERR_WritePull that names no tracker waiting for one is unexpected: a CQID with nonzero upper
-bits, an index of 64 or more, a free tracker, a tracker that has not sent its request, or a tracker that already has a GO. It is
+bits, an index of 48 or more, a free tracker, a tracker that has not sent its request, or a tracker that already has a GO. It is
 answered with one D2H Data carrying its UQID and ``bogus`` 1, and counted in UNEXPECTED_RSP. When both slots of one cycle name
 the same tracker, slot 0 is the GO and slot 1 is unexpected. Other opcodes are ignored and counted. Up to 8 unexpected GOs wait
 for their answers; more are counted and dropped. Bogus answers go ahead of releases of lines. An error write needs no credit, so it is released in its turn even while
@@ -207,13 +207,13 @@ Throughput
 ~~~~~~~~~~
 
 With the GO latency L (D2H Req sampled by the host to GO_WritePull sampled by the block) and credits always present, the block
-sustains one line per clk_fab cycle (64 GB/s) for L up to 64 cycles. Beyond that, it sustains about 64 / (L + 5) lines per
-clk_cxl cycle. Writes to one line are serialised: one per about L + 5 cycles.
+sustains one line per clk_fab cycle (64 GB/s) for L up to 48 cycles. Beyond that, it sustains about 48 / (L + 4) lines per
+clk_cxl cycle. Writes to one line are serialised: one per about L + 4 cycles.
 
 Host assumptions
 ~~~~~~~~~~~~~~~~
 
-* The host returns D2H Req credits and sends GOs without waiting for the data of other requests, with up to 64 pulls open.
+* The host returns D2H Req credits and sends GOs without waiting for the data of other requests, with up to 48 pulls open.
 * The host drops the payload of a D2H Data with ``bogus`` set. The block uses Bogus on ItoMWr and WrCur pulls after a snoop.
 * A write completes once the host stops snooping its line. A host that snoops a line in every window between request and GO
   replays that write for as long as it does so.
@@ -264,7 +264,7 @@ Link-side counters reach the ring as snapshots, taken again every few clk_ring c
 =======  ==============  ====  ==========  ======================================================================
 address  name            type  reset       content
 =======  ==============  ====  ==========  ======================================================================
-0x00     ID              RO    0xDC010040  bits 31 to 16 block code, 15 to 8 version, 7 to 0 TRACKERS
+0x00     ID              RO    0xDC010030  bits 31 to 16 block code, 15 to 8 version, 7 to 0 TRACKERS
 0x01     STREAM_EN       RW    0x0000FFFF  bit k enables stream k
 0x02     STATUS          RO    0           bit 0 link side up; bits 15 to 8 trackers in use
 0x03     LINES_SENT      RO    0           D2H Data messages with real data
