@@ -9,8 +9,13 @@ then revised, and the Beaver-DCOH specification is the revised plan.
 A second read of the revised plan found R24 to R27. Working the reset cases through for the specification found R28. Its
 fix is written there, and has not yet had a read of its own.
 
-The last column names the test or run that covers each row. Tests are named by their run names. Their results are recorded
-in the run table, not here.
+After trial synthesis the link pipeline was changed: 48 trackers, the release of a lone stream head in the cycle its GO is
+taken, and the issue of a new command in its allocation cycle. That change has not had a review read of its own, and the
+pipeline model does not cover it.
+
+The last column names what covers each row: a testbench run (``+test=NAME``), a protocol model with its fault run, a
+script of the flow or a sign-off check. Results are in the run records, not here. Where no test covers a case, the row
+says so.
 
 .. list-table::
    :header-rows: 1
@@ -26,73 +31,77 @@ in the run table, not here.
        bits change at once. The fabric side can sample a wrong pointer such as 122 and overwrite unread lines.
      - serious
      - ``free_ptr`` walks a read-done vector one slot per link cycle, so its Gray code changes one bit at a time.
-     - assertion on every crossing Gray value in every test; test=go_cases with the oldest GO returned last and the queue
-       full
+     - test=order reads slots out of order, with GOs returned newest first and the queue filled to at least 120
+       writes. No test covers the one-bit change of the Gray code itself: no testbench assertion watches it, and a
+       zero-delay simulation cannot show the hazard
    * - R2
      - A stream's only tracker is released in the cycle in which a new tracker joins the stream. The head becomes empty,
        the new tracker never becomes head, and the block hangs within 128 writes.
      - serious
      - The joining tracker becomes head in that case.
-     - pipeline model (every allocated tracker is released); test=random with one stream's write spacing swept around the
-       tracker's busy time
+     - pipeline model, every allocated tracker released (fault run pipeline-1); test=rate with one stream's write spacing
+       swept from 6 to 30 fabric cycles
    * - R3
      - Three writes to one line. The third matches two trackers, waits on the older only, and can be issued ahead of the
        second. A write allocated in the cycle in which its predecessor frees waits for ever.
      - serious
      - A "last" flag per line, so a new write matches and waits on at most one tracker. A write that matches a tracker
        released in the same cycle is woken by the registered release one edge later.
-     - pipeline model with three trackers on one line; test=same_line with three and four writes to one line and GOs
-       reversed; assertion of one outstanding request per line
+     - pipeline model with three trackers on one line (fault run pipeline-2); test=order with three and four writes to
+       one line and GOs reversed, and a second write at every offset around the first one's GO; the reference model's
+       check of one outstanding request per line in every run
    * - R4
      - BREADY low for 300 writes of one stream wraps an 8-bit completion counter and loses 256 responses. SLVERR writes
        had no place in stream order.
      - serious
      - Error entries pass through the queue and complete in stream order. Completions return through a two-clock FIFO of
        ``{stream, status}`` (its size was revised by R27).
-     - test=bready; test=illegal with legal and illegal writes interleaved on one ID
+     - test=bresp, 300 writes on one stream with BREADY low and one in ten illegal, then random BREADY
    * - R5
      - GOs for four stream heads within two cycles, or a round-robin release, push a head's data to six or more cycles
        after its GO.
      - serious
      - Release the eligible head whose GO came first. The specification states the exact condition of the bound.
-     - latency assertion in every test; test=go_cases with the four-head burst
+     - the reference model's latency check in every run; test=go with the four-head burst
    * - R6
      - An AW with AWLEN 1, then a legal write. Pairing one AW with one W beat gives the legal write the burst's second
        beat, and every later write is one beat off.
      - serious
      - Each AW takes beats up to WLAST. A legal write needs WLAST on its single beat.
-     - test=illegal with AWLEN 1 and 255 between legal writes, W leading and lagging AW
+     - test=axi with AWLEN 1 and 255 and two-beat writes between legal writes, W leading and lagging AW
    * - R7
      - With BREADY registered, the slave cannot tell whether B was taken at the last edge, so a response is sent twice or
        lost.
      - serious
      - BREADY drives the load enable of the B output register directly. It is the one input without a register.
-     - test=bready with AXI protocol assertions and random BREADY
+     - test=axi with random BREADY; the reference model's AXI handshake checks in every run
    * - R8
      - Stream head T1 waits for a D2H Req credit while T2 of the same stream holds the last one. A host that returns
        credits only when data arrives deadlocks, because T2's data waits for T1.
      - serious
      - The last D2H Req credit is kept for a stream head. The interface states the host assumption.
-     - message model with a host that returns credits only on data; test=credits with a single credit
+     - message model with a host that returns credits only on data (fault runs message-1 and pipeline-5);
+       test=credits with one D2H Req credit returned only with data
    * - R9
      - At L = 72 the first throughput law (TRACKERS / L) promised 0.889 lines per cycle, while the pipeline gives about
        64 / 77 = 0.83.
      - serious
-     - The law counts the tracker's whole busy time, TRACKERS / (L + overhead), with L in link cycles pin to pin.
-     - test=workload at L = 64, 72, 96 and 128
+     - The law counts the tracker's whole busy time, TRACKERS / (L + 4) as built, with L in link cycles pin to pin.
+     - test=workload at L = 48; test=rate at L = 72, 96 and 128
    * - R10
      - A 0.7 ns pulse on rst_cxl_n is caught by the link side and missed by the fabric side, which keeps ``wr_ptr`` while
        the link side reads old slots again.
      - serious
      - Reset synchronisers assert asynchronously. The specification gives a minimum pulse width.
-     - test=reset_cxl with short pulses at several phases in mid-traffic
+     - test=reset_link with 16 ns pulses at six phases in mid-traffic, then one 0.7 ns pulse
    * - R11
      - Two ring writes to STREAM_EN, then rst_fab_n alone. The fabric's copy resets to all enabled with no new toggle, and
        a write to a disabled stream reaches the host.
      - serious
      - One synchroniser per enable bit. State that describes writes in flight survives a fabric reset. AWREADY stays low
        for three cycles after the reset.
-     - test=reset_fab and test=reset_ring, each reset alone in mid-traffic with an access in the first cycle after it
+     - test=reset_fab with two STREAM_EN writes, a fabric reset and writes to the disabled streams at once; test=ring
+       with a ring reset in mid-traffic and frames and writes just after it
    * - R12
      - A snoop hits a tracker released one cycle earlier whose data is still in the pipeline. Read literally, "before its
        data has left" would replay it.
@@ -100,71 +109,73 @@ in the run table, not here.
      - No design change. The release cycle is the ordering point, because a released line cannot be recalled without
        breaking stream order, and a CXL host does not snoop a line whose pull is outstanding. The specification and the
        interface define "left" this way.
-     - test=snoop with snoops from one cycle before to three cycles after a head's release
+     - test=snoop with snoops from six edges before to eight after a lone write's GO, and up to one edge before the GO
    * - R13
      - A host that snoops a line in every window between issue and GO replays that tracker for ever and stalls its
        stream.
      - minor
      - The host assumption is stated. The model checks that the write completes once snoops to the line stop.
-     - message model liveness property
+     - message and pipeline model liveness property
    * - R14
      - With test_mode fixed by case analysis, the controller's clock gate passes no edge in the flow's timer. A gate test
        enable tied to scan_en would add a third capture pulse.
      - minor
      - The flow's constraints leave test_mode and scan_en free. Gate test enables are tied low.
-     - CI unconstrained-endpoint check; capture-pulse simulation of the routed netlist
+     - constraint check of the CI layout run, which fails on an unconstrained endpoint; capture-pulse simulation of the
+       netlist (``make capture-pulses``)
    * - R15
      - One scan_in and scan_out pair cannot carry chains of three domains without mixing them.
      - minor
      - ``scan_in[N-1:0]`` and ``scan_out[N-1:0]``, at least one chain per domain.
-     - CI floorplan and scan check; shift simulation through every chain
+     - CI floorplan and scan check (``make checks``); shift simulation through every chain (``make scan-shift``)
    * - R16
      - With no D2H Data or D2H Rsp credit for 20 cycles, the release and snoop pipelines have nowhere to put their
        messages.
      - serious
      - Credits on every D2H channel. Releases and responses wait for a credit. The block returns H2D Req credits.
-     - test=credits with random credits and with credits withheld for 100 cycles
+     - test=credits with random credits on all three channels, then each channel withheld for 100 cycles
    * - R17
      - GO_ERR_WritePull, which CXL allows for both opcodes, would hang the stream or answer OKAY for a write that the host
        dropped.
      - minor
      - Send the data and complete with SLVERR.
-     - test=go_cases
+     - test=go with GO_ERR_WritePull on directed writes and on a quarter of random GOs
    * - R18
      - One write in four to the same line cuts throughput to a small fraction, and the interface did not say so.
      - minor
      - The interface states the condition and the rate for one line.
-     - test=same_line
+     - test=rate with 24 writes to one line
    * - R19
      - The link region starts near 60% while the die averages 52%, and rows shorter than 14 um beside a macro get no taps.
      - minor
      - Macros as far west as the fabric logic allows, region densities derived, short rows blocked.
-     - density and overflow report at the first global route; CI floorplan check
+     - region density report (``make checks``); run record First placement at full size
    * - R20
      - A 40 ps macro clock lead shrinks to about 8 ps at the fast corner after OCV, against the SRAM's 50 ps hold at every
        corner.
      - serious
      - A modest lead, and hold cells in the pin channels with room reserved for them.
-     - sign-off hold at the fast corner on every macro input in every mode
+     - memory input hold reports after the clock trees in all three modes (``make cts``); sign-off hold at the fast
+       corner
    * - R21
      - 30 mW of SRAM in 2,810 um2, fed at single points on a 40 um pitch, gives 3.1 to 6.2% static drop.
      - serious
      - Each feed joins 16 um of the M9 strap below it, one column of feeds over the macros, denser M5 and M7 straps there.
-     - sign-off ir with the chosen feed points
+     - sign-off IR check with the feed points of the final layout (``make bumps``)
    * - R22
      - The controller's gate and mux take about 100 to 130 ps, not the 60 ps budgeted, so LVT trees reach about 405 ps
        against 350.
      - serious
      - SLVT gate and NAND-NAND mux, a repeater at each clock pin, tree caps of 200 ps (clk_cxl) and 170 ps (clk_fab) on
        M5 to M7.
-     - clock-tree trial at placement, from each pin at the slow corner with derates in func and capture; skew and
-       insertion script after routing
+     - clock-tree trial in the run record First placement at full size; clock reports after the trees in func and
+       capture (``make cts``)
    * - R23
      - CXL defines Bogus for evict data only, so a host's treatment of a bogus answer to an ItoMWr or WrCur pull is
        undefined.
      - minor
      - The assumption is stated. The tracker keeps its first UQID until the bogus answer has left.
-     - message model; test=snoop
+     - message model; test=snoop, whose bogus answers the reference model checks
    * - R24
      - After a link reset alone, the link side restarts with cleared pointers against the ``wr_ptr`` that the fabric kept,
        and issues writes accepted before the reset again, which the host no longer expects.
@@ -172,14 +183,15 @@ in the run table, not here.
      - Link handshake. The link side waits for the fabric side's flush, takes ``wr_ptr`` as its read and free pointers,
        which drops the old entries, and only then reads the queue. The fabric side accepts only after the link side is
        up.
-     - test=reset_cxl
+     - test=reset_link, a link reset with 100 writes unanswered, GOs withheld and BREADY low
    * - R25
      - A legal write to line X, an error write to X, then a legal write to X. If the error entry takes the "last" flag,
        the third write waits on it, the error entry frees at its stream head without regard to the first write, and the
        third write is issued while the first is still outstanding.
      - serious
      - Error entries take no part in the same-line compare.
-     - test=illegal and test=same_line with error writes interleaved among writes to one line
+     - test=order with an illegal write to a line between two legal writes to it, for three kinds of illegal write;
+       message model (fault run message-2)
    * - R26
      - rst_fab_n falls between two clock edges. With asynchronous assertion the accept logic clears in mid-cycle while
        ``wr_ptr``, which the fabric reset keeps, still takes the update computed before. The pointer then passes a slot
@@ -187,17 +199,20 @@ in the run table, not here.
      - serious
      - All logic sees each reset through one more register and uses it synchronously. Kept state is written only from
        single decision flops.
-     - test=reset_fab and test=reset_cxl with resets at every phase of an accept
+     - test=reset_fab with the fabric reset falling at 21 phases of clk_fab while writes stream in; test=reset_link at
+       six phases of clk_cxl
    * - R27
      - BREADY held low. A 16-entry completion FIFO either loses responses or, if a full FIFO stalls release, holds a stream
        head's data beyond the 5-cycle bound.
      - serious
      - 128 entries and at most 128 unanswered writes, so the FIFO cannot fill and never holds back a release.
-     - test=bready with BREADY low for 300 writes; assertion that the FIFO never overflows
+     - test=bresp with 128 writes in flight on all streams and BREADY low, every line sent before BREADY rises. No
+       assertion watches the FIFO's fill level, but the reference model fails a run with more than 128 writes
+       unanswered
    * - R28
      - A fabric reset alone that put the fabric side of the link handshake back into its flush state would clear the
        outstanding counts and discard the FIFO while completions of queued writes are still on their way. Those would then
        be given to new writes.
      - serious
      - The handshake state is kept through a fabric reset alone and cleared only when both domains are in reset.
-     - test=reset_fab with writes still in the queue and completions pending
+     - test=reset_fab, a fabric reset with 100 writes unsent and their completions still to come, then new writes

@@ -18,5 +18,7 @@ Beaver-DCOH is the CXL.cache write-request agent of one x16 port, implemented as
      - the review table, each failing case with its fix and the test or run that covers it
    * - Beaver-DCOH integration notes
      - pins, clocks, resets, test, ring, keep-out, power and the hand-off views for the chip
+   * - Protocol models
+     - the Murphi models of the snoop, GO and replay rules, their results, decisions and what they leave out
 
-Run records and the table of runs are kept in runs/.
+The protocol model notes are kept beside the models in model/, and the run records in runs/.

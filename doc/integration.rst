@@ -1,10 +1,13 @@
 Beaver-DCOH integration notes
 =============================
 
-Beaver-DCOH is a hard block of about 100 x 201 um in ASAP7, one per x16 CXL port. It sits between the accelerator fabric on
+Beaver-DCOH is a hard block of about 105 x 210 um in ASAP7, one per x16 CXL port. It sits between the accelerator fabric on
 its west edge and the CXL link layer on its east edge, with the register ring and the test controls on its north edge. The
 fabric clock PLL sits in a 24 x 24 um keep-out at the block's southwest corner. The Beaver-DCOH interface specifies what is
 seen at the ports and registers, and these notes cover what the chip needs to place, clock, power and test the block.
+
+The outline is derived from the synthesised netlist at 48 trackers, 104.76 x 209.52 um (Beaver-DCOH specification,
+Floorplan), and is fixed at RTL freeze. The outline of each placed and routed run is in the run records.
 
 Pins
 ----
@@ -89,9 +92,10 @@ what each reset shows at the ports are in the Beaver-DCOH interface (Resets).
   domain keeps through the other's reset is cleared only then.
 * A fabric reset alone leaves the link side working. Writes already accepted still go to the host, and their responses are
   dropped. The fabric master must be reset with the block, as AXI requires.
-* A link reset alone is answered on B with SLVERR for every write still open. The block accepts writes again only after the
-  fabric has taken those responses and both sides have gone through the link handshake. If the fabric holds BREADY low, the
-  link side stays down until it releases it.
+* A link reset alone is answered on B with SLVERR for every write still open. The fabric side sees the reset within eight
+  clk_fab edges of the pin's fall, so a write whose data the host already had, or which was in flight, may still be
+  answered OKAY. The block accepts writes again only after the fabric has taken the SLVERR responses and both sides have
+  gone through the link handshake. If the fabric holds BREADY low, the link side stays down until it releases it.
 * The link layer must send no H2D Rsp for requests made before a link reset.
 
 Test
@@ -146,11 +150,11 @@ Power
 * Supplies are VDD and VSS. The block's grid runs from M1 to M9, M8 and M9 carry power only, and the chip connects to the
   block's M9 straps.
 * The chip must feed each rail on M9 at points on a 40 um pitch, each point joining about 16 um of strap, with one column of
-  points over the SRAM columns (about 34 um from the block's west edge in the planned floorplan). Sign-off of the block's IR
+  points over the SRAM columns (which span about 19 to 36 um from the block's west edge in the derived floorplan). Sign-off of the block's IR
   drop assumes these feed points.
 * The whole drop limit of 3% per rail is spent inside the block, measured from the feed points. Drop in the chip's grid up to
   those points must be budgeted by the chip.
-* Each SRAM is taken as 3 mW. The power of the block at the workload's activity is recorded in the run table.
+* Each SRAM is taken as 3 mW. The power of the block at the workload's activity is recorded in the run records.
 
 Memories
 --------

@@ -208,7 +208,7 @@ Throughput
 
 With the GO latency L (D2H Req sampled by the host to GO_WritePull sampled by the block) and credits always present, the block
 sustains one line per clk_fab cycle (64 GB/s) for L up to 48 cycles. Beyond that, it sustains about 48 / (L + 4) lines per
-clk_cxl cycle. Writes to one line are serialised: one per about L + 4 cycles.
+clk_cxl cycle. Writes to one line are serialised: one per about L + 5 cycles.
 
 Host assumptions
 ~~~~~~~~~~~~~~~~

@@ -27,7 +27,7 @@ Units
    * - request_tracker
      - u_tracker
      - clk_cxl
-     - 64 trackers, allocation, same-line order, stream lists, snoop compare
+     - 48 trackers, allocation, same-line order, stream position, snoop compare
    * - issue_arbiter
      - u_issue
      - clk_cxl
@@ -62,8 +62,10 @@ Units
      - line data and command queue
 
 The queue's read side and the link handshake sit on the link clock beside the tracker. The number of trackers is the
-parameter ``TRACKERS``. It is 64, inside the accepted range of 48 to 80, and the first synthesis records how its cell count
-compares with the planned 48,000 in the run table. CQID carries the tracker index in its low six bits.
+parameter ``TRACKERS``, which is 48. Trial synthesis at 48, 56 and 64 put 48 nearest the planned 48,000 cells, and once a
+lone stream head could be released in its GO cycle and a new command issued in its allocation cycle, 48 trackers kept up
+with the fabric at a GO latency of 48 (run record Trial synthesis and the tracker count). CQID carries the tracker index
+in its low six bits.
 
 Fabric side
 -----------
@@ -72,13 +74,15 @@ AXI inputs are registered at the west edge. AWREADY and WREADY come from flops, 
 Each AW takes W beats up to and including the next beat with WLAST, so a burst of any length consumes its own beats and the
 next write pairs with the right beat. One write is accepted per fabric cycle when both channels keep up.
 
-An accepted write goes into slot ``wr_ptr`` of the data buffer (eight SRAMs of 64 bits) and of the command queue (two SRAMs,
-one 128-bit entry), and ``wr_ptr`` then advances. The line is written for every accepted write, legal or not. The fabric side
-does not judge legality. It records each condition as a bit of the command word, and the link side combines them. This keeps
-the 64-input strobe AND off the one-cycle accept path.
+A write's first beat is written into slot ``wr_ptr`` of the data buffer (eight SRAMs of 64 bits) and of the command queue
+(two SRAMs, one 128-bit entry). The write enters the queue, and ``wr_ptr`` advances, with the beat that carries WLAST, so a
+burst is never answered before its last beat. Later beats of a burst are dropped. The line is written for every accepted
+write, legal or not. The fabric side does not judge legality. It records each condition as a bit of the command word, and
+the link side combines them. This keeps the 64-input strobe AND off the one-cycle accept path.
 
 ``axi_awready`` is asserted only when the fabric side is running (see `Link handshake`_), fewer than 128 writes are
-unanswered, and the queue has a free slot (``wr_ptr`` minus the synchronised ``free_ptr`` is below 128).
+unanswered, and the queue has a free slot (``wr_ptr`` minus the synchronised ``free_ptr`` is below 128). Both limits count
+a burst that is still taking beats.
 
 B responses come from the completion FIFO (see `Completion FIFO`_). BREADY is the one input that reaches logic before a flop.
 It drives the load enable of the B output register directly, because a registered BREADY cannot tell whether the response
@@ -148,9 +152,16 @@ the cycle before edge q, when the synchronised ``wr_ptr`` shows an unread slot, 
    * - q+1
      - command register loaded, with legality judged on the way in
    * - q+2
-     - tracker written (allocation, same-line compare, stream position)
+     - tracker written (allocation, same-line compare, stream position), and the issue pick registered when the
+       command is issued in its allocation cycle
    * - q+3
-     - D2H Req output register loaded (issue)
+     - D2H Req output register loaded
+   * - q+4
+     - host samples D2H Req
+
+A command is issued in its allocation cycle when it is legal, matches no flagged tracker of its line (a flagged tracker
+that retires in that cycle still counts), no older tracker is ready, and two D2H Req credits are held. Otherwise it
+becomes ready at q+2, and the pick is registered at q+3 at the earliest, with the host sampling the request at q+5.
 
 The command register holds its entry while no tracker is free. The next command then waits in the SRAM's own output
 register, which holds while no read is issued, and no further read is made.
@@ -167,9 +178,12 @@ Error entries take no part in the compare. They neither take the flag nor wait, 
 would free at its stream head with no regard to the line, and release a later write to that line while an older one is
 still outstanding.
 
-A tracker released at edge *r* has its line loaded into the D2H Data output register at *r* + 1. Its waiter is woken at
-*r* + 1 and its request is loaded into the D2H Req output register at *r* + 2 at the earliest, one edge after the data. At
-most one request per line is outstanding, and writes to one line reach the host in acceptance order.
+A tracker released at edge *r* (the edge at which the data SRAMs sample its read) has its line loaded into the D2H Data
+output register at *r* + 1, and the host samples it at *r* + 2. Its waiter is woken at *r* + 1, its pick is registered at
+*r* + 2, and the host samples its request at *r* + 4 at the earliest, two edges after the data. A new command to that line
+arriving around the release is held to the same edges: it either waits on the released tracker or, seeing the retiring
+flag, is kept off the allocation-cycle issue. At most one request per line is outstanding, and writes to one line reach
+the host in acceptance order.
 
 Stream order
 ~~~~~~~~~~~~
@@ -183,10 +197,12 @@ one. A stream's only tracker released in that cycle therefore leaves the new one
 Issue and credits
 ~~~~~~~~~~~~~~~~~
 
-The issue arbiter picks one ready tracker per cycle, round robin over the ready vector without regard to stream, and loads the
-D2H Req output register when a D2H Req credit is held. The last credit is kept for a tracker that is the head of its stream.
-A stream head can then always be sent, even with a host that returns credits only when data arrives. Every D2H channel has
-its own credit counter (eight bits), and the snoop unit returns H2D Req credits as its response queue drains.
+The issue arbiter picks one ready tracker per cycle, round robin over the ready vector without regard to stream, when a D2H
+Req credit is held. The pick is registered, and the D2H Req output register is loaded from it at the next edge. The last
+credit is kept for a tracker that is the head of its stream. A stream head can then always be sent, even with a host that
+returns credits only when data arrives. A command in its allocation cycle has no head flag yet, so the arbiter picks it
+there only while two credits are held, and only when no older tracker is ready. Every D2H channel has its own credit counter
+(eight bits), and the snoop unit returns H2D Req credits as its response queue drains.
 
 GO and release
 ~~~~~~~~~~~~~~
@@ -200,31 +216,48 @@ slot 0 before slot 1, then the lower tracker index). One D2H Data message is sen
 first. Otherwise the oldest entry of the list is released, and a line needs a D2H Data credit for it. An error entry at the
 front of the list completes in its turn, needs no credit and reads no data.
 
+A GO normally takes the staged path: it is taken at g+1, when the head enters the list, and released at g+2. A lone stream
+head is released directly, in the cycle in which its GO is taken, when all of these hold:
+
+* the GO is on slot 0 and names a stream head that is not snooped,
+* the age list is empty and no entrant waits to join it,
+* no snoop hit is registered in that cycle,
+* no bogus answer waits, and a D2H Data credit is held.
+
+The direct path takes its slot and stream by the CQID alone, without the tracker states, so that the read address and the
+successor compare can follow in the same cycle. A registered hit blocks it, so the snoop logic only has to deal with
+releases from the list.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 12 44 44
 
    * - edge
-     - step
+     - direct path
+     - staged path
    * - g
      - GO sampled into the H2D Rsp input register
+     - GO sampled into the H2D Rsp input register
    * - g+1
-     - GO taken by its tracker (UQID stored), an eligible head enters the age list
+     - release: UQID stored, the SRAMs sample the read (line valid about 227 ps later, estimate), the stream head advances
+     - GO taken by its tracker (UQID stored), the head enters the age list
    * - g+2
-     - release. The list's oldest entry leaves, the tracker frees, the stream head advances, the completion is pushed, and
-       the SRAMs sample the read (line valid about 227 ps later, estimate)
+     - D2H Data output register loaded, completion pushed, tracker freed
+     - release from the list's oldest entry, the SRAMs sample the read, the stream head advances
    * - g+3
-     - D2H Data output register loaded
+     - host samples D2H Data
+     - D2H Data output register loaded, completion pushed, tracker freed
    * - g+4
+     -
      - host samples D2H Data
 
 Latency bound. Let *g* be the latest of these edges: the edge at which the GO is sampled, the edge at which the line's
 predecessor in its stream is released (so that the line becomes head), and the edge at which the last older eligible line is
 released or the last waiting bogus answer is sent. If a D2H Data credit is held from *g* on, the host samples the line's data
 at *g* + 4 at the latest. A line that became head or waited behind an older line already holds its place in the list and is
-released at *g* + 1, so its data is sampled at *g* + 3. A line whose GO is the last event is released at *g* + 2. This meets
-the bound stated in the Beaver-DCOH interface (Link side, GO and data). A burst of GOs for several heads is served one per
-cycle in GO order.
+released at *g* + 1, so its data is sampled at *g* + 3. A line whose GO is the last event is released at *g* + 1 on the
+direct path and at *g* + 2 on the staged path. This meets the bound stated in the Beaver-DCOH interface (Link side, GO and
+data). A burst of GOs for several heads is served one per cycle in GO order.
 
 Snoops and replays
 ~~~~~~~~~~~~~~~~~~
@@ -240,21 +273,23 @@ Snoops and replays
    * - s+1
      - 46-bit compare with every tracker against its state at *s*, hit registered, response queued
    * - s+2
-     - hit tracker marked and taken out of the age list, D2H Rsp output register loaded (RspIHitI, with a D2H Rsp credit
-       and no older response waiting)
+     - hit tracker marked and its age-list entry marked dead, unless it was released at *s* + 1 or *s* + 2. D2H Rsp
+       output register loaded (RspIHitI, with a D2H Rsp credit and no older response waiting)
    * - s+3
      - host samples D2H Rsp
 
-The agent holds no cached lines, so every snoop gets RspIHitI. A snoop hits a tracker whose request had been loaded into the
-D2H Req output register by edge *s* (so the host sampled it by *s* + 1) and which is not released by edge *s* + 1. A tracker
-that is waiting to send (new, behind the same line or already replaying) is not hit, and a second snoop to a replaying
-tracker changes nothing.
+The agent holds no cached lines, so every snoop gets RspIHitI. A snoop hits a tracker when its request had been loaded into
+the D2H Req output register by edge *s* (so the host sampled it by *s* + 1) and its line is not released by edge *s* + 2
+(so the host does not sample its data by *s* + 4). These are the edges that the Beaver-DCOH interface (Link side, Snoops)
+states at the pins. A tracker that is waiting to send (new, behind the same line or already replaying) is not hit, and a
+second snoop to a replaying tracker changes nothing.
 
-The release cycle is the block's ordering point. A line released at edge *s* + 1 or earlier, that is in or before the
-compare cycle, has left its tracker. Its D2H Data could not be recalled without breaking stream order, so the snoop is
-ordered after it, and its data reaches the host at *s* + 3 at the latest. A hit tracker that would have been released at
-*s* + 2 is held back and replayed. A host does not snoop a line whose pull is outstanding, so this is safe for a host that
-keeps the CXL rules.
+The release is the block's ordering point. A line released at edge *s* + 2 or earlier was released in or before the cycle
+in which the hit is marked. Its D2H Data could not be recalled without breaking stream order, so the snoop is ordered
+after it, and its data reaches the host at *s* + 4 at the latest. A release at *s* + 1 is seen through the registered
+release, and a release at *s* + 2, which can only come from the list, is compared with the mark in the same cycle. A hit
+tracker that would have been released at *s* + 3 or later is held back and replayed. A host does not snoop a line whose
+pull is outstanding, so this is safe for a host that keeps the CXL rules.
 
 A hit tracker keeps its first UQID. Its GO, held or still to come, is answered with one D2H Data carrying that UQID with Bogus
 set, and the tracker becomes ready again when that answer is sent. It then sends its request again with the same CQID.
@@ -302,10 +337,12 @@ Completion FIFO
 ---------------
 
 Every release pushes one entry ``{slverr, stream}`` into a 128-entry FIFO held in link-side flops, in release order, which is
-stream order within each stream. The fabric side reads it through a Gray write pointer and answers on B. The fabric never
-holds more than 128 writes unanswered, so the FIFO cannot overflow and has no full check. Back-pressure on B therefore never
-holds back a release, and the GO to D2H Data bound holds with BREADY low for any time. A testbench assertion checks that the
-FIFO never overflows.
+stream order within each stream. The push is registered, one cycle after the release, and each entry has its own write
+enable decoded from the write pointer. The fabric side reads the FIFO through a Gray write pointer and answers on B. The
+fabric never holds more than 128 writes unanswered, so the FIFO cannot overflow and has no full check. Back-pressure on B
+therefore never holds back a release, and the GO to D2H Data bound holds with BREADY low for any time. The testbench's
+reference model fails a run in which more than 128 writes are accepted and unanswered. No assertion watches the FIFO's
+own fill level.
 
 After a fabric reset alone the fabric side tells the completions of older writes from new ones with two counts per stream.
 ``outstanding`` counts writes accepted and not yet answered or dropped, and survives the reset. ``live`` counts those accepted
@@ -316,13 +353,14 @@ Throughput
 ----------
 
 One line per clk_fab cycle is 1.0 / 1.125 = 0.889 lines per clk_cxl cycle (64 GB/s). Let L be the GO latency in clk_cxl
-cycles, from the host's sampling of D2H Req to the block's sampling of the GO. A tracker allocated at edge *a* is issued at
-*a* + 1, sampled by the host at *a* + 2, gets its GO at *a* + 2 + L, enters the age list at *a* + 3 + L and is released at
-*a* + 4 + L, and the next command takes it at *a* + 5 + L. Each tracker is therefore busy for L + 5 cycles per line. When
-the trackers limit the rate, they free one at a time and the issue arbiter adds no wait.
+cycles, from the host's sampling of D2H Req to the block's sampling of the GO. A tracker allocated and picked at edge *a*
+is sampled by the host at *a* + 2 and gets its GO at *a* + 2 + L. On the direct path it is released at *a* + 3 + L, and
+the next command, allocated into the tracker while it retires, takes it at *a* + 4 + L. Each tracker is therefore busy for
+L + 4 cycles per line, or L + 5 when the release takes the staged path. When the trackers limit the rate, each command is
+allocated as a tracker frees, no older tracker is ready, and the command is issued in its allocation cycle.
 
-The rate is the smaller of the fabric rate and TRACKERS / (L + 5). The fabric rate holds while
-TRACKERS / (L + 5) >= 0.889, that is L <= 1.125 TRACKERS - 5 = 67 at 64 trackers.
+The rate is the smaller of the fabric rate and TRACKERS / (L + 4). The fabric rate holds while
+TRACKERS / (L + 4) >= 0.889, that is L <= 1.125 TRACKERS - 4 = 50 at 48 trackers.
 
 .. list-table::
    :header-rows: 1
@@ -331,28 +369,30 @@ TRACKERS / (L + 5) >= 0.889, that is L <= 1.125 TRACKERS - 5 = 67 at 64 trackers
    * - L (cycles)
      - lines per clk_cxl cycle
      - GB/s
-   * - 64
+   * - 48
      - 0.889 (fabric limited)
      - 64.0
    * - 72
-     - 64 / 77 = 0.831
-     - 59.8
+     - 48 / 76 = 0.632
+     - 45.5
    * - 96
-     - 64 / 101 = 0.634
-     - 45.6
-   * - 128
-     - 64 / 133 = 0.481
+     - 48 / 100 = 0.480
      - 34.6
+   * - 128
+     - 48 / 132 = 0.364
+     - 26.2
 
 The other resources do not bind first. A slot is busy from its write until ``free_ptr`` passes it back to the fabric, about
-L + 20 cycles, so the slots in use are about 0.889 (L + 20) = 75 at L = 64, and stay below 128 for every L because the
-rate falls as L grows. A write is unanswered for about L + 25 cycles, about 79 writes at L = 64, so the limit of 128
-unanswered writes binds only while B is held back.
+L + 20 cycles, so while the fabric rate holds the slots in use are about 0.889 (L + 20) = 60 at L = 48. When the trackers
+limit the rate, the writes they cannot take wait in the queue, which fills and holds AWREADY low. A write is unanswered
+for about L + 25 cycles, about 65 writes at L = 48, so the limit of 128 unanswered writes binds only while B is held back.
 
-Writes to one line are serialised. The next request leaves two edges after the previous line's release, at
-*a* + 6 + L, so one write per line leaves every L + 5 cycles.
+Writes to one line are serialised. The host samples the next request to the line four edges after the previous line's
+release, and that request is issued through the ready pick, so one write per line leaves every L + 5 cycles, or L + 6 on
+the staged path.
 
-The workload run measures the main case and the GO latency sweep checks the law. Their figures are in the run table.
+The workload run (test=workload, L = 48) measures the main case, and test=rate checks the law at L = 72, 96 and 128 and
+the interval of writes to one line. Their figures are in the run records.
 
 Memories
 --------
@@ -513,7 +553,10 @@ Each reset alone
   ends, so that the enable synchronisers have settled.
 * Link. This is a link reset, after which the host sends nothing for earlier requests. Trackers, credits and counters clear
   and D2H outputs go low. The link handshake below then flushes both sides. No write accepted before the reset is issued
-  after it.
+  after it. The fabric side takes the reset from its own synchroniser of rst_cxl_n and one register, so it sees it at the
+  first clk_fab edge after the pin falls, inside the eight edges that the interface allows. Responses already taken from
+  the completion FIFO into the B buffer keep their status, so a write whose D2H Data the host sampled before the reset,
+  or which was in flight then, may still be answered OKAY. The flush answers every other open write with SLVERR.
 * Ring. Ring registers return to their reset values (every stream enabled), and the enable synchronisers follow within three
   fabric cycles.
 
@@ -627,22 +670,29 @@ Scan chains
 ~~~~~~~~~~~
 
 Chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` and shift on clk_scan. Each chain holds flops of one domain, five for
-the link domain, two for the fabric domain and one for the ring, since the link side holds about three quarters of the flops.
+the link domain, two for the fabric domain and one for the ring, since the link side holds about 70% of the flops.
 No chain ends on the first stage of a synchroniser. The controllers' flops and the reset synchronisers are not scanned.
-``scan_en`` has its own buffer tree. The chain lengths come from scan insertion and are recorded in the run table.
+``scan_en`` has its own buffer tree. The chain lengths come from scan insertion and are recorded in the run records.
 
 Protocol models
 ---------------
 
-The snoop, GO and replay rules are model-checked in Murphi before the tracker, GO and snoop RTL is written. The message model
-has two or three trackers, one or two streams, two line addresses, a host with a bounded pool of pulls that may hold D2H Req
-credits until data arrives, and unordered H2D Req and H2D Rsp channels. The pipeline model follows the cycles of this note:
-allocation with the same-line compare, issue with the kept credit, two GO slots, stream heads, the oldest-first release, the
-release pipeline, and the snoop compare and mark, with only the stalls and bypasses written here.
+The snoop, GO and replay rules were model-checked in Murphi before the tracker, GO and snoop RTL was written. Both models
+have three trackers, two streams and two line addresses. The message model has a host with a bounded pool of pulls that may
+hold D2H Req credits until data arrives, and unordered H2D Req and H2D Rsp channels. The pipeline model follows the
+planned staged pipeline cycle by cycle: allocation with the same-line compare, issue with the kept credit, two GO slots,
+stream heads, the oldest-first release, the release pipeline, and the snoop compare and mark.
 
 Both check that every accepted line reaches the host once with real data and in stream order, that one D2H Data follows each
 GO_WritePull, that no CQID and no line has two requests outstanding, that nothing deadlocks, and that every write completes
-once the host stops snooping its line. Their results and what each model leaves out are recorded in the run table.
+once the host stops snooping its line.
+
+The pipeline model does not have the two shortcuts that were added to the RTL later, to reach the fabric rate with 48
+trackers: the direct release of a lone stream head in its GO cycle, and the issue of a new command in its allocation cycle.
+The message model has no time, so the two paths are one step there. The edges of the shortcuts, and the snoop and
+same-line rules around them, are checked by the testbench alone (test=go, test=snoop, test=order, and the reference
+model's checks in every run). The models' results, their writer's decisions and what each model leaves out are in the
+notes beside them (Protocol models).
 
 Host assumptions
 ----------------
@@ -664,25 +714,34 @@ Floorplan
 Die size
 ~~~~~~~~
 
-The outline is W by 2W. The core keeps a margin m = 1.08 um (four rows) inside the die on every side. The first estimate is
-6,900 um2 of standard cells after scan insertion. The ten macros take 10 x 8.36 x 33.6 = 2,809 um2. At 52% starting
-utilisation, counted over the core less the keep-out, the core needs (6,900 + 2,809) / 0.52 = 18,671 um2 outside the
-keep-out, whose share of the core is (24 - m)\ :sup:`2` = 525 um2. Then
+The outline is W by 2W. The core keeps a margin m = 1.08 um (four rows) inside the die on every side. The synthesised
+netlist at 48 trackers has 6,951 um2 of standard cells, and 7,751 um2 once every scanned flop takes its scan twin, which is
+the figure the floorplan uses. The ten macros take 10 x 8.36 x 33.6 = 2,809 um2. At 52% starting utilisation, counted over
+the core less the keep-out, the core needs (7,751 + 2,809) / 0.52 = 20,308 um2 outside the keep-out, whose share of the
+core is (24 - m)\ :sup:`2` = 525 um2. Then
 
-   (W - 2m) (2W - 2m) = 18,671 + 525 = 19,196 um2, W = 99.6 um.
+   (W - 2m) (2W - 2m) = 20,308 + 525 = 20,833 um2, W = 103.684 um.
 
-W is rounded up to a whole number of 1.08 um steps, which keeps rows and sites whole. The die is then 100.44 x 200.88 um and
-the core 98.28 x 198.72 um. The utilisation is 9,709 / (19,530 - 525) = 51.1%. The floorplan script repeats this
-calculation from the synthesised netlist, and the die is fixed from it at RTL freeze.
+W is rounded up to a whole number of 1.08 um steps, which keeps rows and sites whole. The die is then 104.76 x 209.52 um and
+the core 102.60 x 207.36 um. The utilisation is 10,560 / (21,275 - 525) = 50.9%. The exact W lies only 0.004 um above 96
+steps, so a netlist about 1 um2 smaller gives a die one step smaller (103.68 x 207.36 um). The floorplan script repeats this
+calculation from the synthesised netlist, and the die is fixed from it at RTL freeze. The figures here are derived from the
+synthesised netlist and the cells' LEF sizes. The placed and routed outlines are in the run records, and the first
+placement there was made at 64 trackers.
 
 Regions
 ~~~~~~~
 
-The link side holds about three quarters of the cells (5,175 um2) and the fabric side a quarter (1,725 um2), both estimates.
-Two columns of five macros stand back to back on the keep-out's top edge, as far west as the fabric logic allows. A column is
-5 x 33.6 = 168 um tall and ends at y = 192 um, 7.8 um below the core's top. Each column has a pin channel of 7 um at its pin
-face for escape routing and hold cells, kept free for the global placer by a soft blockage. The fabric strip is sized for a
-density of 55%.
+Two columns of five macros stand back to back 0.19 um (four M4 tracks) above the keep-out's top edge, as far west as the
+fabric logic allows. The gap is there because the memories' lowest pins lie too near the keep-out's M4 blockage for the
+router to reach them. A column is 5 x 33.6 = 168 um tall, from y = 24.19 um to 192.19 um, 16.25 um below the core's top.
+Each column has a pin channel of 7 um at its pin face for escape routing and hold cells, kept free for the global placer
+by a soft blockage.
+
+The floorplan script sizes the fabric strip for a density of 55% from the cells named under u_axi, 1,094 um2 after scan,
+and counts the other 6,657 um2 as link logic. In the flat netlist only the registers keep their hierarchy in their names,
+so the fabric's logic cells are counted with the link side, and the strip's real density is higher than 55%. The region
+densities are measured at placement and recorded in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -693,33 +752,33 @@ density of 55%.
      - area um2
      - density
    * - fabric logic
-     - 1.08 to 18.92, 24 to 199.8
-     - 3,136
-     - 1,725 / 3,136 = 55%
+     - 1.08 to 11.88, 24.19 to 208.44
+     - 1,989
+     - 1,094 / 1,989 = 55% (registers only)
    * - west pin channel
-     - 18.92 to 25.92, 24 to 192
+     - 11.88 to 18.90, 24.19 to 192.19
      - 1,176
      - hold cells, buffers
    * - macro columns
-     - 25.92 to 42.64, 24 to 192
+     - 18.90 to 35.62, 24.19 to 192.19
      - 2,809
      - macros
    * - east pin channel
-     - 42.64 to 49.64, 24 to 192
+     - 35.62 to 42.62, 24.19 to 192.19
      - 1,176
      - hold cells, buffers
    * - link logic
-     - 49.64 to 99.36 at full height, and 24 to 49.64 below the columns
-     - 10,468
-     - 5,175 / 10,468 = 49%
+     - 42.62 to 103.68 at full height, and 24 to 42.62 below the columns
+     - 13,092
+     - 6,657 / 13,092 = 51% (with the fabric's logic)
    * - keep-out
      - 0 to 24, 0 to 24
      - 525 in the core
      - none
 
-The strip of 7.8 um above the columns joins the rows on both sides and takes cells of either region. With the columns
-placed east of the keep-out instead (the west channel starting at x = 24), the link logic would get about 44.6 x 198.7 =
-8,870 um2 and reach 58%. That is the imbalance that this placement avoids.
+The strip of 16.25 um above the columns (about 500 um2) joins the rows on both sides and takes cells of either region.
+With the columns placed east of the keep-out instead (the west channel starting at x = 24), the link logic would get about
+49.0 x 207.4 = 10,150 um2 and reach 66%. That is the imbalance that this placement avoids.
 
 Rows that reach the keep-out start again at its east edge, so every row is at least 24 um long. Rows shorter than 14 um
 beside a macro or the keep-out are removed when the rows are cut around them, because they would get no tap. Density and
@@ -730,7 +789,7 @@ Macros
 
 The western column holds u_data_ram[0..3] and u_cmd_ram[0] and faces west (orientation R0). The eastern column holds
 u_data_ram[4..7] and u_cmd_ram[1] and faces east (MY). Data macros k and k + 4 share a row, with data 0 and 4 at the top, and
-the command macros share the bottom row on the keep-out's edge. Each macro then has one port near the logic that drives or
+the command macros share the bottom row just above the keep-out. Each macro then has one port near the logic that drives or
 reads it and one port that crosses the columns once on M6. The macros block M1 to M4 only, so M5 to M7 pass over them. The
 columns' bottom edge is on the M4 pitch, so every macro pin sits on a track.
 
@@ -757,18 +816,18 @@ are placed beside the macro row that holds their bits, 128 bits per 33.6 um row,
    * - west
      - AXI, clk_fab, rst_fab_n
      - 662
-     - 176 um above the keep-out
-     - 63.6 um, 36%
+     - 185.5 um above the keep-out
+     - 63.6 um, 34%
    * - east
      - D2H Req, Rsp, Data, H2D Req, Rsp, clk_cxl, rst_cxl_n
      - 735
-     - 199 um
-     - 70.6 um, 36%
+     - 209.5 um
+     - 70.6 um, 34%
    * - north
      - ring, test, clk_ring, rst_ring_n
      - 109
-     - 98 um
-     - 10.5 um, 11%
+     - 104.8 um
+     - 10.5 um, 10%
 
 On the west edge, clk_fab and rst_fab_n sit just above the keep-out, near the fabric PLL, and the other AXI pins beside the
 command row. On the east edge, clk_cxl and rst_cxl_n sit at mid height and the other CXL pins below the data rows. On the
@@ -828,10 +887,10 @@ BREADY, the static test controls and the clocks has a flop next to it. Drivers a
 The requirements name the snoop fanout and the 512-bit line as risks. These and the other tight paths are worked through
 below, and every figure in this list is an estimate.
 
-* SRAM read data to the east edge. The line from the western column travels about 80 um (from its pin face at x = 26 to
-  the east edge), from the eastern column about 57 um. On M5 to M7 with repeaters this costs a few tens of picoseconds for
+* SRAM read data to the east edge. The line from the western column travels about 86 um (from its pin face at x = 18.9 to
+  the east edge), from the eastern column about 69 um. On M5 to M7 with repeaters this costs a few tens of picoseconds for
   every 20 um at the slow corner, far inside 597 ps.
-* Snoop compare. Each of the 46 address bits fans out to 64 comparators spread over the link region. We expect about 150 ps
+* Snoop compare. Each of the 46 address bits fans out to 48 comparators spread over the link region. We expect about 150 ps
   for the fanout tree and its wire, 30 ps for the XNOR, about 100 ps for the 46-input reduction in three levels and about
   60 ps for the qualification and the next state, about 340 ps against 734 ps. The same compare in allocation starts from
   the command register and has the same budget.
@@ -843,7 +902,7 @@ below, and every figure in this list is an estimate.
   cells placed in the pin channels cover the rest. Each macro has 80 data, address and enable inputs that need hold (the
   mask is tied). At two hold buffers on each of these 800 pins the cells take about 130 um2, about 6% of the two channels.
 
-Synthesis and placement results for these paths are recorded in the run table.
+Synthesis and placement results for these paths are recorded in the run records.
 
 Power grid
 ----------
@@ -862,7 +921,7 @@ must stay below 0.7 ohm in each part. The platform's RC settings give about 6.3 
 V7 cut. To keep one via level within a fifth of its part (0.14 ohm), the cuts of that level under one feed must number at
 least 45 for V8 and 60 for V6 and V7, spread over the straps that the 16 um feed segment crosses. Sign-off uses the kit's
 own resistances, so these counts are a starting point. The grid over the logic is sized from the power of the workload
-run, and the sign-off drop is recorded in the run table.
+run, and the sign-off drop is recorded in the run records.
 
 The block is implemented as one level, so the whole 3% is spent inside it, measured from the feed points. Drop in the chip's
 own grid up to those points is outside this budget.
@@ -904,7 +963,7 @@ the kit's slow Liberty.
      - 35
      - 165
 
-The longest pin wire is clk_fab's, from the pin just above the keep-out to the fabric centroid at about (10, 112), which
+The longest pin wire is clk_fab's, from the pin just above the keep-out to the fabric centroid at about (6, 116), which
 is about 98 um long. On M7 (12.5 ohm and 0.147 fF per um) that is 1.2 kohm and 14 fF, about 7 ps of wire delay, plus about 35 ps for an SLVT
 BUFx4 driving it at the slow corner, 42 ps in all. The link tree has the most sinks and the thinnest margin, so its
 insertion is measured at the clock-tree trial on the first placement, from each pin at the slow corner with derates, in
@@ -916,4 +975,4 @@ Cells
 
 Logic uses RVT and LVT cells. SLVT cells are used for the clock trees, the controllers and where timing repair needs them,
 and must stay at or below 32% of all cells. Every flop is a scan flop except the reset synchronisers and the controllers'
-flops. The SLVT share is measured after routing and recorded in the run table.
+flops. The SLVT share is measured after routing and recorded in the run records.

@@ -36,7 +36,7 @@ trackers  L     clk_cxl cycles   rate
 64        64    9,095            keeps up, with about 1.4% in hand
 ========  ====  ===============  ======================================
 
-A tracker was busy for L plus about 7 cycles: the registered GO, a staged release, the registered free, reallocation,
+A tracker was busy for L plus about 6 cycles: the registered GO, a staged release, the registered free, reallocation,
 a separate issue cycle and the output register. The plan's figure of about 5 cycles did not hold once the pipeline was
 registered for 0.889 ns.
 
@@ -46,8 +46,8 @@ Cutting the occupancy
 Rather than buy the rate with trackers, we took two cycles out of the turnaround. A stream head whose GO arrives on slot 0
 with nothing else eligible, no snoop hit marked, no bogus answer waiting and a D2H Data credit in hand is released in the
 cycle its GO is taken, and a legal command that matches no flagged tracker is issued in the cycle it is allocated when no
-older tracker is ready and two D2H Req credits are held. Every other case keeps the staged path. Traced on one tracker, the
-turnaround went from 55 to 53 cycles at a GO latency of 48.
+older tracker is ready and two D2H Req credits are held. Every other case keeps the staged path. Counted with the interface's L, the
+turnaround went from L + 6 to L + 4 (L + 5 where the staged path is taken).
 
 ========  ====  =====================  =====================
 trackers  L     before, clk_cxl cycles after, clk_cxl cycles
