@@ -264,7 +264,8 @@ module go_unit #(
 
   // DIRECT RELEASE
   // With nothing eligible and no hit marked, a stream head's GO on slot 0 is released in the cycle that takes it.
-  // A hit blocks this path, so the tracker's hit logic needs only the queued release.
+  // The GO still moves its tracker to HELD, and the release is registered like a queued one, so later snoops and
+  // repeated GOs meet the same states on both paths.
   assign release_direct = !candidate_valid && !hit_valid && credit_ok && !bogus_any
                           && |(take[0] & ~snooped & head);
 

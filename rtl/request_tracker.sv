@@ -278,7 +278,8 @@ module request_tracker #(
     released_stream <= release_stream;
   end
 
-  // A release straight from a GO slot never happens while a hit is marked, so only queued releases count here.
+  // The registered release covers both paths. A direct release never happens while a hit is marked, so the
+  // same-cycle compare takes only queued releases.
   assign hit_retiring = released_valid && released_index == mark_index;
   assign hit_released = release_queued && release_index == mark_index;
 
