@@ -174,7 +174,8 @@ write of its stream (the stream head). Error writes are eligible as soon as they
 release order like lines, and complete without D2H Data, so they need no D2H Data credit.
 
 One line is released per cycle, and only with a D2H Data credit. Among eligible trackers the one that became eligible first is
-released (ties: slot 0 before slot 1, then the lower tracker index). The released line is read from the data buffer and sent on
+released. Trackers that become eligible at one edge go in this order: a GO on slot 0, a GO on slot 1, a line made
+head by its predecessor's release, then an error write. The released line is read from the data buffer and sent on
 D2H Data with the stored UQID, ``bogus`` 0 and ``poison`` as written. A GO_ERR_WritePull line is sent the same way and then
 completes with SLVERR. Exactly one D2H Data message answers every GO_WritePull and GO_ERR_WritePull.
 

@@ -171,7 +171,7 @@ Same-line order
 
 The newest tracker of each line carries a *last* flag. A new legal command compares its address with the flagged trackers,
 so it matches at most one. On a match it waits on that tracker and takes the flag over. Otherwise it takes the flag and is
-ready at once. A tracker drops its flag when it is released. A command that matches a tracker released in the same cycle
+ready at once. A tracker drops its flag with its free, at the edge after its release. A command that matches a tracker released in the same cycle
 still waits on it, and is woken by the registered release at the next edge, so no waiter is left without a wake.
 
 Error entries take no part in the compare. They neither take the flag nor wait, because an error entry that held the flag
@@ -225,8 +225,10 @@ head is released directly, in the cycle in which its GO is taken, when all of th
 * no bogus answer waits, and a D2H Data credit is held.
 
 The direct path takes its slot and stream by the CQID alone, without the tracker states, so that the read address and the
-successor compare can follow in the same cycle. A registered hit blocks it, so the snoop logic only has to deal with
-releases from the list.
+successor compare can follow in the same cycle. The GO still moves its tracker to HELD at *g* + 1 and the release is
+registered like one from the list, so the tracker frees at *g* + 2 and a later snoop or a repeated GO meets the same
+states on both paths. A registered hit blocks the direct path, so only the compare in the cycle of a release from the
+list needs to see that release.
 
 .. list-table::
    :header-rows: 1
@@ -895,8 +897,9 @@ below, and every figure in this list is an estimate.
   60 ps for the qualification and the next state, about 340 ps against 734 ps. The same compare in allocation starts from
   the command register and has the same budget.
 * GO match. The CQID decode of both slots, the match against the trackers that wait for a GO and the entry into the age
-  list take about ten levels, well inside 734 ps. The release then takes the list's oldest entry from a register, and the
-  SRAM read address comes straight from it.
+  list take about ten levels, well inside 734 ps. A release from the list takes the oldest entry from a register, and the
+  SRAM read address comes straight from it. A direct release selects the read address from the GO slot's registered CQID
+  through the slot decode, which we estimate at 350 to 450 ps of the 724 ps to the SRAM's address pins.
 * Macro hold. The SRAM needs 50 ps hold at every corner, since its view is typical only. A fast-corner flop gives about 40 to
   47 ps from clock to output. A modest lead of the macro clocks, within the 80 ps skew target, covers part of it, and hold
   cells placed in the pin channels cover the rest. Each macro has 80 data, address and enable inputs that need hold (the
