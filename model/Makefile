@@ -42,15 +42,18 @@ $(MODELS): %: $(BUILD)/%.verifier
 # FAULT RUNS
 # Each run sets FAULT in a copy of a model and must fail with the given
 # message. A fault that passes, or fails in another way, fails the target.
-FAULT_RUNS := message-1 message-2 pipeline-1 pipeline-2 pipeline-3 pipeline-4 pipeline-5
+FAULT_RUNS := message-1 message-2 pipeline-1 pipeline-2 pipeline-3 pipeline-4 pipeline-5 \
+  pipeline-6 pipeline-7
 
 fault-message-1: EXPECT := deadlock
 fault-message-2: EXPECT := error entries neither wait nor hold back
 fault-pipeline-1: EXPECT := stream lists hold every live tracker in order
 fault-pipeline-2: EXPECT := waiting tracker waits on an older one of its line
-fault-pipeline-3: EXPECT := line with two requests outstanding
+fault-pipeline-3: EXPECT := request for a line less than two edges after its previous data
 fault-pipeline-4: EXPECT := D2H Data later than the release bound
 fault-pipeline-5: EXPECT := liveness property
+fault-pipeline-6: EXPECT := stream lists hold every live tracker in order
+fault-pipeline-7: EXPECT := eligible order lists exactly the eligible trackers
 
 .PHONY: $(addprefix fault-,$(FAULT_RUNS))
 

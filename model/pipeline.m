@@ -7,10 +7,14 @@ const
 
   -- 0 as modelled
   -- 1 no head bypass when a stream's only tracker leaves as a new one joins
-  -- 2 line compare also matches a tracker in its freeing cycle
-  -- 3 no leaving cycle: a tracker is free, or ready to replay, at the edge after its pick
-  -- 4 release bound counted from the last edge at which an older line precedes
+  -- 2 a command waits on a line whose release is registered in its allocation cycle
+  -- 3 such a command is not kept off the issue in its allocation cycle
+  -- 4 the release takes the lowest eligible tracker index, not the oldest entry
   -- 5 no D2H Req credit reserved for stream heads
+  -- 6 a direct release leaves its tracker held until the next edge, and the
+  --   snoop mark is withheld only for releases from the eligible order
+  -- 7 a GO taken at the edge at which its tracker becomes head is not entered
+  --   in the eligible order
   FAULT: 0;
 
 type
@@ -25,9 +29,11 @@ type
   stream_t: scalarset(2);
   req_credit_t: 0..REQ_CREDITS;
   data_credit_t: 0..DATA_CREDITS;
-  due_t: 0..3;                        -- cycles left until the host must sample the line
+  due_t: 0..3;                        -- edges left until the host must sample the line
+  window_t: 0..3;                     -- edges left in which real data may follow a snoop
 
-  phase_t: enum { FREE, WAITING, READY, ISSUED, ERROR_ENTRY, LEAVING, REPLAY_LEAVING };
+  -- RETIRING exists only in fault 6.
+  phase_t: enum { FREE, WAIT, READY, ISSUED, HELD, SNOOPED, BOGUS, ERROR_ENTRY, RETIRING };
 
   tracker_r: record
     phase: phase_t;
@@ -35,11 +41,9 @@ type
     line: line_t;
     age: age_t;                       -- acceptance rank among live trackers, checker only
     last: boolean;                    -- newest legal tracker of its line
-    predecessor: tracker_t;           -- older tracker of the line, while WAITING
+    predecessor: tracker_t;           -- older tracker of the line, while WAIT
     next: tracker_ptr_t;              -- next tracker of the stream
-    has_go: boolean;
     uqid: uqid_t;
-    snooped: boolean;
     due: due_t;                       -- release bound running, checker only
   end;
 
@@ -72,6 +76,7 @@ type
     bogus: boolean;
     cqid: tracker_t;
     uqid: uqid_t;
+    line: line_t;                     -- real data only
     due: due_t;
   end;
 
@@ -81,6 +86,7 @@ type
     state: cqid_state_t;
     line: line_t;
     credit_held: boolean;             -- host keeps the D2H Req credit until data
+    window: window_t;                 -- a snoop hit the request, checker only
   end;
 
   pull_r: record
@@ -100,17 +106,17 @@ var
   tail: array [stream_t] of tracker_ptr_t;
   order: array [age_t] of tracker_t;  -- eligible trackers, first eligible first
   order_count: count_t;
-  fresh: array [tracker_t] of boolean; -- listed, and eligible only since the last edge
 
--- ISSUE AND RELEASE PIPELINES
+-- ISSUE, SNOOP AND RELEASE REGISTERS
 var
   last_issued: tracker_t;
-  req_credits: req_credit_t;
-  data_credits: data_credit_t;
-  release_stage: data_r;
-  read_stage: data_r;
-  data_out: data_r;
+  issue_pick: tracker_ptr_t;          -- registered issue pick
   req_out: request_r;
+  req_credits: req_credit_t;
+  hit: array [tracker_t] of boolean;  -- registered snoop hits
+  data_credits: data_credit_t;
+  release: data_r;                    -- registered release, the SRAM read
+  data_out: data_r;
 
 -- HOST
 var
@@ -119,6 +125,7 @@ var
   cqid: array [tracker_t] of cqid_r;
   pull: array [uqid_t] of pull_r;
   req_credits_held: req_credit_t;
+  line_written: array [line_t] of boolean; -- real data sampled at the last edge
   snooping: boolean;                  -- cleared once, when the host stops snooping
 
 -- HELPERS
@@ -129,28 +136,20 @@ end;
 
 function eligible(t: tracker_t): boolean;
 begin
-  if tracker[t].phase = ERROR_ENTRY then
+  if tracker[t].phase = HELD | tracker[t].phase = ERROR_ENTRY then
     return is_head(t);
-  endif;
-  if tracker[t].phase = ISSUED then
-    return tracker[t].has_go & !tracker[t].snooped & is_head(t);
   endif;
   return false;
 end;
 
 function live(t: tracker_t): boolean;
 begin
-  return tracker[t].phase != FREE & tracker[t].phase != LEAVING;
+  return tracker[t].phase != FREE & tracker[t].phase != RETIRING;
 end;
 
--- The freeing cycle is the one after the pick. Fault 3 frees in the pick
--- cycle itself.
-function frees_now(u: tracker_t; pick: tracker_ptr_t; pick_bogus: boolean): boolean;
+function flaggable(t: tracker_t): boolean;
 begin
-  if FAULT = 3 then
-    return u = pick & !pick_bogus;
-  endif;
-  return tracker[u].phase = LEAVING;
+  return live(t) & tracker[t].phase != ERROR_ENTRY;
 end;
 
 -- The host answers a CQID with a fixed UQID, which differs from the CQID.
@@ -198,14 +197,10 @@ begin
   return exists t: tracker_t do tracker[t].phase = FREE endexists;
 end;
 
-function stage_credits(): data_credit_t;
-var count: data_credit_t;
+-- A line released at the last edge, which wakes its waiters in this cycle.
+function line_released(t: tracker_t): boolean;
 begin
-  count := 0;
-  if release_stage.valid then count := count + 1; endif;
-  if read_stage.valid then count := count + 1; endif;
-  if data_out.valid then count := count + 1; endif;
-  return count;
+  return release.valid & !release.bogus & release.cqid = t;
 end;
 
 function flagged_count(l: line_t): count_t;
@@ -213,7 +208,7 @@ var count: count_t;
 begin
   count := 0;
   for t: tracker_t do
-    if tracker[t].phase != FREE & tracker[t].phase != ERROR_ENTRY then
+    if flaggable(t) then
       if tracker[t].last & tracker[t].line = l then
         count := count + 1;
       endif;
@@ -255,10 +250,23 @@ begin
   return false;
 end;
 
+function waits_ok(t: tracker_t): boolean;
+var p: tracker_t;
+begin
+  p := tracker[t].predecessor;
+  if p = t then
+    return false;
+  endif;
+  if tracker[p].phase = FREE | tracker[p].phase = RETIRING then
+    return line_released(p);
+  endif;
+  return flaggable(p) & tracker[p].line = tracker[t].line & tracker[p].age < tracker[t].age;
+end;
+
 function drained(): boolean;
 begin
-  return (forall t: tracker_t do tracker[t].phase = FREE endforall)
-    & !release_stage.valid & !read_stage.valid & !data_out.valid & !req_out.valid
+  return (forall t: tracker_t do tracker[t].phase = FREE & !hit[t] endforall)
+    & issue_pick = NONE & !req_out.valid & !release.valid & !data_out.valid
     & req_credits = req_credit_limit & data_credits = DATA_CREDITS
     & (forall p: uqid_t do !pull[p].open endforall)
     & (forall c: tracker_t do cqid[c].state = IDLE endforall);
@@ -290,12 +298,19 @@ end;
 
 -- HOST CHECKS
 -- The host returns each credit in the cycle after the message that frees it.
+-- A snoop sampled at edge s hits a request sampled by s+1 unless its real
+-- data is sampled by s+4, and only a hit request may be answered bogus.
 procedure host_takes_data(d: data_r; var req_return: boolean);
 var c: tracker_t;
 begin
   assert pull[d.uqid].open "D2H Data for no open pull";
   assert pull[d.uqid].cqid = d.cqid "D2H Data of another write";
   c := d.cqid;
+  if d.bogus then
+    assert !isundefined(cqid[c].window) "bogus D2H Data without a snoop hit";
+  else
+    assert isundefined(cqid[c].window) | cqid[c].window > 0 "real D2H Data after a snoop hit";
+  endif;
   if cqid[c].credit_held then
     req_credits_held := req_credits_held - 1;
     req_return := true;
@@ -331,12 +346,19 @@ var
   go_in: array [slot_t] of go_r;
   req_return: boolean;
   data_return: boolean;
+  old_phase: array [tracker_t] of phase_t;
+  was_head: array [tracker_t] of boolean;
+  took_go: array [tracker_t] of boolean;
   candidate: array [age_t] of tracker_t;
   candidate_count: count_t;
   kept_count: count_t;
   bogus_waiting: boolean;
+  hit_registered: boolean;
+  ready_waiting: boolean;
   pick: tracker_ptr_t;
   pick_bogus: boolean;
+  pick_direct: boolean;
+  pick_line: boolean;
   pick_uqid: uqid_t;
   pick_stream: stream_t;
   pick_next: tracker_ptr_t;
@@ -344,11 +366,15 @@ var
   old_head: tracker_ptr_t;
   old_tail: tracker_ptr_t;
   issue: tracker_ptr_t;
-  hit: array [tracker_t] of boolean;
+  alloc_issue: boolean;
+  hit_next: array [tracker_t] of boolean;
+  mark: array [tracker_t] of boolean;
+  withheld: boolean;
   wake: array [tracker_t] of boolean;
-  leaving: array [tracker_t] of boolean;
   new_tracker: tracker_ptr_t;
   predecessor: tracker_ptr_t;
+  retiring_match: boolean;
+  written_now: array [line_t] of boolean;
   preceded: boolean;
   listed: boolean;
   age: count_t;
@@ -358,13 +384,21 @@ var
 begin
   req_return := false;
   data_return := false;
+  for u: tracker_t do
+    old_phase[u] := tracker[u].phase;
+    was_head[u] := live(u) & is_head(u);
+    took_go[u] := false;
+  endfor;
 
   -- GO SLOTS SAMPLED AT THIS EDGE
   for k: slot_t do
     g := go_target(go_choice, k);
     if g = NONE then
+      undefine go_in[k];
       go_in[k].valid := false;
     else
+      assert tracker[g].phase = ISSUED | tracker[g].phase = SNOOPED
+        "GO for a tracker with no request out or with a GO";
       p := uqid_of(g);
       assert !pull[p].open "UQID in use";
       pull[p].open := true;
@@ -376,79 +410,85 @@ begin
     endif;
   endfor;
 
+  bogus_waiting := exists u: tracker_t do tracker[u].phase = BOGUS endexists;
+  hit_registered := exists u: tracker_t do hit[u] endexists;
+
   -- RELEASE CANDIDATES
-  -- Lines eligible before this edge come first, then lines whose GO was
-  -- sampled at this edge (slot 0, slot 1), then lines that became stream
-  -- head at this edge.
+  -- The eligible order, then the stream heads whose GOs were sampled at this
+  -- edge, slot 0 first.
   candidate_count := 0;
   for k: age_t do
     if k < order_count then
-      if !fresh[order[k]] then
-        candidate[candidate_count] := order[k];
-        candidate_count := candidate_count + 1;
-      endif;
+      candidate[candidate_count] := order[k];
+      candidate_count := candidate_count + 1;
     endif;
   endfor;
   for k: slot_t do
     if go_in[k].valid then
       t := go_in[k].cqid;
       if tracker[t].phase = ISSUED then
-        if !tracker[t].has_go & !tracker[t].snooped & is_head(t) then
+        if is_head(t) then
           candidate[candidate_count] := t;
           candidate_count := candidate_count + 1;
         endif;
       endif;
     endif;
   endfor;
-  for k: age_t do
-    if k < order_count then
-      if fresh[order[k]] then
-        candidate[candidate_count] := order[k];
-        candidate_count := candidate_count + 1;
-      endif;
-    endif;
-  endfor;
 
-  -- BOGUS ANSWER OR RELEASE PICK
-  bogus_waiting := false;
+  -- RELEASE PICK
+  -- A waiting bogus answer goes first, lowest index first, then the eligible
+  -- order. An error entry needs no D2H Data credit.
   pick := NONE;
   pick_bogus := false;
-  for u: tracker_t do
-    if tracker[u].phase = ISSUED then
-      if tracker[u].snooped & tracker[u].has_go then
-        if !bogus_waiting & data_credits > 0 then
-          pick := u;
-          pick_bogus := true;
-        endif;
-        bogus_waiting := true;
-      endif;
-    endif;
-  endfor;
-  if pick = NONE then
-    for k: age_t do
-      if k < candidate_count & pick = NONE then
-        t := candidate[k];
-        if tracker[t].phase = ERROR_ENTRY | data_credits > 0 then
-          pick := t;
-        endif;
+  pick_direct := false;
+  if bogus_waiting & data_credits > 0 then
+    for u: tracker_t do
+      if pick = NONE & tracker[u].phase = BOGUS then
+        pick := u;
+        pick_bogus := true;
       endif;
     endfor;
   endif;
-  if pick != NONE then
-    pick_stream := tracker[pick].stream;
-    pick_next := tracker[pick].next;
-    if tracker[pick].phase = ISSUED then
-      if tracker[pick].has_go then
-        pick_uqid := tracker[pick].uqid;
-      else
-        for k: slot_t do
-          if go_in[k].valid then
-            if go_in[k].cqid = pick then
-              pick_uqid := go_in[k].uqid;
-            endif;
+  if pick = NONE then
+    if FAULT = 4 then
+      for u: tracker_t do
+        if pick = NONE & eligible(u) & (tracker[u].phase = ERROR_ENTRY | data_credits > 0) then
+          pick := u;
+        endif;
+      endfor;
+    else
+      for k: age_t do
+        if k < order_count & pick = NONE then
+          t := order[k];
+          if tracker[t].phase = ERROR_ENTRY | data_credits > 0 then
+            pick := t;
           endif;
-        endfor;
-      endif;
+        endif;
+      endfor;
+    endif;
+  endif;
+
+  -- DIRECT RELEASE
+  if pick = NONE & go_in[0].valid then
+    t := go_in[0].cqid;
+    if tracker[t].phase = ISSUED & is_head(t) & order_count = 0 & !hit_registered
+       & !bogus_waiting & data_credits > 0 then
+      pick := t;
+      pick_direct := true;
+    endif;
+  endif;
+
+  pick_line := false;
+  if pick != NONE then
+    if pick_bogus then
+      pick_uqid := tracker[pick].uqid;
+    elsif tracker[pick].phase != ERROR_ENTRY then
+      pick_line := true;
+      pick_uqid := (pick_direct ? go_in[0].uqid : tracker[pick].uqid);
+    endif;
+    if !pick_bogus then
+      pick_stream := tracker[pick].stream;
+      pick_next := tracker[pick].next;
     endif;
   endif;
 
@@ -458,9 +498,17 @@ begin
     & (exists k: age_t do k < candidate_count & candidate[k] = go_in[0].cqid endexists)
     & (exists k: age_t do k < candidate_count & candidate[k] = go_in[1].cqid endexists);
   cover "error entry passes a line without a D2H Data credit"
-    pick != NONE & candidate_count > 1 & pick != candidate[0];
+    pick != NONE & order_count > 1 & pick != order[0];
   cover "bogus answer picked"
     pick_bogus;
+  cover "lone stream head released in its GO cycle"
+    pick_direct;
+  cover "direct release while a slot 1 GO goes to another stream head"
+    pick_direct & candidate_count = 2;
+  cover "successor takes its GO as its head is released directly"
+    pick_direct & go_in[1].valid & go_in[1].cqid = pick_next;
+  cover "snoop to a line at the GO edge of its direct release"
+    pick_direct & snoop_in.valid & snoop_in.line = tracker[pick].line;
 
   -- RELEASE ORDER CHECKS
   if pick != NONE & !pick_bogus then
@@ -468,7 +516,7 @@ begin
       if u != pick & live(u) then
         assert !(tracker[u].stream = tracker[pick].stream & tracker[u].age < tracker[pick].age)
           "completion out of stream order";
-        if tracker[pick].phase = ISSUED & tracker[u].phase != ERROR_ENTRY then
+        if pick_line & tracker[u].phase != ERROR_ENTRY then
           assert !(tracker[u].line = tracker[pick].line & tracker[u].age < tracker[pick].age)
             "line written out of acceptance order";
         endif;
@@ -477,8 +525,8 @@ begin
   endif;
 
   -- RELEASE BOUND
-  -- The bound runs from the first edge at which a line is a candidate with
-  -- nothing ahead of it and a D2H Data credit in hand.
+  -- The bound runs from the first edge at which a line with a GO is its
+  -- stream head with nothing ahead of it and a D2H Data credit in hand.
   for u: tracker_t do
     listed := false;
     preceded := bogus_waiting;
@@ -491,56 +539,59 @@ begin
         endif;
       endif;
     endfor;
-    if !listed | tracker[u].phase != ISSUED | data_credits = 0 then
+    if !listed | tracker[u].phase = ERROR_ENTRY | data_credits = 0 | preceded then
       undefine tracker[u].due;
-    elsif preceded then
-      if FAULT = 4 then
-        tracker[u].due := 3;
-      else
-        undefine tracker[u].due;
-      endif;
     elsif isundefined(tracker[u].due) then
       tracker[u].due := 3;
     endif;
   endfor;
-  if pick != NONE & !pick_bogus then
+  if pick_line then
     if !isundefined(tracker[pick].due) then
       pick_due := tracker[pick].due;
     endif;
   endif;
 
   -- SNOOP COMPARE
-  -- The pick is the ordering point: a line picked in the compare cycle is
-  -- not hit.
+  -- Against the tracker states at the snoop edge, registered at the next.
   for u: tracker_t do
-    hit[u] := false;
-    if snoop_in.valid & tracker[u].phase = ISSUED & u != pick then
-      if tracker[u].line = snoop_in.line then
-        hit[u] := true;
+    hit_next[u] := false;
+    if snoop_in.valid then
+      if tracker[u].phase = ISSUED | tracker[u].phase = HELD
+         | (FAULT = 6 & tracker[u].phase = RETIRING) then
+        hit_next[u] := tracker[u].line = snoop_in.line;
       endif;
     endif;
   endfor;
 
-  cover "snoop to a line picked in the compare cycle"
-    snoop_in.valid & pick != NONE & !pick_bogus
-    & tracker[pick].phase = ISSUED & tracker[pick].line = snoop_in.line;
+  cover "snoop at the edge of a release of its line"
+    snoop_in.valid & release.valid & !release.bogus & release.line = snoop_in.line;
 
-  -- GO SLOTS
-  for k: slot_t do
-    if go_in[k].valid then
-      t := go_in[k].cqid;
-      assert tracker[t].phase = ISSUED "GO for a tracker with no request out";
-      assert !tracker[t].has_go "second GO for one request";
-      cover "GO sampled in the compare cycle of a snoop that hits its tracker"
-        hit[t];
+  -- SNOOP MARK
+  -- A registered hit marks its tracker at the next edge, unless the tracker
+  -- was released at the last edge or is released at the next.
+  for u: tracker_t do
+    mark[u] := false;
+    if hit[u] then
+      if FAULT = 6 then
+        withheld := (line_released(u) & tracker[u].phase != RETIRING)
+                    | (pick = u & pick_line & !pick_direct);
+      else
+        withheld := line_released(u) | (pick = u & pick_line);
+      endif;
+      mark[u] := !withheld;
+      cover "snoop mark withheld from a line released one edge after the snoop"
+        withheld & line_released(u);
+      cover "snoop mark withheld from a line released two edges after the snoop"
+        withheld & pick = u;
     endif;
   endfor;
 
   -- ISSUE
+  ready_waiting := exists u: tracker_t do tracker[u].phase = READY & u != issue_pick endexists;
   issue := NONE;
   for step: 1..TRACKERS do
     t := (last_issued + step) % TRACKERS;
-    if issue = NONE & tracker[t].phase = READY then
+    if issue = NONE & tracker[t].phase = READY & t != issue_pick then
       if req_credits >= 2 | (req_credits = 1 & (is_head(t) | FAULT = 5)) then
         issue := t;
       endif;
@@ -552,16 +603,15 @@ begin
   -- WAKE
   for u: tracker_t do
     wake[u] := false;
-    if tracker[u].phase = WAITING then
-      if frees_now(tracker[u].predecessor, pick, pick_bogus) then
-        wake[u] := true;
-      endif;
+    if tracker[u].phase = WAIT then
+      wake[u] := line_released(tracker[u].predecessor);
     endif;
   endfor;
 
   -- ALLOCATION AND LINE COMPARE
   new_tracker := NONE;
   predecessor := NONE;
+  retiring_match := false;
   if command.valid then
     for u: tracker_t do
       if new_tracker = NONE & tracker[u].phase = FREE then
@@ -571,17 +621,34 @@ begin
   endif;
   if new_tracker != NONE & command.legal then
     for u: tracker_t do
-      if tracker[u].phase != FREE & tracker[u].phase != ERROR_ENTRY then
-        if tracker[u].last & tracker[u].line = command.line
-           & (FAULT = 2 | !frees_now(u, pick, pick_bogus)) then
+      if flaggable(u) then
+        if tracker[u].last & tracker[u].line = command.line then
           assert predecessor = NONE "two flagged trackers on one line";
           predecessor := u;
-          cover "write waits on a line picked in its allocation cycle"
+          cover "write waits on a line released at the end of its allocation cycle"
             u = pick;
         endif;
       endif;
     endfor;
+    if release.valid & !release.bogus then
+      if release.line = command.line then
+        retiring_match := true;
+        if FAULT = 2 then
+          assert predecessor = NONE "two flagged trackers on one line";
+          predecessor := release.cqid;
+        endif;
+      endif;
+    endif;
   endif;
+  alloc_issue := new_tracker != NONE & command.legal & predecessor = NONE
+                 & (FAULT = 3 | !retiring_match) & !ready_waiting & req_credits >= 2;
+
+  cover "write allocated as its line's release is registered"
+    retiring_match;
+  cover "command issued in its allocation cycle"
+    alloc_issue;
+  cover "write allocated into the tracker released at the last edge"
+    new_tracker != NONE & line_released(new_tracker);
 
   -- HOST SAMPLES THE OUTPUTS
   -- A request sampled at the previous edge can be answered at the next one.
@@ -590,123 +657,160 @@ begin
       cqid[c].state := REQUESTED;
     endif;
   endfor;
+  for l: line_t do
+    written_now[l] := false;
+  endfor;
   if data_out.valid then
     host_takes_data(data_out, req_return);
     data_return := true;
+    if !data_out.bogus then
+      written_now[data_out.line] := true;
+    endif;
   endif;
+  for c: tracker_t do
+    if !isundefined(cqid[c].window) then
+      if cqid[c].window > 0 then
+        cqid[c].window := cqid[c].window - 1;
+      endif;
+    endif;
+  endfor;
   if req_out.valid then
+    assert !written_now[req_out.line] & !line_written[req_out.line]
+      "request for a line less than two edges after its previous data";
     host_takes_request(req_out, req_return);
   endif;
+  if snoop_in.valid then
+    for c: tracker_t do
+      if cqid[c].state != IDLE then
+        if cqid[c].line = snoop_in.line & isundefined(cqid[c].window) then
+          cqid[c].window := 3;
+        endif;
+      endif;
+    endfor;
+  endif;
+  for l: line_t do
+    line_written[l] := written_now[l];
+  endfor;
 
   -- CREDITS
-  if issue != NONE then
+  if issue != NONE | alloc_issue then
     req_credits := req_credits - 1;
   endif;
   if req_credit_in then
     req_credits := req_credits + 1;
   endif;
-  if pick != NONE then
-    if pick_bogus | tracker[pick].phase = ISSUED then
-      data_credits := data_credits - 1;
-    endif;
+  if pick_bogus | pick_line then
+    data_credits := data_credits - 1;
   endif;
   if data_credit_in then
     data_credits := data_credits + 1;
   endif;
 
   -- DATA PIPELINE
-  if read_stage.valid then
-    data_out := read_stage;
-    if !isundefined(read_stage.due) then
-      assert read_stage.due > 0 "D2H Data later than the release bound";
-      data_out.due := read_stage.due - 1;
+  if release.valid then
+    data_out := release;
+    if !isundefined(release.due) then
+      assert release.due > 0 "D2H Data later than the release bound";
+      data_out.due := release.due - 1;
     endif;
   else
     clear_data(data_out);
   endif;
-  if release_stage.valid then
-    read_stage := release_stage;
-    if !isundefined(release_stage.due) then
-      assert release_stage.due > 0 "D2H Data later than the release bound";
-      read_stage.due := release_stage.due - 1;
-    endif;
-  else
-    clear_data(read_stage);
-  endif;
-  clear_data(release_stage);
-  if pick != NONE then
-    if pick_bogus | tracker[pick].phase = ISSUED then
-      release_stage.valid := true;
-      release_stage.bogus := pick_bogus;
-      release_stage.cqid := pick;
-      release_stage.uqid := pick_uqid;
-      if !pick_bogus & !isundefined(pick_due) then
+  clear_data(release);
+  if pick_bogus | pick_line then
+    release.valid := true;
+    release.bogus := pick_bogus;
+    release.cqid := pick;
+    release.uqid := pick_uqid;
+    if pick_line then
+      release.line := tracker[pick].line;
+      if !isundefined(pick_due) then
         assert pick_due > 0 "D2H Data later than the release bound";
-        release_stage.due := pick_due - 1;
+        release.due := pick_due - 1;
       endif;
     endif;
   endif;
 
   -- D2H REQ
-  if issue != NONE then
+  if issue_pick != NONE then
     req_out.valid := true;
-    req_out.cqid := issue;
-    req_out.line := tracker[issue].line;
-    last_issued := issue;
+    req_out.cqid := issue_pick;
+    req_out.line := tracker[issue_pick].line;
+    tracker[issue_pick].phase := ISSUED;
   else
     undefine req_out;
     req_out.valid := false;
   endif;
+  if issue != NONE then
+    issue_pick := issue;
+    last_issued := issue;
+  elsif alloc_issue then
+    issue_pick := new_tracker;
+    last_issued := new_tracker;
+  else
+    issue_pick := NONE;
+  endif;
 
   -- TRACKER UPDATES
-  for u: tracker_t do
-    leaving[u] := tracker[u].phase = LEAVING;
-  endfor;
-  for u: tracker_t do
-    if leaving[u] then
-      free_tracker(u);
-    elsif tracker[u].phase = REPLAY_LEAVING then
-      tracker[u].phase := READY;
-    endif;
-  endfor;
   if pick != NONE then
     if pick_bogus then
-      tracker[pick].phase := (FAULT = 3 ? READY : REPLAY_LEAVING);
-      tracker[pick].has_go := false;
-      tracker[pick].snooped := false;
+      tracker[pick].phase := READY;
       undefine tracker[pick].uqid;
-    elsif FAULT = 3 then
-      free_tracker(pick);
-    else
-      tracker[pick].phase := LEAVING;
+    elsif pick_direct & FAULT = 6 then
+      tracker[pick].phase := RETIRING;
+      tracker[pick].last := false;
+      tracker[pick].uqid := pick_uqid;
       undefine tracker[pick].next;
-      undefine tracker[pick].has_go;
-      undefine tracker[pick].uqid;
-      undefine tracker[pick].snooped;
       undefine tracker[pick].due;
+    else
+      free_tracker(pick);
     endif;
   endif;
+
+  -- A marked tracker of fault 6 comes back for a bogus answer.
+  for u: tracker_t do
+    if old_phase[u] = RETIRING then
+      if mark[u] then
+        tracker[u].phase := BOGUS;
+      else
+        free_tracker(u);
+      endif;
+    endif;
+  endfor;
+
   for k: slot_t do
     if go_in[k].valid then
       t := go_in[k].cqid;
-      if t != pick then
-        tracker[t].has_go := true;
+      if !(pick_direct & t = pick) then
+        took_go[t] := true;
         tracker[t].uqid := go_in[k].uqid;
+        if old_phase[t] = SNOOPED | mark[t] then
+          tracker[t].phase := BOGUS;
+          undefine tracker[t].due;
+        else
+          tracker[t].phase := HELD;
+        endif;
+        cover "GO taken at the edge of the snoop mark on its tracker"
+          mark[t];
       endif;
     endif;
   endfor;
   for u: tracker_t do
-    if hit[u] then
-      tracker[u].snooped := true;
+    if mark[u] & !took_go[u] then
+      if old_phase[u] = ISSUED then
+        tracker[u].phase := SNOOPED;
+        undefine tracker[u].due;
+      elsif old_phase[u] = HELD then
+        tracker[u].phase := BOGUS;
+        undefine tracker[u].due;
+      endif;
     endif;
     if wake[u] then
       tracker[u].phase := READY;
       undefine tracker[u].predecessor;
     endif;
+    hit[u] := hit_next[u];
   endfor;
-  if issue != NONE then
-    tracker[issue].phase := ISSUED;
-  endif;
 
   -- STREAM LISTS
   if pick != NONE & !pick_bogus then
@@ -743,49 +847,56 @@ begin
     tracker[new_tracker].line := command.line;
     tracker[new_tracker].age := age;
     tracker[new_tracker].next := NONE;
-    tracker[new_tracker].has_go := false;
-    tracker[new_tracker].snooped := false;
     tracker[new_tracker].last := command.legal;
     if !command.legal then
       tracker[new_tracker].phase := ERROR_ENTRY;
     elsif predecessor != NONE then
-      tracker[new_tracker].phase := WAITING;
+      tracker[new_tracker].phase := WAIT;
       tracker[new_tracker].predecessor := predecessor;
-      tracker[predecessor].last := false;
+      if tracker[predecessor].phase != FREE then
+        tracker[predecessor].last := false;
+      endif;
     else
       tracker[new_tracker].phase := READY;
     endif;
   endif;
 
   -- ELIGIBLE ORDER
+  -- Entries keep their places. GOs taken at this edge join next, slot 0
+  -- first, then trackers that became eligible otherwise, by index.
   kept_count := 0;
   for k: age_t do
-    if k < candidate_count then
-      t := candidate[k];
+    if k < order_count then
+      t := order[k];
       if eligible(t) then
         order[kept_count] := t;
-        fresh[t] := false;
         kept_count := kept_count + 1;
       endif;
     endif;
   endfor;
   order_count := kept_count;
-  for u: tracker_t do
-    listed := false;
-    for k: age_t do
-      if k < kept_count then
-        if order[k] = u then
-          listed := true;
-        endif;
-      endif;
-    endfor;
-    if !listed then
-      if eligible(u) then
-        order[order_count] := u;
-        fresh[u] := true;
+  for k: slot_t do
+    if go_in[k].valid then
+      t := go_in[k].cqid;
+      if took_go[t] & eligible(t) & (FAULT != 7 | was_head[t]) then
+        order[order_count] := t;
         order_count := order_count + 1;
-      else
-        fresh[u] := false;
+      endif;
+    endif;
+  endfor;
+  for u: tracker_t do
+    if eligible(u) & !took_go[u] then
+      listed := false;
+      for k: age_t do
+        if k < order_count then
+          if order[k] = u then
+            listed := true;
+          endif;
+        endif;
+      endfor;
+      if !listed then
+        order[order_count] := u;
+        order_count := order_count + 1;
       endif;
     endif;
   endfor;
@@ -797,7 +908,7 @@ begin
 
   -- RELEASE BOUND COUNTDOWN
   for u: tracker_t do
-    if tracker[u].phase = ISSUED then
+    if tracker[u].phase = HELD then
       if !isundefined(tracker[u].due) then
         assert tracker[u].due > 0 "D2H Data later than the release bound";
         tracker[u].due := tracker[u].due - 1;
@@ -814,6 +925,7 @@ begin
 end;
 
 -- RESET
+-- A host that returns D2H Req credits as it samples the requests gives two.
 ruleset keep: boolean; limit: 1..REQ_CREDITS do
 startstate "reset"
 begin
@@ -822,7 +934,7 @@ begin
 
   for t: tracker_t do
     clear_tracker(t);
-    fresh[t] := false;
+    hit[t] := false;
     undefine cqid[t];
     cqid[t].state := IDLE;
   endfor;
@@ -834,14 +946,14 @@ begin
   order_count := 0;
 
   last_issued := TRACKERS - 1;
-  req_credit_limit := limit;
-  req_credits := req_credit_limit;
-  data_credits := DATA_CREDITS;
-  clear_data(release_stage);
-  clear_data(read_stage);
-  clear_data(data_out);
+  issue_pick := NONE;
   undefine req_out;
   req_out.valid := false;
+  req_credit_limit := (keep ? limit : REQ_CREDITS);
+  req_credits := req_credit_limit;
+  data_credits := DATA_CREDITS;
+  clear_data(release);
+  clear_data(data_out);
 
   credits_kept_to_data := keep;
   for p: uqid_t do
@@ -849,6 +961,9 @@ begin
     pull[p].open := false;
   endfor;
   req_credits_held := 0;
+  for l: line_t do
+    line_written[l] := false;
+  endfor;
   snooping := true;
 endstartstate;
 endruleset;
@@ -925,11 +1040,12 @@ endruleset;
 
 -- PROPERTIES
 invariant "D2H Req credits conserved"
-  req_credits + (req_credit_in ? 1 : 0) + (req_out.valid ? 1 : 0)
+  req_credits + (req_credit_in ? 1 : 0) + (issue_pick != NONE ? 1 : 0) + (req_out.valid ? 1 : 0)
   + req_credits_held = req_credit_limit;
 
 invariant "D2H Data credits conserved"
-  data_credits + (data_credit_in ? 1 : 0) + stage_credits() = DATA_CREDITS;
+  data_credits + (data_credit_in ? 1 : 0) + (release.valid ? 1 : 0) + (data_out.valid ? 1 : 0)
+  = DATA_CREDITS;
 
 invariant "one flagged tracker per line"
   forall l: line_t do flagged_count(l) <= 1 endforall;
@@ -937,7 +1053,7 @@ invariant "one flagged tracker per line"
 invariant "error entries neither wait nor hold back"
   forall t: tracker_t do
     (tracker[t].phase = ERROR_ENTRY -> !tracker[t].last)
-    & (tracker[t].phase = WAITING -> tracker[tracker[t].predecessor].phase != ERROR_ENTRY)
+    & (tracker[t].phase = WAIT -> tracker[tracker[t].predecessor].phase != ERROR_ENTRY)
   endforall;
 
 invariant "stream lists hold every live tracker in order"
@@ -945,11 +1061,7 @@ invariant "stream lists hold every live tracker in order"
 
 invariant "waiting tracker waits on an older one of its line"
   forall t: tracker_t do
-    tracker[t].phase = WAITING ->
-      (tracker[tracker[t].predecessor].phase != FREE
-       & tracker[tracker[t].predecessor].phase != ERROR_ENTRY
-       & tracker[tracker[t].predecessor].line = tracker[t].line
-       & tracker[tracker[t].predecessor].age < tracker[t].age)
+    tracker[t].phase = WAIT -> waits_ok(t)
   endforall;
 
 invariant "eligible order lists exactly the eligible trackers"
@@ -959,8 +1071,7 @@ invariant "eligible order lists exactly the eligible trackers"
 
 cover "three trackers on one line"
   exists l: line_t do flagged_count(l) = 1 &
-    (forall t: tracker_t do tracker[t].phase != FREE & tracker[t].phase != ERROR_ENTRY
-       & tracker[t].line = l endforall)
+    (forall t: tracker_t do flaggable(t) & tracker[t].line = l endforall)
   endexists;
 
 liveness "every write completes once snoops stop"
