@@ -10,8 +10,10 @@ A second read of the revised plan found R24 to R27. Working the reset cases thro
 fix is written there, and has not yet had a read of its own.
 
 After trial synthesis the link pipeline was changed: 48 trackers, the release of a lone stream head in the cycle its GO is
-taken, and the issue of a new command in its allocation cycle. That change has not had a review read of its own, and the
-pipeline model does not cover it.
+taken, and the issue of a new command in its allocation cycle. That change was read on its own against the requirements
+and the specification, and gave S1 to S7. Each case was then worked on the RTL with a directed run at the pins and with a
+copy of the RTL carrying the fault, which that run failed. S1 to S3 turned out to be faults of the specification's text,
+not of the design, and S4 one of the interface's tie rule.
 
 The last column names what covers each row: a testbench run (``+test=NAME``), a protocol model with its fault run, a
 script of the flow or a sign-off check. Results are in the run records, not here. Where no test covers a case, the row
@@ -216,3 +218,47 @@ says so.
      - serious
      - The handshake state is kept through a fabric reset alone and cleared only when both domains are in reset.
      - test=reset_fab, a fabric reset with 100 writes unsent and their completions still to come, then new writes
+   * - S1
+     - A snoop sampled at the edge of a GO, or one edge later, to a stream head that is then released directly. The
+       specification said that only releases from the list reach the snoop logic, so the mark could land at *g* + 2 on a
+       tracker already released and reused.
+     - serious as written
+     - None in the design: the GO still moves the tracker to HELD, and the direct release is registered like one from the
+       list, so the mark is dropped or never matches. The specification's text is corrected.
+     - test=snoop, snoops at the GO edge and one after with the direct path's conditions met
+   * - S2
+     - An unexpected GO on slot 0 to a stream head that has not sent its request, or with a CQID out of range, takes the
+       direct path: real data, OKAY, and a bogus answer as well.
+     - minor as written
+     - None in the design: the direct path takes only a GO that matches a tracker waiting for one. Stated in the
+       specification.
+     - test=go, unexpected GOs of each kind on slot 0 with D2H Req credits held at zero
+   * - S3
+     - A write to a line allocated the cycle after its predecessor's direct release either waits for a wake that already
+       happened or is issued one cycle early.
+     - minor as written
+     - None in the design: the flag clears with the free at the edge after the release, and a retiring flag keeps a
+       command off the allocation-cycle issue. The specification states both.
+     - test=order, the second write swept over 25 offsets around the release of the first
+   * - S4
+     - A direct-release candidate whose successor already holds a GO, and a slot 1 GO for another stream at the same edge:
+       the interface's "then the lower tracker index" and the design's order differ.
+     - minor
+     - The interface now states the design's order at one edge: slot 0, slot 1, a line made head by its predecessor's
+       release, then an error write.
+     - test=go, two heads with GOs at one edge in both slot orders
+   * - S5
+     - The law 48 / (L + 4) holds only where GOs come alone on slot 0. A host that uses slot 1 gives L + 5.
+     - minor
+     - The specification gives both figures. The 64 GB/s requirement at L = 48 holds on either path.
+     - test=rate against the law at L = 72, 96 and 128
+   * - S6
+     - The timing budget did not list the direct path's SRAM read address, which now comes through the slot decode.
+     - minor
+     - Budget row added, estimated at 350 to 450 ps of 724.
+     - setup slack in every mode at sign-off
+   * - S7
+     - The pipeline model has neither shortcut, although the plan states both.
+     - serious
+     - Both shortcuts go into the pipeline model, with fault runs for S1 and S3.
+     - make model, as the protocol model notes record
