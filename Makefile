@@ -148,12 +148,17 @@ checks: $(BUILD)/place/placed.def $(BUILD)/floorplan/floorplan.def
 picture: $(BUILD)/place/placed.def
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
-# SIGN-OFF
-early: $(BUILD)/place/placed.def
-	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/placed.def
+# HAND-OFF VIEWS
+# Liberty for each mode and corner, each from a session of its own; the first also writes the LEF, netlist and SPEF.
+HANDOFF_VIEWS := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(BUILD)/handoff/dcoh_$(mode)_$(corner).lib))
 
-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+handoff: $(HANDOFF_VIEWS) $(BUILD)/gds/dcoh.gds
+
+$(BUILD)/handoff/handoff.sum: $(BUILD)/eco/final.odb flow/handoff.tcl $(COMMON)
+$(BUILD)/handoff/dcoh_%.lib: $(BUILD)/handoff/handoff.sum
+	@echo "flow: hand-off views, $*"
+	@view=$*; CLOCK_MODE=$${view%_*} HANDOFF_CORNER=$${view##*_} $(PNR_RUN) flow/handoff.tcl \
+	  > $(@D)/handoff_$*.log 2>&1 || { tail -n 40 $(@D)/handoff_$*.log; exit 1; }
 
 # FEED POINTS
 # Sign-off feeds the grid at bumps on the M9 straps of the final layout. The configuration includes a committed copy,
@@ -165,6 +170,13 @@ $(BUILD)/signoff/bumps.toml: $(BUILD)/eco/final.def scripts/bumps.tcl
 
 bumps: $(BUILD)/signoff/bumps.toml
 	cp $< signoff/dcoh.bumps.toml
+
+# SIGN-OFF
+early: $(BUILD)/place/placed.def
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/placed.def
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
 # The whole run, and the project's own checks on the final layout.
 signoff: gds cts checks $(BUILD)/signoff/bumps.toml
@@ -195,7 +207,7 @@ model:
 	$(MAKE) -C model
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan place cts route eco gds checks equivalence signoff)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan place cts route eco gds handoff checks equivalence signoff)
 
 # SCAN SHIFT AND CAPTURE SIMULATIONS
 # NETLIST selects the netlist, the placed one until the routed one exists. NETLIST_SIM is the simulator's command

@@ -45,7 +45,10 @@ lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
 set m $core_margin
 set keepout_in_core [expr {($keepout_x2 - $m) * ($keepout_y2 - $m)}]
 set needed [expr {($cell_area + $macro_area) / $utilisation + $keepout_in_core}]
-set width [snap_up [expr {(6 * $m + sqrt(4 * $m * $m + 8 * $needed)) / 4}] $die_step]
+# W takes the whole step nearest the exact figure, which keeps the starting utilisation within half a step of the
+# target; rounding up cost a whole step (about 1.1 points) when the figure lay just past a step.
+set width [expr {(6 * $m + sqrt(4 * $m * $m + 8 * $needed)) / 4}]
+set width [expr {round($width / $die_step) * $die_step}]
 if {$die_width ne ""} {
   set width $die_width
 }
@@ -53,8 +56,10 @@ set height [expr {2 * $width}]
 set core [list $m $m [expr {$width - $m}] [expr {$height - $m}]]
 lassign $core core_x1 core_y1 core_x2 core_y2
 
-# Both columns stand on the keep-out's top edge, so no row beside them is cut short by it.
-set column_bottom [snap_up $keepout_y2 $macro_pitch_y]
+# Both columns stand on the keep-out's top edge, so no row beside them is cut short by it. They stand keepout_gap
+# above it, because the memories' lowest pins lie 48 nm above their edge, too near the keep-out's wide M4 blockage
+# for the router to reach them.
+set column_bottom [snap_up [expr {$keepout_y2 + $keepout_gap}] $macro_pitch_y]
 set column_top [expr {$column_bottom + 5 * $macro_height}]
 if {$column_top > $core_y2} {
   error "a column of five macros needs the core up to $column_top um; it ends at $core_y2"
@@ -90,7 +95,9 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 # western column. Rows from the top: data 0 and 4, 1 and 5, 2 and 6, 3 and 7, then the command memories.
 set fabric_width [expr {$fabric_area / $fabric_density / ($core_y2 - $column_bottom)}]
 set west_x [expr {$core_x1 + max($fabric_width + $pin_channel, $row_min_width + $site_width)}]
-set west_x [snap_up $west_x $site_width]
+# The columns keep one place on the step common to the sites and the M5 tracks. Three other places on that step
+# left hundreds of router markers among the densest memory pins; this one routed clean at both die sizes tried.
+set west_x [expr {[snap_up [expr {$west_x - $macro_offset_x}] $macro_pitch_x] + $macro_offset_x}]
 set east_x [expr {$west_x + $macro_width}]
 set east_face [expr {$east_x + $macro_width}]
 foreach inst $macros {

@@ -9,8 +9,22 @@ if {$input_db eq ""} {
 } else {
   read_db $input_db
 }
-foreach lib $slow_libs {
-  read_liberty $lib
+# With several corners every library is read once, and each corner's scene then times with its own. The memories'
+# single view is in both.
+set corner_libs [dict create slow $slow_libs fast $fast_libs]
+set read_libs {}
+foreach corner $corners {
+  foreach lib [dict get $corner_libs $corner] {
+    if {$lib ni $read_libs} {
+      read_liberty $lib
+      lappend read_libs $lib
+    }
+  }
+}
+if {[llength $corners] > 1} {
+  foreach corner $corners {
+    define_scene $corner -liberty [dict get $corner_libs $corner]
+  }
 }
 if {$input_db eq ""} {
   read_verilog $synth_netlist

@@ -76,3 +76,59 @@ proc report_slack {channel clocks} {
       [get_full_name [get_property $path_end endpoint]]]
   }
 }
+
+# Runs check_setup into a file and stops at what it finds. Behind the clock trees, port delays count from a
+# register's clock pin, and the timer then lists an input port that drives nothing as an unconstrained endpoint;
+# such ports are left out.
+proc check_constraints {file} {
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $file
+  set findings {}
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    set name [string trim $line]
+    if {$name eq "" || [regexp {(There are|check_setup:) \d+ unconstrained endpoint} $line]} continue
+    set port [[ord::get_db_block] findBTerm $name]
+    if {[string match "  *" $line] && $port ne "NULL" && [$port getIoType] eq "INPUT" &&
+        [llength [[$port getNet] getITerms]] == 0} continue
+    lappend findings $line
+  }
+  close $channel
+  if {[llength $findings]} {
+    error "timing setup is incomplete, such as '[lindex $findings 0]': see $file"
+  }
+}
+
+# Gives each port that meets logic a buffer of its own, so that no gate hangs on a port. An input may go straight
+# to buffers, inverters and registers' data and scan pins; an output may hang alone on a register, a buffer or an
+# inverter. Returns the number of buffers added.
+proc buffer_ports_at_logic {buffer_cell} {
+  set added 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getIoType] ni {INPUT OUTPUT}} continue
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set plain [regexp {^(BUF|HB|INV)} [$master getName]]
+      if {[$port getIoType] eq "INPUT"} {
+        set data [expr {[$master isSequential] && [[$iterm getMTerm] getName] in {D SI SE}}]
+        if {!$plain && !$data} {
+          set logic 1
+        }
+      } elseif {[$iterm isInputSignal] || (![$master isSequential] && !$plain)} {
+        set logic 1
+      }
+    }
+    if {!$logic} continue
+    set stem [string map {[ _ ] _} [$port getName]]
+    if {[$port getIoType] eq "INPUT"} {
+      insert_buffer -net [get_nets -of_objects [get_ports [$port getName]]] -buffer_cell $buffer_cell \
+        -buffer_name ${stem}_port_buffer -net_name ${stem}_buffered
+    } else {
+      insert_buffer -load_pins [get_ports [$port getName]] -buffer_cell $buffer_cell \
+        -buffer_name ${stem}_port_buffer -net_name ${stem}_buffered
+    }
+    incr added
+  }
+  return $added
+}

@@ -19,6 +19,17 @@ foreach vt {RVT LVT SLVT} {
 }
 lappend slow_libs $macro_lib
 
+# Fast corner, for hold. The memories' typical view serves both corners.
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+  lappend fast_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+  foreach group {INVBUF_VT_FF_nldm_220122 AO_VT_FF_nldm_211120 OA_VT_FF_nldm_211120 SIMPLE_VT_FF_nldm_211120} {
+    lappend fast_libs $lib_dir/asap7sc7p5t_[string map [list VT $vt] $group].lib.gz
+  }
+}
+lappend fast_libs $macro_lib
+set corners slow                     ;# stages that repair hold load slow and fast
+
 # Flip-flops without a scan twin, latches, stock clock gates and the narrow cells that crowd the pins.
 set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
@@ -35,7 +46,10 @@ set core_margin 1.08                 ;# four rows, twenty sites
 set die_step 1.08                    ;# W snaps to whole rows and sites
 set keepout {0 0 24 24}              ;# fabric PLL, south-west corner of the die
 set keepout_rows 0.54                ;# rows west of the keep-out start this far above it
+set keepout_gap 0.192                ;# macro columns stand this far above the keep-out, four M4 tracks
 set macro_pitch_y 0.048              ;# M4 pitch, so every macro pin sits on a track
+set macro_pitch_x 0.432              ;# eight sites and nine M5 pitches
+set macro_offset_x 0.162             ;# three sites on that step
 set pin_channel 7.0                  ;# free width at each macro pin face
 set fabric_prefixes {u_axi.}         ;# instances that belong to the fabric region
 set fabric_density 0.55              ;# planned density west of the macro columns
@@ -68,6 +82,20 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx1
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_max_skew 80
 set cts_extra_args {}
+set memory_clock_repeater BUFx8_ASAP7_75t_SL
+set memory_clock_lead 30             ;# memories clocked ahead of the registers' mean, ps at the slow corner
+set memory_repeater_delay 45         ;# repeater at the tree net with the memory's pin, ps
+set memory_wire_ps_per_um 0.5        ;# and its wire to the memory
+set memory_clock_reach 45            ;# farthest tree pin from a memory's clock pin, um
+set hold_margin 15                   ;# ps at every corner
+set port_buffer BUFx2_ASAP7_75t_R    ;# at each port that meets logic
+
+# ROUTING
+set route_adjustment 0.25            ;# global routing capacity held back on every signal layer
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO
+set signoff_corners {slow {SS WC} fast {FF BC}}   ;# names of sign-off's parasitics files by corner
 
 # HOOKS
 # The tools' own settings and checks for a stage, from FLOW_HOOKS/STAGE.tcl where that file exists.

@@ -1,9 +1,14 @@
-include = "signoff/dcoh.limits.toml"
+include = ["signoff/dcoh.limits.toml", "signoff/dcoh.bumps.toml"]
 design = "design.json"
 
+# The build folder, which make passes as -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/dcoh.v"
-def = "build/place/placed.def"
+synth = "$build/synth/dcoh.v"
+def = "$build/eco/final.def"
+gds = "$build/gds/dcoh.gds"
 
 # MODES
 [[mode]]
@@ -83,3 +88,52 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the registers after the floorplan and the chains are stitched after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["h2d_req_opcode"]
+reason = "every snoop is answered with RspIHitI whatever its opcode, since the agent holds no cached line"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi.q_wr_ptr_gray", "u_reader.q_free_ptr_gray", "u_go.cpl_wr_ptr_gray"]
+reason = "queue and completion pointers in Gray code, one bit changing per source cycle, two flops on the reading clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi.fab_ready", "u_reader.link_up"]
+reason = "levels of the link handshake, each a single bit into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.stream_en"]
+reason = "stream enables, each bit standing alone with its own synchroniser on clk_fab"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.snap_req", "u_counters.snap_ack"]
+reason = "snapshot request and acknowledge toggles, a single bit each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snap_data"]
+to = ["u_ring.snapshot"]
+reason = "counter words held from the acknowledge toggle until the next request; the ring copies them only behind the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_go.cpl_entries"]
+to = ["u_axi.cpl_slverr", "u_axi.cpl_stream"]
+reason = "completion entries written before the write pointer moves; the fabric side reads only entries behind the synchronised pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cxl_n", "rst_fab_n", "rst_ring_n"]
+reason = "asynchronous resets, asserted at once and released through two-flop synchronisers of each domain that watches them"
+
+# LAYOUT CHECKS
+[[rebuilt]]
+committed = "signoff/dcoh.bumps.toml"
+built = "$build/signoff/bumps.toml"
