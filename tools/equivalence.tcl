@@ -19,11 +19,29 @@ file copy $stages $work/in/stages
 
 # REFERENCE
 # The RTL ties the scan outputs low and the netlist drives them from the chains, so neither side keeps them.
-set command [list gatesyn ref --top dcoh -o $work/in/ref.v --remove-port scan_out]
+set command [list gatesyn ref --top dcoh -o $work/in/ref.v --remove-port scan_out --findings $work/findings.txt]
 foreach lib $libraries {
   lappend command --lib $lib
 }
 exec {*}$command {*}$sources >@ stdout 2>@ stderr
+
+# UNKNOWN VALUES IN THE REFERENCE
+# The job lets an x of the reference take any value. That is meant for the reads past the end of the 48-entry
+# tracker arrays, but it would also hide an undriven net, so a reference with one is refused.
+set channel [open $work/findings.txt]
+set findings [split [read $channel] \n]
+close $channel
+foreach line $findings {
+  if {![regexp {^(\S+)\s+(.*)$} $line -> kind place]} {
+    continue
+  }
+  if {$kind eq "x"} {
+    puts "reference x: $place"
+  } elseif {$kind in {undriven z full_case parallel_case latch stop}} {
+    puts stderr "reference refused, $kind: $place"
+    exit 1
+  }
+}
 
 # NETLIST WITHOUT SCAN OUTPUTS
 set channel [open $netlist]
@@ -40,7 +58,8 @@ close $channel
 
 # JOB
 # Four clocks, so the pulse rule is off and crossings are left to the crossing check; scan_en is held low, which
-# compares the scan registers in functional mode.
+# compares the scan registers in functional mode. An x of the reference is a don't-care, since the netlist may
+# give any value for a read past the end of an array.
 set job [open $work/job.yaml w]
 puts $job "input_paths:"
 puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
@@ -49,7 +68,7 @@ puts $job "verilog_design1_top: 'dcoh'"
 puts $job "verilog_design2_top: 'dcoh'"
 puts $job "liberty_files: \[[join [lmap lib $libraries { string cat ' $lib ' }] {, }]\]"
 puts $job "mode: replace"
-puts $job "golden_x: free"
+puts $job "golden_x: dont_care"
 puts $job "coarse_cells: true"
 puts $job "clock: \[clk_cxl, clk_fab, clk_ring, clk_scan\]"
 puts $job "control_rule: off"
