@@ -1,2 +1,0 @@
-# The trial builds trees only; hold and setup are reported, not repaired.
-check_run {placement clocked}
