@@ -21,7 +21,7 @@ endif
 SDC    := $(sort $(wildcard constraints/*.sdc))
 COMMON := flow/settings.tcl flow/load.tcl flow/procs.tcl $(SDC) tools/tools.mk $(wildcard $(PNR_HOOKS)/*.tcl)
 
-.PHONY: all ci xcheck synth floorplan place cts route eco gds bumps checks picture early eqcheck model bench signoff clean FORCE
+.PHONY: all ci xcheck layout-picture synth floorplan place cts route eco gds bumps checks picture early eqcheck model bench signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place checks
@@ -148,6 +148,13 @@ checks: $(BUILD)/place/placed.def $(BUILD)/floorplan/floorplan.def
 picture: $(BUILD)/place/placed.def
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
+# LAYOUT PICTURE
+# The README's picture of the final layout, scaled down with ImageMagick.
+layout-picture: $(BUILD)/eco/final.def
+	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/eco/final.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit \
+	  scripts/picture.tcl > $(BUILD)/eco/picture.log 2>&1
+	convert $(BUILD)/eco/final.png -resize 300x600 -colors 64 doc/layout.png
+
 # HAND-OFF VIEWS
 # Liberty for each mode and corner, each from a session of its own; the first also writes the LEF, netlist and SPEF.
 HANDOFF_VIEWS := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(BUILD)/handoff/dcoh_$(mode)_$(corner).lib))
@@ -183,6 +190,8 @@ signoff: gds cts checks $(BUILD)/signoff/bumps.toml
 	@CHECK_DEF=$(BUILD)/eco/final.def $(OPENROAD) -no_splash -exit scripts/check_slvt.tcl > $(BUILD)/checks/check_slvt_final.log 2>&1 || \
 	  { tail -n 40 $(BUILD)/checks/check_slvt_final.log; exit 1; }
 	@tail -n 1 $(BUILD)/checks/check_slvt_final.log
+	$(MAKE) NETLIST=$(BUILD)/eco/final.v CHAIN_RECORD=$(BUILD)/place/chains.txt dft-sims
+	$(MAKE) xcheck
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/full
 
 # EQUIVALENCE

@@ -41,7 +41,7 @@ set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}
 
 # FLOORPLAN
 set utilisation 0.52
-set die_width ""                     ;# fixed at RTL freeze; empty sizes the die from the netlist
+set die_width 103.68                 ;# fixed at RTL freeze; empty sizes the die from the netlist
 set core_margin 1.08                 ;# four rows, twenty sites
 set die_step 1.08                    ;# W snaps to whole rows and sites
 set keepout {0 0 24 24}              ;# fabric PLL, south-west corner of the die

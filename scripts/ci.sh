@@ -48,7 +48,7 @@ early_checks() {
   verdict build/ci/early.out
 }
 
-CI_FUNCTION_CHECKS="${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}"
+CI_FUNCTION_CHECKS="${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 
 step function function_checks
 step place make place

@@ -1,0 +1,92 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner with 5% derates and the locked uncertainty;
+"hold" is the worst hold slack at the fast corner. Placement figures use ideal clocks. Area is the die's. The records
+beside this table give the paths, causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 16 14 10 9 8 12
+
+   * - run
+     - trackers
+     - stage reached
+     - WNS (ps) clk_cxl / clk_fab
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - 01 trial synthesis
+     - 64, 56, 48
+     - synthesis
+     - estimate only
+     -
+     -
+     -
+     -
+     - cells 58,372 / 53,578 / 48,802
+   * - 02 first placement
+     - 64
+     - placement, clock-tree trial
+     - +59.8 / +53.5
+     - 0
+     - -64.5 (SS, before repair)
+     -
+     -
+     - 24,270
+   * - 03 first sign-off, run 1
+     - 64
+     - GDS, whole sign-off
+     - +80.2 (sign-off, all clocks)
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 24,270
+   * - 03 first sign-off, run 2
+     - 64
+     - GDS, whole sign-off
+     - +43.7 (sign-off, all clocks)
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 24,270
+   * - 04 final, placement
+     - 48
+     - placement
+     - +38.2 / +99.6
+     - 0
+     -
+     -
+     -
+     - 21,499
+   * - 04 final, global route
+     - 48
+     - global route
+     - +10.9 / +23.5
+     - 0
+     -
+     - 17 tracks
+     -
+     - 21,499
+   * - 04 final, ECO
+     - 48
+     - GDS
+     - +21.0 (all clocks)
+     - 0
+     - +15.3
+     -
+     - 0
+     - 21,499
+   * - 04 final, sign-off
+     - 48
+     - GDS, whole sign-off
+     - met (63 of 63 slack items)
+     - 0
+     - met
+     -
+     - 0
+     - 21,499
