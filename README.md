@@ -49,7 +49,7 @@ IR drop and on the missing run record, both listed in `signoff/pending`.
 
 ## Using it
 
-- `make ci` is the test command; `.ci/run` calls it. It runs the sign-off command's lock, design, bench and mutant checks,
+- `make ci` is the test command; `.ci/run` calls it. It runs the sign-off command's lock, design, bench, coverage and mutant checks,
   the flow through placement, the floorplan and scan checks, equivalence of the placed netlist with the RTL, and the early
   sign-off on the placed DEF, and ends with a line of passed and failed steps.
 - `make signoff` rebuilds everything from a clean checkout to GDS and runs the sign-off command and the project's own
