@@ -3,7 +3,7 @@ Final layout at 48 trackers and its sign-off run
 
 The 48-tracker RTL (commit 73d07cf, with the die step nearest 52%) went from synthesis to GDS in one make call in 8.5
 minutes on eight threads, then through one whole run of the sign-off command (``make BUILD=build/final signoff``, six
-jobs, 63 minutes). The run ended SIGNOFF FAIL on two items, the static IR drop and the missing run record. Every other
+jobs, 85 minutes beside other runs). The run ended SIGNOFF FAIL on two items, the static IR drop and the missing run record. Every other
 check passed or had nothing to judge.
 
 Flow figures
@@ -40,6 +40,16 @@ Sign-off
   PASS  gatesim      24 of 24 items passed
   PASS  drc          3 of 3 items passed
   PASS  mutants      2 of 2 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  clocks       27 of 27 items passed
+  PASS  constrained  26 of 26 items passed
+  PASS  sdc          35 of 35 items passed
+  PASS  goals        1 of 1 items passed
+  ERROR record       0 of 1 items passed
+          error run: runs/signoff.csv has no row for dcoh: run once with --record, and commit it
+  figures: ... synth_cells=48666 die_area_um2=21499 cell_area_um2=8530 power_mw=115.56 setup_slack_ns=0.033507
+           hold_slack_ns=0.007184 timed_endpoints=70267 exceptions=18 ...
+  SIGNOFF FAIL dcoh (not signed off): 28 passed; failed: ir, record; not applicable: frozen, antenna, levels, faults
 
 The mutant draw left three survivors, each of which changes nothing that the interface fixes: an inverted copy of the
 fabric reset in the link domain, the UQID of D2H Data while valid is low, and a flush wait of 5 cycles in place of 7.

@@ -84,9 +84,9 @@ beside this table give the paths, causes and fixes.
    * - 04 final, sign-off
      - 48
      - GDS, whole sign-off
-     - met (63 of 63 slack items)
+     - +33.5 (sign-off, all clocks)
      - 0
-     - met
+     - +7.2
      -
      - 0
      - 21,499

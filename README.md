@@ -17,15 +17,15 @@ IR drop and on the missing run record, both listed in `signoff/pending`.
 
 | target | required | measured | by |
 |---|---|---|---|
-| clk_cxl, 1.125 GHz, 25 ps setup uncertainty | slack >= 0 | met in func, shift and capture at SS, TT and FF (63 of 63 slack items) | sign-off |
+| clk_cxl, 1.125 GHz, 25 ps setup uncertainty | slack >= 0 | met in func, shift and capture at SS, TT and FF: worst setup +33.5 ps (63 of 63 slack items) | sign-off |
 | clk_fab 1.0 GHz, clk_ring 200 MHz, clk_scan 100 MHz | slack >= 0 | met | sign-off |
-| hold, 8 ps uncertainty, FF | slack >= 0 | met; SRAM inputs +15.7 ps at FF in every mode | sign-off; `make cts` report |
+| hold, 8 ps uncertainty, FF | slack >= 0 | met, worst +7.2 ps; SRAM inputs +15.7 ps at FF in every mode | sign-off; `make cts` report |
 | port delays 400 / 440 / 2000 ps | as locked | met, counted from the mean clock arrival | sign-off sdc, clocks |
 | skew within each domain | <= 80 ps | registers 55 ps on clk_cxl and clk_fab; 93 ps on clk_cxl with the SRAM clock pins | `make cts` clock report |
 | insertion from the pin, controller included | <= 350 ps | clk_cxl 210 to 303 ps (SRAMs included), clk_fab 235 to 285 ps, the same in capture | `make cts` clock report |
 | starting utilisation | 52% | 52.0% (die 103.68 x 207.36 um) | `make checks` |
 | SLVT cells | <= 32% | 2.9% of 58,284 cells | `make checks` |
-| static IR drop per rail, 3 mW per SRAM | <= 3% | VDD 16.1%, VSS 10.7% (open) | sign-off ir |
+| static IR drop per rail, 3 mW per SRAM | <= 3% | VDD 16.1%, VSS 10.7% at 115.6 mW (open) | sign-off ir, power |
 | throughput at GO latency = 48 | 64 GB/s | 64.0 GB/s | bench, test=workload |
 | snoop to D2H Rsp | <= 4 cycles | 3 | bench |
 | GO_WritePull to D2H Data | <= 5 cycles | 3 (direct) or 4 | bench |
