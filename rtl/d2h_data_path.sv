@@ -1,7 +1,8 @@
 // Line read from the data buffer and the D2H Data output register.
 module d2h_data_path #(
   parameter  int TRACKERS   = 64,
-  localparam int INDEX_BITS = $clog2(TRACKERS)
+  localparam int INDEX_BITS = $clog2(TRACKERS),
+  localparam int ENTRIES    = 2**INDEX_BITS
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -29,16 +30,21 @@ module d2h_data_path #(
   output logic [511:0]           d2h_data_data
 );
 
-  logic [11:0] tracker_uqid;
-  logic        tracker_poison;
+  logic [ENTRIES*12-1:0] uqid_entries;
+  logic [ENTRIES-1:0]    poison_entries;
+  logic [11:0]           tracker_uqid;
+  logic                  tracker_poison;
 
   // The slot comes from the release candidate's entry registers through a small mux. Only the enable waits for the
   // release decision.
   assign ram_rd_en   = data_read;
   assign ram_rd_addr = read_slot;
 
-  assign tracker_uqid   = uqid_array[12*send_index +: 12];
-  assign tracker_poison = poison_array[send_index];
+  // The index reaches past the last tracker, where the widened arrays read 0.
+  assign uqid_entries   = (ENTRIES*12)'(uqid_array);
+  assign poison_entries = ENTRIES'(poison_array);
+  assign tracker_uqid   = uqid_entries[12*send_index +: 12];
+  assign tracker_poison = poison_entries[send_index];
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
