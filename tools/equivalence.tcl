@@ -25,30 +25,41 @@ foreach lib $libraries {
 }
 exec {*}$command {*}$sources >@ stdout 2>@ stderr
 
-# UNKNOWN VALUES IN THE REFERENCE
-# The job lets an x of the reference take any value. That is meant for the reads past the end of the 48-entry
-# tracker arrays, but it would also hide an undriven net, so a reference with one is refused.
+# FINDINGS OF THE REFERENCE
+# An x of the reference is refused, as are undriven nets, z, latches, full or parallel cases and a stopped run. Only
+# x constants ("Const") pass. The reference writes one for the unused arm of a register that holds its value (the
+# tracker's up and down counters), and also for an x written in the RTL. The job makes the netlist agree for every
+# value of such an x, so it can fail the proof but never hide a difference.
 set channel [open $work/findings.txt]
 set findings [split [read $channel] \n]
 close $channel
+set refused 0
 foreach line $findings {
-  if {![regexp {^(\S+)\s+(.*)$} $line -> kind place]} {
+  if {$line eq ""} {
     continue
   }
-  if {$kind eq "x"} {
-    puts "reference x: $place"
-  } elseif {$kind in {undriven z full_case parallel_case latch stop}} {
+  if {![regexp {^(\S+)\s+(.*)$} $line -> kind place]} {
+    puts stderr "reference findings, unread line: $line"
+    incr refused
+  } elseif {$kind eq "x" && [regexp {^Const in \S+$} $place]} {
+    puts "reference x constant: $place"
+  } elseif {$kind in {x undriven z full_case parallel_case latch stop}} {
     puts stderr "reference refused, $kind: $place"
-    exit 1
+    incr refused
   }
+}
+if {$refused > 0} {
+  exit 1
 }
 
 # NETLIST WITHOUT SCAN OUTPUTS
 set channel [open $netlist]
 set text [read $channel]
 close $channel
-regsub -all {\n\s*assign scan_out\[\d+\] = [^;]*;} $text "" text
-regsub {\n\s*output \[7:0\] scan_out;} $text "" text
+
+# The synthesized netlist drives the scan outputs through buffers and the placed one by assigns, so the port becomes
+# a wire that nothing reads.
+regsub {\n(\s*)output \[7:0\] scan_out;} $text "\n\\1wire \[7:0\] scan_out;" text
 if {![regsub {(module dcoh\s*\([^)]*?),\s*scan_out\s*\)} $text {\1)} text]} {
   regsub {(module dcoh\s*\([^)]*?)\s*scan_out\s*,} $text {\1} text
 }
@@ -58,8 +69,7 @@ close $channel
 
 # JOB
 # Four clocks, so the pulse rule is off and crossings are left to the crossing check; scan_en is held low, which
-# compares the scan registers in functional mode. An x of the reference is a don't-care, since the netlist may
-# give any value for a read past the end of an array.
+# compares the scan registers in functional mode.
 set job [open $work/job.yaml w]
 puts $job "input_paths:"
 puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
@@ -68,7 +78,7 @@ puts $job "verilog_design1_top: 'dcoh'"
 puts $job "verilog_design2_top: 'dcoh'"
 puts $job "liberty_files: \[[join [lmap lib $libraries { string cat ' $lib ' }] {, }]\]"
 puts $job "mode: replace"
-puts $job "golden_x: dont_care"
+puts $job "golden_x: free"
 puts $job "coarse_cells: true"
 puts $job "clock: \[clk_cxl, clk_fab, clk_ring, clk_scan\]"
 puts $job "control_rule: off"
