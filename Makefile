@@ -21,7 +21,7 @@ endif
 SDC    := $(sort $(wildcard constraints/*.sdc))
 COMMON := flow/settings.tcl flow/load.tcl flow/procs.tcl $(SDC) tools/tools.mk $(wildcard $(PNR_HOOKS)/*.tcl)
 
-.PHONY: all ci xcheck layout-picture synth floorplan place cts route eco gds bumps checks picture early eqcheck model bench signoff clean FORCE
+.PHONY: all ci xcheck layout-picture synth floorplan place cts route eco gds bumps checks picture early equivalence model bench signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place checks
@@ -195,12 +195,14 @@ signoff: gds cts checks $(BUILD)/signoff/bumps.toml
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/full
 
 # EQUIVALENCE
-# The checker refuses paths through links, so it runs in the real build folder.
-EQUIV_DIR = $(realpath $(BUILD))/equivalence
+# The checker refuses paths through links, so it runs in the real build folder. EQUIV_NETLIST selects the netlist,
+# the placed one unless another is named.
+EQUIV_NETLIST ?= $(BUILD)/place/placed.v
+EQUIV_DIR     ?= $(realpath $(BUILD))/equivalence
 
-eqcheck: $(BUILD)/place/placed.v $(BUILD)/synth/dcoh.v
+equivalence: $(EQUIV_NETLIST) $(BUILD)/synth/dcoh.v
 	@mkdir -p $(EQUIV_DIR)
-	$(EQUIV_PREPARE) $(EQUIV_DIR) $(BUILD)/place/placed.v $(BUILD)/synth/stages $(RTL)
+	$(EQUIV_PREPARE) $(EQUIV_DIR) $(EQUIV_NETLIST) $(BUILD)/synth/stages $(RTL)
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
 
 # FOUR-STATE RESET CHECK
@@ -234,3 +236,33 @@ capture-pulses: $(NETLIST)
 
 scan-shift: $(NETLIST)
 	NETLIST_SIM="$(NETLIST_SIM)" tclsh scripts/scan_shift.tcl $(NETLIST) $(CHAIN_RECORD) $(DFT_SIM_DIR)/shift
+
+# CHECKS ON BAD INPUTS
+# Each case feeds one of the project's checks a bad input made from the layout in CASE_LAYOUT, and exits 0 only when
+# that check fails as it should. A case gets an empty folder of its own in CASE_DIR.
+CASES       ?= $(sort $(wildcard tests/cases/*.sh tests/cases/*.tcl))
+CASE_LAYOUT ?= $(BUILD)
+CASES_DIR   ?= $(BUILD)/cases
+CASE_TIME_S ?= 1800
+
+.PHONY: check-cases
+
+check-cases:
+	@mkdir -p $(CASES_DIR)
+	@passed=0; failed=0; \
+	for file in $(CASES); do \
+	  name=$$(basename $${file%.*}); \
+	  case $$file in *.tcl) shell=tclsh ;; *) shell=bash ;; esac; \
+	  rm -rf $(CASES_DIR)/$$name; mkdir -p $(CASES_DIR)/$$name; \
+	  CASE_DIR=$(CASES_DIR)/$$name CASE_LAYOUT=$(CASE_LAYOUT) OPENROAD="$(OPENROAD)" NETLIST_SIM="$(NETLIST_SIM)" \
+	    timeout $(CASE_TIME_S) $$shell $$file > $(CASES_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    passed=$$((passed + 1)); echo "PASS $$name: $$(tail -n 1 $(CASES_DIR)/$$name.log)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$name: exit $$status, see $(CASES_DIR)/$$name.log"; \
+	    tail -n 5 $(CASES_DIR)/$$name.log; \
+	  fi; \
+	done; \
+	echo "check-cases: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]

@@ -53,7 +53,7 @@ CI_FUNCTION_CHECKS="${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 step function function_checks
 step place make place
 step checks make checks
-step eqcheck make eqcheck
+step equivalence make equivalence
 step early early_checks
 
 echo "ci: failed:${failures:- none}"
