@@ -129,6 +129,83 @@ Test
   in the chains.
 * The SRAMs are not in the chains.
 
+Capture sequence
+~~~~~~~~~~~~~~~~
+
+Each clock controller takes scan_en through two flops on its own PLL clock and has no register on clk_scan. The fall of
+scan_en is the capture trigger, and the block has no other. The tester drives one step per clk_scan cycle (10 ns at
+100 MHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 24 10 20
+
+   * - step
+     - clk_scan cycles
+     - clk_scan
+     - scan_en
+     - next step
+   * - load
+     - one per bit of the longest chain
+     - one pulse per cycle
+     - 1
+     - capture
+   * - capture
+     - at least 1
+     - low
+     - 0
+     - unload, or another capture
+   * - unload, with the next load
+     - one per bit of the longest chain
+     - one pulse per cycle
+     - 1
+     - capture
+   * - between two captures
+     - at least 1
+     - low, or one pulse
+     - 1
+     - capture
+
+The controller needs these PLL edges after each change of scan_en, and no clk_scan edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - after scan_en changes
+     - clk_cxl
+     - clk_fab
+   * - fall seen by the synchroniser
+     - 2nd edge
+     - 2nd edge
+   * - capture pulses
+     - 3rd and 4th edge
+     - 3rd and 4th edge
+   * - second pulse over and gate closed, at most
+     - 4.5 periods, 4.0 ns
+     - 4.5 periods, 4.5 ns
+   * - the same when the first stage takes the fall one edge late
+     - 5.5 periods, 4.9 ns
+     - 5.5 periods, 5.5 ns
+   * - counter loaded with two again after a rise, at most, late first stage included
+     - 4 periods, 3.6 ns
+     - 4 periods, 4.0 ns
+
+* scan_en may fall as soon as clk_scan is low after the last load pulse. No idle clk_scan cycle is needed before it.
+* Keep scan_en low, with clk_scan low, for at least one whole clk_scan cycle, which covers the 5.5 ns of clk_fab. Raising it
+  before the second pulse is over cuts that pulse, because the mux then selects clk_scan.
+* Between two captures, keep scan_en high for at least one clk_scan cycle, with or without a shift pulse, so that both
+  counters are loaded again. A shorter high time can give fewer than two pulses.
+* Keep both PLLs at their functional frequency through load, capture and unload. The capture pulses are cut from them.
+* Hold clk_ring low while scan_en changes, as for clk_scan. The ring mux has no gate, so a fall of scan_en in the high phase
+  of clk_ring gives the ring tree an extra rising edge at the moment its scan enables change. During capture the ring flops
+  take every edge of clk_ring.
+* The path from scan_en to the scan enables and to the controllers' first flops is timed against one PLL period by the
+  flow's constraints only. Sign-off holds scan_en constant in every mode.
+
+The capture-pulse simulation of the routed netlist (``make capture-pulses``) runs these steps on both controllers, with the
+shortest times above at several phases of each PLL clock, with longer ones, and with back-to-back captures.
+
 Register ring
 -------------
 

@@ -30,5 +30,6 @@ write_cell_models $dir/cells.v
 run_simulation $dir capture_pulses [list $dir/cells.v $macro_model $netlist scripts/dcoh_test_pins.sv \
   $dir/controller_clocks.sv scripts/capture_pulses.sv]
 
-# Seen to fail on a copy of the placed netlist in which the link controller's counter loads three instead of two
-# (the D input of pulses_left[0] ORed with scan_en_sync): every capture then gave three clk_cxl pulses.
+# Seen to fail on the netlists that tests/cases/capture_*.sh derive from the routed one: with the link gate's enable
+# tied high every capture gave 11 or more clk_cxl pulses, and with the fabric gate's test enable on scan_en a fall of
+# scan_en in the high phase of clk_fab passed a pulse at once.

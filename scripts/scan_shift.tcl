@@ -136,6 +136,6 @@ write_cell_models $dir/cells.v
 run_simulation $dir scan_shift [list $dir/cells.v $macro_model $netlist $dir/scan_chains.sv scripts/dcoh_test_pins.sv \
   scripts/scan_shift.sv]
 
-# Seen to fail on three bad inputs: a copy of the placed netlist with the SI pin of one register of chain 3 moved
-# to a tie cell (the chain breaks after 900 registers), a copy with the SE pin of that register tied low (161 of
-# 161 bits wrong at scan_out[3]), and a copy of the record with one register of chain 6 left out.
+# Seen to fail on the bad inputs that tests/cases/scan_*.sh derive from the routed layout: the SI pin of one
+# register of chain 5 tied low (the chain breaks after 900 registers), the SE pin of one register of chain 3 tied low
+# (161 of 161 bits wrong at scan_out[3]), and two registers of chain 3 swapped in the record.
