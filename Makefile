@@ -21,7 +21,7 @@ endif
 SDC    := $(sort $(wildcard constraints/*.sdc))
 COMMON := flow/settings.tcl flow/load.tcl flow/procs.tcl $(SDC) tools/tools.mk $(wildcard $(PNR_HOOKS)/*.tcl)
 
-.PHONY: all ci xcheck layout-picture synth floorplan place cts route eco gds bumps checks picture early equivalence model bench signoff clean FORCE
+.PHONY: all ci xcheck layout-picture synth floorplan place cts route eco gds bumps grid-drop clock-check checks picture early equivalence model bench signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place checks
@@ -82,18 +82,20 @@ $(BUILD)/place/placed.odb $(BUILD)/place/placed.def $(BUILD)/place/placed.v &: $
 	$(call layout_stage,place_detail)
 
 # CLOCK TREES
-cts: $(BUILD)/cts/clocks_func.rpt $(BUILD)/cts/clocks_capture.rpt \
+CLOCK_VIEWS := func_slow func_fast capture_slow capture_fast
+
+cts: $(foreach view,$(CLOCK_VIEWS),$(BUILD)/cts/clocks_$(view).rpt) \
   $(BUILD)/cts/macro_hold_func.rpt $(BUILD)/cts/macro_hold_shift.rpt $(BUILD)/cts/macro_hold_capture.rpt
 
 $(BUILD)/cts/cts.sum: $(BUILD)/place/placed.odb flow/cts.tcl $(COMMON)
-$(BUILD)/cts/cts.odb: $(BUILD)/cts/cts.sum
+$(BUILD)/cts/cts.odb $(BUILD)/cts/cts.def &: $(BUILD)/cts/cts.sum
 	$(call layout_stage,cts)
 
 $(BUILD)/cts/clock_report.sum: $(BUILD)/cts/cts.odb flow/clock_report.tcl $(COMMON)
 $(BUILD)/cts/clocks_%.rpt: $(BUILD)/cts/clock_report.sum
 	@echo "flow: clock report, $*"
-	@CLOCK_MODE=$* $(PNR_RUN) flow/clock_report.tcl > $(@D)/clock_report_$*.log 2>&1 || \
-	  { tail -n 40 $(@D)/clock_report_$*.log; exit 1; }
+	@view=$*; CLOCK_MODE=$${view%_*} CLOCK_CORNER=$${view##*_} $(PNR_RUN) flow/clock_report.tcl \
+	  > $(@D)/clock_report_$*.log 2>&1 || { tail -n 40 $(@D)/clock_report_$*.log; exit 1; }
 
 $(BUILD)/cts/macro_hold.sum: $(BUILD)/cts/cts.odb flow/macro_hold.tcl $(COMMON)
 $(BUILD)/cts/macro_hold_%.rpt: $(BUILD)/cts/macro_hold.sum
@@ -149,23 +151,91 @@ picture: $(BUILD)/place/placed.def
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
 # LAYOUT PICTURE
-# The README's picture of the final layout, scaled down with ImageMagick.
+# The README's pictures of the final layout, scaled down with ImageMagick: doc/layout.png has the placed cells under
+# faint M8 and M9 straps, and doc/grid.png the supply grid from M5 to M9 alone. Both show the macros and the keep-out.
 layout-picture: $(BUILD)/eco/final.def
-	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/eco/final.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit \
-	  scripts/picture.tcl > $(BUILD)/eco/picture.log 2>&1
+	@echo "picture: layout and supply grid"
+	@PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/eco/final.png PICTURE_GRID_PNG=$(BUILD)/eco/grid.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit scripts/picture.tcl > $(BUILD)/eco/picture.log 2>&1 || \
+	  { tail -n 40 $(BUILD)/eco/picture.log; exit 1; }
 	convert $(BUILD)/eco/final.png -resize 300x600 -colors 64 doc/layout.png
+	convert $(BUILD)/eco/grid.png -resize 300x600 -colors 64 doc/grid.png
+
+# IR MAPS
+# The static drop of each rail in the whole sign-off run, as the worst pin in each 1 um bin. The colour runs from blue
+# at no drop to red at the worst drop or at the 3% limit, whichever is larger, and the limit is marked on the scale.
+# IR_VDD_CSV and IR_VSS_CSV can name the grid-drop estimate's files instead.
+IR_VDD_CSV ?= $(BUILD)/signoff/full/ir/VDD.voltage.csv
+IR_VSS_CSV ?= $(BUILD)/signoff/full/ir/VSS.voltage.csv
+IR_MAP_DIR ?= doc
+
+.PHONY: ir-maps
+
+ir-maps:
+	python3 scripts/ir_map.py --rail VDD --def $(BUILD)/eco/final.def $(IR_VDD_CSV) $(IR_MAP_DIR)/ir_vdd.png
+	python3 scripts/ir_map.py --rail VSS --def $(BUILD)/eco/final.def $(IR_VSS_CSV) $(IR_MAP_DIR)/ir_vss.png
 
 # HAND-OFF VIEWS
-# Liberty for each mode and corner, each from a session of its own; the first also writes the LEF, netlist and SPEF.
-HANDOFF_VIEWS := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(BUILD)/handoff/dcoh_$(mode)_$(corner).lib))
+# The constraints of each mode are recorded from constraints/ into a file that stands alone. Each mode's timing
+# model is written at each corner in a session of its own; the functional sessions also write that corner's
+# parasitics, and the slow one the LEF and both netlists. Every view is then read by the tool that takes it: the
+# constraints with the netlist and parasitics in OpenSTA, the LEF, the models and the netlist with fill in OpenROAD,
+# and the GDS in KLayout.
+HANDOFF       := $(BUILD)/handoff
+STA           ?= sta
+HANDOFF_MODES := func shift capture
+HANDOFF_SDC   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/dcoh_$(mode).sdc)
+HANDOFF_LIBS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF)/dcoh_$(mode)_$(corner).lib))
+HANDOFF_SLOW  := $(HANDOFF)/dcoh.lef $(HANDOFF)/dcoh.v $(HANDOFF)/dcoh_physical.v $(HANDOFF)/dcoh_slow.spef
+HANDOFF_READS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF)/work/readback_$(mode)_$(corner).log))
 
-handoff: $(HANDOFF_VIEWS) $(BUILD)/gds/dcoh.gds
+handoff: $(HANDOFF)/readback.rpt
 
-$(BUILD)/handoff/handoff.sum: $(BUILD)/eco/final.odb flow/handoff.tcl $(COMMON)
-$(BUILD)/handoff/dcoh_%.lib: $(BUILD)/handoff/handoff.sum
-	@echo "flow: hand-off views, $*"
-	@view=$*; CLOCK_MODE=$${view%_*} HANDOFF_CORNER=$${view##*_} $(PNR_RUN) flow/handoff.tcl \
-	  > $(@D)/handoff_$*.log 2>&1 || { tail -n 40 $(@D)/handoff_$*.log; exit 1; }
+$(HANDOFF)/handoff.sum: $(BUILD)/eco/final.odb flow/handoff.tcl scripts/handoff_sdc.tcl scripts/handoff_lef.tcl $(COMMON)
+
+$(HANDOFF)/dcoh_%.sdc: $(HANDOFF)/handoff.sum
+	@echo "flow: hand-off constraints, $*"
+	@mkdir -p $(HANDOFF)/work
+	@CLOCK_MODE=$* $(PNR_RUN) scripts/handoff_sdc.tcl > $(HANDOFF)/work/sdc_$*.log 2>&1 || \
+	  { tail -n 40 $(HANDOFF)/work/sdc_$*.log; exit 1; }
+
+# $(1): mode, $(2): corner.
+define handoff_view
+	@echo "flow: hand-off views, $(1) $(2)"
+	@CLOCK_MODE=$(1) HANDOFF_CORNER=$(2) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/work/views_$(1)_$(2).log 2>&1 || \
+	  { tail -n 40 $(HANDOFF)/work/views_$(1)_$(2).log; exit 1; }
+endef
+
+$(HANDOFF)/dcoh_%_slow.lib: $(HANDOFF)/dcoh_%.sdc
+	$(call handoff_view,$*,slow)
+
+$(HANDOFF)/dcoh_%_fast.lib: $(HANDOFF)/dcoh_%.sdc
+	$(call handoff_view,$*,fast)
+
+$(HANDOFF_SLOW): $(HANDOFF)/dcoh_func_slow.lib
+	@test -s $@
+
+$(HANDOFF)/dcoh_fast.spef: $(HANDOFF)/dcoh_func_fast.lib
+	@test -s $@
+
+# The kit's Liberty warns of its own arcs (1212) on every reading; those lines are left out of the tail.
+$(HANDOFF)/work/readback_%.log: $(HANDOFF_SDC) $(HANDOFF)/dcoh.v $(HANDOFF)/dcoh_slow.spef $(HANDOFF)/dcoh_fast.spef \
+  scripts/handoff_readback.tcl
+	@echo "read back: constraints, $*"
+	@view=$*; CLOCK_MODE=$${view%_*} HANDOFF_CORNER=$${view##*_} $(STA) -no_splash -exit scripts/handoff_readback.tcl \
+	  > $@.new 2>&1 || { grep -v "^Warning 1212" $@.new | tail -n 40; exit 1; }
+	@mv $@.new $@
+
+$(HANDOFF)/readback.rpt: $(HANDOFF_READS) $(HANDOFF_LIBS) $(HANDOFF_SLOW) $(BUILD)/gds/dcoh.gds \
+  scripts/handoff_views.tcl scripts/handoff_gds.py
+	@echo "read back: LEF, timing models, netlist with fill"
+	@$(OPENROAD) -no_splash -exit scripts/handoff_views.tcl > $(HANDOFF)/work/views.log 2>&1 || \
+	  { grep -v "^\[INFO" $(HANDOFF)/work/views.log | tail -n 40; exit 1; }
+	@echo "read back: GDS"
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/handoff_gds.py -rd gds_file=$(BUILD)/gds/dcoh.gds \
+	  -rd handoff_dir=$(HANDOFF) > $(HANDOFF)/work/gds.log 2>&1 || { tail -n 40 $(HANDOFF)/work/gds.log; exit 1; }
+	@tail -q -n 1 $(HANDOFF_READS) $(HANDOFF)/work/views.log $(HANDOFF)/work/gds.log > $@
+	@cat $@
 
 # FEED POINTS
 # Sign-off feeds the grid at bumps on the M9 straps of the final layout. The configuration includes a committed copy,
@@ -178,6 +248,31 @@ $(BUILD)/signoff/bumps.toml: $(BUILD)/eco/final.def scripts/bumps.tcl
 bumps: $(BUILD)/signoff/bumps.toml
 	cp $< signoff/dcoh.bumps.toml
 
+# CLOCK CHECK
+# Skew and insertion of every domain, memories included, on the extracted final layout in both modes and corners.
+clock-check: $(BUILD)/eco/final.odb flow/clock_report.tcl
+	@for view in $(CLOCK_VIEWS); do \
+	  echo "check: clocks, $$view"; \
+	  CLOCK_DB=$(BUILD)/eco/final.odb CLOCK_CHECK=1 CLOCK_MODE=$${view%_*} CLOCK_CORNER=$${view##*_} \
+	    $(PNR_RUN) flow/clock_report.tcl > $(BUILD)/eco/clock_report_$$view.log 2>&1 || \
+	    { tail -n 20 $(BUILD)/eco/clock_report_$$view.log; exit 1; }; \
+	  head -n 4 $(BUILD)/eco/clocks_$$view.rpt; \
+	done
+
+# GRID DROP
+# The static drop once the trees stand, at typical power, with sign-off's resistances and bumps, before routing.
+grid-drop: $(BUILD)/cts/grid_drop.rpt
+
+$(BUILD)/cts/bumps.toml: $(BUILD)/cts/cts.def scripts/bumps.tcl flow/settings.tcl
+	@BUMPS_DEF=$< BUMPS_OUT=$@ $(OPENROAD) -no_splash -exit scripts/bumps.tcl > $(@D)/bumps.log 2>&1 || \
+	  { tail -n 40 $(@D)/bumps.log; exit 1; }
+
+$(BUILD)/cts/grid_drop.rpt: $(BUILD)/cts/cts.def $(BUILD)/cts/bumps.toml flow/grid_drop.tcl flow/settings.tcl
+	@echo "check: grid drop"
+	@GRID_DEF=$< GRID_BUMPS=$(BUILD)/cts/bumps.toml $(OPENROAD) -no_splash -exit flow/grid_drop.tcl \
+	  > $(@D)/grid_drop.log 2>&1 || { tail -n 40 $(@D)/grid_drop.log; exit 1; }
+	@cat $@
+
 # SIGN-OFF
 early: $(BUILD)/place/placed.def
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/placed.def
@@ -186,7 +281,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
 # The whole run, and the project's own checks on the final layout.
-signoff: gds cts checks $(BUILD)/signoff/bumps.toml
+signoff: gds cts checks grid-drop clock-check $(BUILD)/signoff/bumps.toml
 	@CHECK_DEF=$(BUILD)/eco/final.def $(OPENROAD) -no_splash -exit scripts/check_slvt.tcl > $(BUILD)/checks/check_slvt_final.log 2>&1 || \
 	  { tail -n 40 $(BUILD)/checks/check_slvt_final.log; exit 1; }
 	@tail -n 1 $(BUILD)/checks/check_slvt_final.log

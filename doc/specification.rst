@@ -423,7 +423,10 @@ The kit's Liberty for the macro is typical only (0.7 V, 25 C). It gives 218 ps f
 with an output transition from 9 ps at 5 fF to 227 ps at 500 fF, and 50 ps setup and hold on every input. We budget 227 ps
 for the read access. The same view is used at the slow and fast corners, so every timing figure through these macros is an
 estimate. The kit's simulation model does not have the LEF's ports, so the project keeps its own model with the LEF's pins
-for simulation and sign-off. Each macro is taken as 3 mW for power and IR drop, as the specification's limit sets.
+for simulation and sign-off. The specification takes 3 mW per SRAM for the IR drop, but the typical view itself charges
+about 5.9 mW per macro on the workload, and sign-off can only add to a view's power, not lower it. The drop is therefore
+judged at the view's own SRAM power, about 59 mW for the ten, which is above the specification's figure. Every SRAM
+power figure rests on the typical-only view and is an estimate.
 
 Crossings
 ---------
@@ -740,10 +743,12 @@ router to reach them. A column is 5 x 33.6 = 168 um tall, from y = 24.19 um to 1
 Each column has a pin channel of 7 um at its pin face for escape routing and hold cells, kept free for the global placer
 by a soft blockage.
 
-The floorplan script sizes the fabric strip for a density of 55% from the cells named under u_axi, 1,094 um2 after scan,
-and counts the other 6,657 um2 as link logic. In the flat netlist only the registers keep their hierarchy in their names,
-so the fabric's logic cells are counted with the link side, and the strip's real density is higher than 55%. The region
-densities are measured at placement and recorded in the run records.
+The floorplan script sizes the fabric strip for a density of 55% from the cells of the clk_fab domain. It finds them
+through the clock network, not by name: the registers that clk_fab reaches through its controller, and the logic in
+front of their inputs back to other registers, macros or ports. In run 05 these are 7,551 cells of 1,644 um2 after scan,
+and the other 6,094 um2 count as link logic. Run 04 counted only the cells named under u_axi (1,094 um2, registers only,
+since the flat netlist keeps the hierarchy in register names alone), which left the strip too narrow. The region
+densities are measured at placement:
 
 .. list-table::
    :header-rows: 1
@@ -752,32 +757,33 @@ densities are measured at placement and recorded in the run records.
    * - region
      - extent (x, y in um)
      - area um2
-     - density
+     - density at placement, run 04 / run 05
    * - fabric logic
-     - 1.08 to 11.88, 24.19 to 208.44
-     - 1,989
-     - 1,094 / 1,989 = 55% (registers only)
+     - 1.08 to 17.79, 24.19 to 206.28
+     - 3,036
+     - 57% / 47%
    * - west pin channel
-     - 11.88 to 18.90, 24.19 to 192.19
-     - 1,176
-     - hold cells, buffers
+     - 17.79 to 24.79, 24.19 to 192.19
+     - 1,181
+     - 7% / 10% (hold cells, buffers)
    * - macro columns
-     - 18.90 to 35.62, 24.19 to 192.19
+     - 24.79 to 41.51, 24.19 to 192.19
      - 2,809
      - macros
    * - east pin channel
-     - 35.62 to 42.62, 24.19 to 192.19
-     - 1,176
-     - hold cells, buffers
+     - 41.51 to 48.51, 24.19 to 192.19
+     - 1,342
+     - 11% / 15% (hold cells, buffers)
    * - link logic
-     - 42.62 to 103.68 at full height, and 24 to 42.62 below the columns
-     - 13,092
-     - 6,657 / 13,092 = 51% (with the fabric's logic)
+     - 48.51 to 102.60 at full height, and 24 to 48.51 below the columns
+     - 11,100
+     - 54% / 56%
    * - keep-out
      - 0 to 24, 0 to 24
      - 525 in the core
      - none
 
+Run 04's extents were narrower in the fabric strip (1.08 to 11.88 um), so its figures are of regions 5.6 um further west.
 The strip of 16.25 um above the columns (about 500 um2) joins the rows on both sides and takes cells of either region.
 With the columns placed east of the keep-out instead (the west channel starting at x = 24), the link logic would get about
 49.0 x 207.4 = 10,150 um2 and reach 66%. That is the imbalance that this placement avoids.
@@ -910,24 +916,61 @@ Synthesis and placement results for these paths are recorded in the run records.
 Power grid
 ----------
 
-* M1 and M2 carry the followpins. Straps run on M5 and M6, then M7, then M8 and M9, which carry power only. Signals stay on
-  M1 to M7. M5 and M7 straps are denser over the macro columns, where M5 connects to the macros' M4 supply pins every 0.77 um.
-* The keep-out has no grid on any layer.
-* Sign-off feeds each rail at points on a 40 um pitch on M9, each joining 16 um of the M9 strap below it, with one column of
-  feeds over the macro pair.
+The grid is sized from the power of the workload on the run 04 layout: 85.6 mW at the typical corner, of which 58.7 mW
+is in the ten SRAMs (5.9 mW each, 8.4 mA at 0.7 V) and 27 mW in the logic. Each rail carries 123 mA. The SRAMs put 84 mA
+into the 16.7 x 168 um of the macro pair, about 30 uA/um2, while the logic draws about 2 uA/um2. The macro pair is
+therefore the grid's main load.
 
-The drop limit is 3% per rail. The sign-off IR check runs at the typical corner, so the budget is 0.03 x 0.7 V = 21 mV. The
-ten SRAMs take 10 x 3 mW = 30 mW, 43 mA at 0.7 V, in 2,809 um2. A feed column over the 168 um of the macro pair has about
-five feeds per rail, so each feed serves about 40 um of column, 2.4 macros or about 10 mA. With about a third of the budget
-(7 mV) for the M9 and M8 spreading and a third for the M7 to M5 straps and their vias, each feed's path to the macro pins
-must stay below 0.7 ohm in each part. The platform's RC settings give about 6.3 ohm for one V8 cut and 8.2 ohm for one V6 or
-V7 cut. To keep one via level within a fifth of its part (0.14 ohm), the cuts of that level under one feed must number at
-least 45 for V8 and 60 for V6 and V7, spread over the straps that the 16 um feed segment crosses. Sign-off uses the kit's
-own resistances, so these counts are a starting point. The grid over the logic is sized from the power of the workload
-run, and the sign-off drop is recorded in the run records.
+Sign-off feeds each rail at bumps on a fixed 40 um array, each joining 16 um of an M9 strap of its rail, and judges the
+drop at the typical corner with the kit's resistances. These are high on every layer, 0.4 ohm per square on M7 to M9,
+6.3 ohm for one V8 cut and 8.2 ohm for one V6 or V7 cut. The budget is 3% of 0.7 V, 21 mV per rail, which we split in
+three equal parts:
 
-The block is implemented as one level, so the whole 3% is spent inside it, measured from the feed points. Drop in the chip's
-own grid up to those points is outside this budget.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - part
+     - budget
+     - sized by
+   * - M9 and M8 mesh, bumps to M7
+     - 7 mV
+     - strap width and pitch, V8 arrays
+   * - M7 to M5 straps and their vias
+     - 7 mV
+     - M7 pitch over the macros, V6 and V7 arrays
+   * - macro feeds and cell rails
+     - 7 mV
+     - M5 straps over the macros' M4 bars, M1 and M2 followpins
+
+Bumps. The VDD array starts at (31.5, 14) um and the VSS array at (34, 34) um, so each rail has one bump column over the
+macro pair and one 40 um east of it, five bumps a column. Ten bumps feed each rail, 12 mA each on average and about 17 mA
+for a bump over the macros. The array is fixed before the grid, and the M9 straps are laid under it. ``make bumps`` places
+the bumps and fails when one lies on no M9 strap of its rail. A bump over the keep-out would feed the PLL and is left out.
+
+M9 and M8. The kit allows 2 um at most on these layers, with 1 um spacing beside wide wires. Straps of 1.5 um on a 5 um
+pitch for each rail, VDD and VSS alternating 2.5 um apart, give 1.3 ohm per square for each rail and layer, against
+10 ohm per square for the earlier 1.6 um straps on a 40 um pitch. A bump's 17 mA spreading from its 16 um of strap into
+that mesh out to the 20 um between bump columns drops about (1.3 / 2 pi) x 17 mA x ln(20 / 4), or 6 mV. Each M8 and M9
+crossing holds about 170 V8 cuts on a 0.114 um pitch, so the three crossings under a bump add under 0.3 mV. M8 and M9
+carry no signals, so their density costs no routing.
+
+M7 to M5. With an M8 strap every 5 um, no M7 strap carries current further than 2.5 um. Over the macros the M7 straps
+stand on a 4.18 um pitch, so the 84 mA of the macro pair passes about 140 crossings of M7 and M8 for each rail, 0.6 mA a
+crossing, under 0.3 mV through the V7 arrays. M6 (0.288 um on 5.4 um) and the macro grid's M5 (0.12 um on 1.08 um) take
+it to the macros' M4 bars, which M5 meets every 0.77 um. We estimate 2 to 3 mV for these levels. Over the logic the
+earlier M5, M6 and M7 straps stay as they were, since the router needs their tracks.
+
+Cell rails. The M1 and M2 followpins reach a via stack to M5 every 5.4 um, and at 2 uA/um2 their drop is under 0.5 mV.
+
+Before routing, ``make grid-drop`` solves the placed layout's grid with OpenROAD at the same resistances and bumps as
+sign-off, with each cell's power from a vectorless estimate at the typical corner (0.1 toggles per clock, which gave 84
+of the workload's 86 mW), and fails above the limit. Its figure only guides the design; the drop is judged by sign-off.
+On the run 04 placement the new grid gave 0.88% on VDD and 0.83% on VSS where the old grid gave 16.1% and 10.7%.
+
+The block is implemented as one level, so the whole 3% is spent inside it, measured from the bumps. In a hierarchy the
+chip's budget must be shared between the levels, since their drops add, and the drop in the chip's own grid up to the
+bumps is outside this budget.
 
 Clock trees
 -----------
@@ -965,6 +1008,21 @@ the kit's slow Liberty.
      - 5
      - 35
      - 165
+
+The SRAM clock pins are taken off their nets before the trees are built, so that the tree builder balances the registers
+alone, and each pin is then hung on its domain's tree through a repeater of its own (BUFx12f). The repeater stands at the
+tree net whose arrival, with the repeater and its wire to the macro pin, comes nearest to 15 ps ahead of the registers'
+mean at the slow corner, among the nets that pass within 120 um. The wire is priced at 0.7 ps/um. Once the repeaters
+stand, the stage reads each pin's arrival and the registers' mean again. For two rounds a pin more than 12 ps off its aim
+moves to another net, and for up to four more a pin more than 6 ps off takes the next smaller or larger repeater. The
+15 ps lead keeps the macros inside the 80 ps skew window with the derates, while hold cells give the SRAM inputs their
+50 ps of hold.
+
+In run 04 the repeaters were priced at half their real wire delay (0.5 against 0.9 ps/um after a BUFx8) and only nets
+within 45 um were tried. The western column's read clocks face away from the link tree, so only late leaf nets lay
+within reach, and they arrived up to 24 ps after the registers' mean, where the plan gave them a lead. clk_cxl then spread
+over 93 ps. ``make cts`` and ``make clock-check`` report the skew and insertion of each domain with the macro pins
+included, at the slow and the fast corner, in functional and capture mode, and the latter fails above the targets.
 
 The longest pin wire is clk_fab's, from the pin just above the keep-out to the fabric centroid at about (6, 116), which
 is about 98 um long. On M7 (12.5 ohm and 0.147 fF per um) that is 1.2 kohm and 14 fF, about 7 ps of wire delay, plus about 35 ps for an SLVT

@@ -46,7 +46,9 @@ remove_fillers
 global_route -start_incremental
 puts "buffered [buffer_ports_at_logic $port_buffer] ports that meet logic"
 repair_timing -setup -setup_margin 0
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 set after [cell_places]
 

@@ -8,6 +8,35 @@ file mkdir $build_dir/floorplan
 proc um {value} { expr {round($value * $::dbu)} }
 proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
+# FABRIC DOMAIN
+# The registers that clk_fab reaches through its controller, and the logic in front of their inputs back to other
+# registers, macros or ports.
+set fabric_cells [dict create]
+set frontier {}
+foreach register [all_registers -clock clk_fab -cells] {
+  set inst [$block findInst [get_full_name $register]]
+  dict set fabric_cells $inst 1
+  lappend frontier $inst
+}
+if {![dict size $fabric_cells]} {
+  error "clk_fab reaches no register"
+}
+while {[llength $frontier]} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
+      set driver [driver_of [$iterm getNet]]
+      if {$driver eq "" || [dict exists $fabric_cells $driver]} continue
+      set master [$driver getMaster]
+      if {[$master isBlock] || [$master isSequential]} continue
+      dict set fabric_cells $driver 1
+      lappend next $driver
+    }
+  }
+  set frontier $next
+}
+
 # AREA AFTER SCAN
 set cell_area 0.0
 set fabric_area 0.0
@@ -24,10 +53,8 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  foreach prefix $fabric_prefixes {
-    if {[string first $prefix [$inst getName]] == 0} {
-      set fabric_area [expr {$fabric_area + $area}]
-    }
+  if {[dict exists $fabric_cells $inst]} {
+    set fabric_area [expr {$fabric_area + $area}]
   }
 }
 if {[llength $macros] != 10} {
@@ -291,6 +318,7 @@ puts $report [format "die_um %.3f %.3f" $width $height]
 puts $report [format "core_um %.3f %.3f %.3f %.3f" {*}$core]
 puts $report [format "cell_area_after_scan_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
+puts $report [format "fabric_cells %d" [dict size $fabric_cells]]
 puts $report [format "fabric_area_um2 %.1f" $fabric_area]
 puts $report [format "fabric_width_um %.2f" $fabric_width]
 puts $report [format "columns_x_um %.3f %.3f %.3f" $west_x $east_x $east_face]

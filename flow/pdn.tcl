@@ -10,9 +10,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M8 and M9 carry supply only. An M9 strap of each net every 40 um lies under the bump columns, and one VDD strap
-# runs down the middle of the macro columns.
+# M8 and M9 carry supply only, as straps of the kit's widest useful width on a dense pitch. Each rail's M9 straps
+# run under its bump columns, which sit half a strap pitch apart.
 set core_x1 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+lassign [dict get $bump_origin VDD] vdd_x
+lassign [dict get $bump_origin VSS] vss_x
+set rail_gap [expr {fmod($vss_x - $vdd_x + $top_strap_pitch, $top_strap_pitch)}]
+if {abs($rail_gap - $top_strap_pitch / 2) > 1e-6 || abs(fmod($bump_pitch, $top_strap_pitch)) > 1e-6} {
+  error "bump columns at $vdd_x and $vss_x fit no strap pitch of $top_strap_pitch"
+}
 set columns_x1 1e9
 set columns_x2 -1e9
 foreach inst [$block getInsts] {
@@ -21,15 +27,24 @@ foreach inst [$block getInsts] {
     set columns_x2 [expr {max($columns_x2, double([[$inst getBBox] xMax]) / $dbu)}]
   }
 }
-set m9_offset [expr {fmod(($columns_x1 + $columns_x2) / 2 - 0.8 - $core_x1, 40)}]
+foreach {rail origin} $bump_origin {
+  set x [expr {[lindex $origin 0] + ceil(($columns_x1 - [lindex $origin 0]) / $bump_pitch) * $bump_pitch}]
+  if {$x + $top_strap_width / 2 > $columns_x2} {
+    error "no $rail bump column over the macro columns ($columns_x1 to $columns_x2 um)"
+  }
+}
+set top_strap_spacing [expr {$top_strap_pitch / 2 - $top_strap_width}]
+set m9_offset [expr {fmod($vdd_x - $core_x1, $top_strap_pitch)}]             ;# offsets place strap centres
 define_pdn_grid -name core -voltage_domains CORE -pins {M9} -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 18.4 -pitch 40 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40 -offset $m9_offset
+add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_spacing -pitch $top_strap_pitch \
+  -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing $top_strap_spacing -pitch $top_strap_pitch \
+  -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

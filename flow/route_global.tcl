@@ -25,7 +25,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 puts "buffered [buffer_ports_at_logic $port_buffer] ports that meet logic"
 repair_timing -setup -setup_margin 0
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route/congestion_timing.rpt
 

@@ -51,7 +51,6 @@ set macro_pitch_y 0.048              ;# M4 pitch, so every macro pin sits on a t
 set macro_pitch_x 0.432              ;# eight sites and nine M5 pitches
 set macro_offset_x 0.162             ;# three sites on that step
 set pin_channel 7.0                  ;# free width at each macro pin face
-set fabric_prefixes {u_axi.}         ;# instances that belong to the fabric region
 set fabric_density 0.55              ;# planned density west of the macro columns
 set row_min_width 14.0               ;# shorter rows beside a macro or the keep-out get no tap
 set macro_halo 0.54                  ;# rows stay this far from a macro, clear of its grid
@@ -68,6 +67,14 @@ set unscanned_prefixes {u_occ_cxl. u_occ_fab.}
 set scan_twins {DFFHQN SDFH DFFLQN SDFL}
 
 # POWER GRID
+# Bumps of each rail stand on a 40 um array from these points, each on 16 um of an M9 strap of its rail. The VSS
+# array is offset half a strap pitch in x and half a bump pitch in y, so that one bump column of each rail lies over
+# the macro columns.
+set bump_pitch 40.0
+set bump_length 16.0
+set bump_origin {VDD {31.5 14.0} VSS {34.0 34.0}}
+set top_strap_width 1.5              ;# M8 and M9, under the kit's 2 um maximum with 1 um spacing
+set top_strap_pitch 5.0              ;# each rail, VDD and VSS straps alternating
 set layer_rc_m8 {-resistance 8.4e-3}
 set layer_rc_m9 {-resistance 8.9e-3}
 
@@ -82,12 +89,16 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx1
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_max_skew 80
 set cts_extra_args {}
-set memory_clock_repeater BUFx8_ASAP7_75t_SL
-set memory_clock_lead 30             ;# memories clocked ahead of the registers' mean, ps at the slow corner
-set memory_repeater_delay 45         ;# repeater at the tree net with the memory's pin, ps
-set memory_wire_ps_per_um 0.5        ;# and its wire to the memory
-set memory_clock_reach 45            ;# farthest tree pin from a memory's clock pin, um
+set memory_clock_repeater BUFx12f_ASAP7_75t_SL
+set memory_clock_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set memory_clock_lead 15             ;# memories clocked ahead of the registers' mean, ps at the slow corner
+set memory_repeater_delay 30         ;# repeater at the tree net with the memory's pin, ps
+set memory_wire_ps_per_um 0.7        ;# and its wire to the memory, from run 04's 0.9 ps/um after a BUFx8
+set memory_clock_reach 120           ;# farthest tree pin from a memory's clock pin, um
+set memory_clock_tolerance 6         ;# ps from the aim that changes a repeater
 set hold_margin 15                   ;# ps at every corner
+# The kit's delay cells, barred with the other narrow cells everywhere but in hold repair.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set port_buffer BUFx2_ASAP7_75t_R    ;# at each port that meets logic
 
 # ROUTING
