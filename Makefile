@@ -226,7 +226,7 @@ $(HANDOFF)/work/readback_%.log: $(HANDOFF_SDC) $(HANDOFF)/dcoh.v $(HANDOFF)/dcoh
 	  > $@.new 2>&1 || { grep -v "^Warning 1212" $@.new | tail -n 40; exit 1; }
 	@mv $@.new $@
 
-$(HANDOFF)/readback.rpt: $(HANDOFF_READS) $(HANDOFF_LIBS) $(HANDOFF_SLOW) $(BUILD)/gds/dcoh.gds \
+$(HANDOFF)/readback.rpt: $(HANDOFF_SDC) $(HANDOFF_READS) $(HANDOFF_LIBS) $(HANDOFF_SLOW) $(BUILD)/gds/dcoh.gds \
   scripts/handoff_views.tcl scripts/handoff_gds.py
 	@echo "read back: LEF, timing models, netlist with fill"
 	@$(OPENROAD) -no_splash -exit scripts/handoff_views.tcl > $(HANDOFF)/work/views.log 2>&1 || \
@@ -280,14 +280,14 @@ early: $(BUILD)/place/placed.def
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
-# The whole run, and the project's own checks on the final layout.
+# The whole run, and the project's own checks on the final layout. SIGNOFF_FLAGS can add --record or --release.
 signoff: gds cts checks grid-drop clock-check $(BUILD)/signoff/bumps.toml
 	@CHECK_DEF=$(BUILD)/eco/final.def $(OPENROAD) -no_splash -exit scripts/check_slvt.tcl > $(BUILD)/checks/check_slvt_final.log 2>&1 || \
 	  { tail -n 40 $(BUILD)/checks/check_slvt_final.log; exit 1; }
 	@tail -n 1 $(BUILD)/checks/check_slvt_final.log
 	$(MAKE) NETLIST=$(BUILD)/eco/final.v CHAIN_RECORD=$(BUILD)/place/chains.txt dft-sims
 	$(MAKE) xcheck
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/full
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS)
 
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the real build folder. EQUIV_NETLIST selects the netlist,

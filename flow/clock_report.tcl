@@ -22,6 +22,22 @@ if {[string match *cts.odb $input_db]} {
 # LATENCY AND SKEW
 # Latency counts from the clock pin with derates: early for the least, late for the most. The memories' clock pins
 # count with the registers of their domain. The tree is what follows the controller's output.
+# Each memory clock pin belongs to the domain whose controller drives its net.
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  foreach pin {rclk wclk} {
+    set source [source_of [[$inst findITerm $pin] getNet]]
+    foreach {clock root} $domain_roots {
+      if {$source ne "" && [string first $root. [$source getName]] == 0} {
+        lappend memory_clock_pins [$inst getName]/$pin $clock
+      }
+    }
+  }
+}
+if {[llength $memory_clock_pins] != 40} {
+  error "found [expr {[llength $memory_clock_pins] / 2}] of the 20 memory clock pins on a controller's tree"
+}
 set skew_limit 80.0
 set insertion_limit 350.0
 set file $output_dir/clocks_${mode}_[lindex $corners 0].rpt
@@ -34,12 +50,14 @@ foreach {clock root} $domain_roots {
   set macros 0
   set sample ""
   foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
-    set name [get_full_name $pin]
-    if {[string match */CLK $name]} {
+    if {[string match */CLK [get_full_name $pin]]} {
       lappend pins $pin
       set sample [sta::sta_to_db_inst [get_property $pin instance]]
-    } elseif {[regexp {/(rclk|wclk)$} $name]} {
-      lappend pins $pin
+    }
+  }
+  foreach {name pin_clock} $memory_clock_pins {
+    if {$pin_clock eq $clock} {
+      lappend pins [get_pins $name]
       incr macros
     }
   }
