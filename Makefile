@@ -21,7 +21,7 @@ endif
 SDC    := $(sort $(wildcard constraints/*.sdc))
 COMMON := flow/settings.tcl flow/load.tcl flow/procs.tcl $(SDC) tools/tools.mk $(wildcard $(PNR_HOOKS)/*.tcl)
 
-.PHONY: all ci xcheck layout-picture synth floorplan place cts route eco gds bumps grid-drop clock-check checks picture early equivalence model bench signoff clean FORCE
+.PHONY: all ci xcheck layout-picture synth floorplan place cts route eco gds bumps grid-drop clock-check checks handoff picture early equivalence model bench signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place checks
@@ -349,7 +349,7 @@ check-cases:
 	  name=$$(basename $${file%.*}); \
 	  case $$file in *.tcl) shell=tclsh ;; *) shell=bash ;; esac; \
 	  rm -rf $(CASES_DIR)/$$name; mkdir -p $(CASES_DIR)/$$name; \
-	  CASE_DIR=$(CASES_DIR)/$$name CASE_LAYOUT=$(CASE_LAYOUT) OPENROAD="$(OPENROAD)" NETLIST_SIM="$(NETLIST_SIM)" \
+	  CASE_DIR=$(CASES_DIR)/$$name CASE_LAYOUT=$(CASE_LAYOUT) OPENROAD="$(OPENROAD)" NETLIST_SIM="$(NETLIST_SIM)" PNR_RUN="$(PNR_RUN)" \
 	    timeout $(CASE_TIME_S) $$shell $$file > $(CASES_DIR)/$$name.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ]; then \

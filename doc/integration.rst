@@ -244,24 +244,192 @@ checks its timing again.
 Hand-off views
 --------------
 
-The Makefile builds these views from the final routed database.
+``make handoff`` writes the views from the final routed database into ``build/handoff`` and then reads each of them
+with the tool that takes it. ``build/handoff/readback.rpt`` holds one line for each reading. The GDS is the one that
+``make gds`` writes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 34 66
+
+   * - file
+     - content
+   * - ``build/gds/dcoh.gds``
+     - the block merged with the kit's standard-cell layouts, each SRAM as an empty cell
+   * - ``dcoh.lef``
+     - abstract with the outline, the signal pins, VDD and VSS on their M8 and M9 straps, and obstructions on M1 to M7
+   * - ``dcoh_func_slow.lib``, ``dcoh_func_fast.lib``, ``dcoh_shift_slow.lib``, ``dcoh_shift_fast.lib``,
+       ``dcoh_capture_slow.lib``, ``dcoh_capture_fast.lib``
+     - timing model of each mode at the slow and the fast corner
+   * - ``dcoh.v``
+     - routed netlist with the SRAM instances, without fill and tap cells
+   * - ``dcoh_physical.v``
+     - the same netlist with fill and tap cells and the supply connections of every cell
+   * - ``dcoh_slow.spef``, ``dcoh_fast.spef``
+     - extracted parasitics of the routed block
+   * - ``dcoh_func.sdc``, ``dcoh_shift.sdc``, ``dcoh_capture.sdc``
+     - constraints of each mode, standing alone
+
+Memories in the GDS
+~~~~~~~~~~~~~~~~~~~
+
+The kit has no layout for ``fakeregfile_128x64``, so the GDS holds an empty cell of that name, placed as the DEF places
+the macro: five instances at x = 19.17 um without rotation and five at x = 35.89 um mirrored about the y axis, with
+their lower edges from y = 24.192 um on a 33.6 um pitch. The integrator must supply a cell of the same name, drawn to the
+kit's LEF of the macro (8.36 x 33.6 um, origin at its lower left corner and pins on its west edge), and merge it so that
+it takes the place of the empty cell. A chip that uses another memory behind ``sram_2clk_128x64`` needs a new layout of
+the block.
+
+The GDS also carries the DEF's placement blockages on layer 31/0, which is not a layer of the kit: one box over the
+keep-out and two over the channels beside the memory columns. They must be left out at the merge.
+
+Abstract
+~~~~~~~~
+
+The router's abstract obstructs the whole outline on every layer in use, the keep-out included, and gives the supplies
+as pins on their M9 straps only. ``scripts/handoff_lef.tcl`` rewrites both parts. The obstructions cover the outline
+less the 24 x 24 um keep-out on each of M1 to M7, and VDD and VSS are pins on every M8 and M9 strap. M8 and M9 carry
+nothing else of the block, so the chip may route across it on those layers between the straps. The kit's technology
+LEF has no overlap layer, so the outline is a plain rectangle that includes the keep-out, and the chip's placer must be
+allowed to put the PLL inside the block's outline there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - edge
+     - layer
+     - signal pins
+   * - west
+     - M4
+     - 662
+   * - east
+     - M4
+     - 735
+   * - north
+     - M5
+     - 109
+
+VDD has pins on 6 M8 and 2 M9 straps, and VSS on 7 M8 and 2 M9 straps.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session that has only its own corner's libraries, because a session with both corners gives
+the fast view the slow clock-to-output delays. The session reads the hand-off SDC of its mode without the driver and
+load lines, so that no driver delay is counted into the arcs. With the router used here the models came out the same
+with and without those lines, but the copy is kept so that the views do not depend on it.
+
+* Setup and hold at the inputs and the delays to the outputs count from the clock pins, with the block's insertion
+  delay included, so the chip's timer needs no latency of its own for the block.
+* Clock pins carry the insertion delay from the pin to the registers as clock tree path arcs. At the slow corner and
+  with a sharp edge at the pin it is 251 ps for clk_cxl and 237 ps for clk_fab in func and capture.
+* Each arc has its early delays in a second timing group, marked by an ``sdf_cond`` of ``1'b1``. A timer that reads only
+  one group of a pair takes the late delays for hold too.
+* The model leaves out exceptions with ``-through`` or ``-to``, so it may be tighter than the block. Every crossing
+  between clocks lies inside the block and has no arc in the model.
+* The reset pins have setup arcs against the clocks of the domains that synchronise them, which is how the model keeps
+  the bound from the pin. They have no hold arc, as in the SDC.
+* test_mode and scan_en have no arcs in any model, since each mode holds them by case analysis. The chip must keep them
+  static within a mode.
+* ``h2d_req_opcode`` meets no cell and has no arcs.
+
+Constraints
+~~~~~~~~~~~
+
+``scripts/handoff_sdc.tcl`` runs ``constraints/MODE.sdc`` in a session of the final layout with both corners loaded.
+Every constraint that a file under ``constraints/`` applies is written out with its words evaluated and its objects
+named, under the comments that stand above it in that file. The files hold the clocks, the mode's case analysis, the
+port budgets as numbers, the crossing and reset bounds with their reasons, and the derates, and they source nothing.
+Because they are generated from the constraints that the layout is timed with, they follow every change to them. They
+are not committed.
+
+Each port delay counts from the clock pin of one named register, the one nearest the mean clock arrival of its clock
+at both corners, as in the flow. That register can change with each layout. The driver (BUFx2_ASAP7_75t_R on every
+input) and the 4 fF load on every output are the block's budgets from the specification, as a comment in each file
+says. The chip replaces them with its own drivers and loads when it times the block in place.
+
+The two SPEF files hold the same extraction, because the kit has one set of extraction rules. They differ only in the
+last digit of a few values.
+
+What was read back
+~~~~~~~~~~~~~~~~~~
+
+The readings below were made by ``make handoff`` on run 04's final layout in ``build/final``, and every one passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
 
    * - view
-     - content
+     - read by
+     - checked
+   * - each SDC with ``dcoh.v`` and each SPEF
+     - OpenSTA, every mode at both corners
+     - no message while the SPEF and SDC are read (an object that matches nothing, a net that the netlist lacks), no
+       ``source`` and no absolute path in the SDC, no unconstrained endpoint, unclocked register, loop or generated
+       clock without a path, and parasitics on every driver that has a load
+   * - ``dcoh.lef``
+     - OpenROAD
+     - every port of the netlist is a pin with its direction on an edge, no pin or obstruction lies in the keep-out,
+       the obstructions cover the outline less the keep-out on each of M1 to M7 and on no other layer, and VDD and VSS
+       have pins on M8 and M9
+   * - the six models
+     - OpenROAD
+     - every port is a pin with its direction, every clock that reaches a register has its insertion arcs, and each
+       port has the setup, hold and output arcs for which OpenSTA found a slack with that mode and corner; a port held
+       constant or meeting no cell has none; the fast model's insertion is below the slow model's
+   * - ``dcoh_physical.v``
+     - OpenROAD, with the kit's LEF
+     - it links, holds the same 58,294 cells as ``dcoh.v`` besides 3,624 tap and 305,478 fill cells, and every supply
+       pin is connected
    * - GDS
-     - the block merged with the kit's standard-cell layouts, SRAM macros as references
-   * - LEF
-     - abstract with the outline, pins by edge and layer, obstructions on the signal layers, M9 power pins, and the keep-out
-       left open
-   * - Liberty
-     - timing model of the block at the slow and fast corners, functional mode
-   * - netlist
-     - routed gate-level Verilog, with the SRAM instances
-   * - SPEF
-     - extracted parasitics of the routed block, at each extraction corner
-   * - SDC
-     - one file per mode (func, shift, capture), with clocks, port delays, the crossing bounds and their reasons
+     - KLayout
+     - one top cell ``dcoh`` within the outline, ``fakeregfile_128x64`` the only empty cell with one instance for each
+       in the netlist, and no shape of a kit layer in the keep-out
+
+The checks were seen to fail on planted faults, one at a time: a constraint on a missing port, the output delays left
+out, a ``source`` line, a net taken out of the SPEF, the router's own abstract, a fast model that is the slow one, a
+missing setup arc, a metal box in the keep-out, and a constraint command that the generator of the SDC does not know.
+The check of ``dcoh_physical.v`` has not been tried on a fault.
+
+OpenSTA needs a mended copy of the kit's sequential libraries to time the netlist. The clock gate's falling arc from CLK
+to GCLK has a condition that, with the enable held open, disables the default arc, so the gate passes no rising edge
+and every register behind the two clock controllers goes unclocked (22,679 unconstrained endpoints in func). The
+reading uses a copy without that condition, and the chip must do the same.
+
+A few findings of the readings are listed in their logs rather than failed.
+
+* The reset pins have no input delay, since their bound is a maximum delay from the pin, and clk_scan has none in func
+  and capture.
+* In shift, OpenSTA's check counts 10,996 registers with several clocks. Behind each clock mux the PLL clock reaches only
+  the controllers' own registers (four endpoints each), and clk_scan times all the others.
+* 32 drivers have no parasitics: 26 adder carries and six SRAM read bits that drive nothing and have no wire.
+
+With the hand-off SDC and SPEF in OpenSTA, the worst slack is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - mode
+     - setup, slow (ps)
+     - hold, slow (ps)
+     - hold, fast (ps)
+   * - func
+     - +21.2
+     - +41.8
+     - +15.5
+   * - shift
+     - +436.9
+     - +35.7
+     - +7.2
+   * - capture
+     - +21.2
+     - +41.8
+     - +15.5
+
+Sign-off, with its own extraction, read +33.5 ps of setup at the slow corner on the same layout in run 04.
+
+Not read back: the models' delays were not compared with timing of the netlist, no top level has been built with the
+views, no router has tried the pins of the abstract, and the GDS has not been merged with a memory layout.

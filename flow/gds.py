@@ -22,6 +22,8 @@ lefdef.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] +
     os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")
 ] + [os.path.join(platform, "lef", "fakeregfile_128x64.lef")]
 lefdef.read_lef_with_def = False
+# The DEF's placement blockages would come out on a layer that the kit does not have.
+lefdef.produce_placement_blockages = False
 lefdef.macro_resolution_mode = 2
 
 # DESIGN

@@ -1,21 +1,30 @@
 source flow/settings.tcl
 set mode $::env(CLOCK_MODE)
 set corners $::env(HANDOFF_CORNER)
-set flow_sdc constraints/$mode.sdc
-set ::clock_tree_built 1
+set handoff_dir $build_dir/handoff
+
+# The hand-off constraints without their driver and load, which the timing model would count into every arc.
+set flow_sdc $handoff_dir/work/model_$mode.sdc
 set input_db $build_dir/eco/final.odb
 source flow/load.tcl
 stage_hook handoff
-file mkdir $build_dir/handoff
 
-# VIEWS OF THE BLOCK
+# TIMING MODEL
 # One session for each mode and corner, so that no view takes another corner's delays.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-write_timing_model -library_name dcoh_${mode}_$corners $build_dir/handoff/dcoh_${mode}_$corners.lib
-write_sdc $build_dir/handoff/dcoh_$mode.sdc
-if {$mode eq "func" && $corners eq "slow"} {
-  write_abstract_lef $build_dir/handoff/dcoh.lef
-  write_verilog -remove_cells $fill_cells $build_dir/handoff/dcoh.v
+write_timing_model -library_name dcoh_${mode}_$corners $handoff_dir/dcoh_${mode}_$corners.lib
+
+# PARASITICS
+# The kit has one set of extraction rules, so the two corners' files hold the same values.
+if {$mode eq "func"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/handoff/dcoh.spef
+  write_spef $handoff_dir/dcoh_$corners.spef
+}
+
+# ABSTRACT AND NETLISTS
+if {$mode eq "func" && $corners eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/work/abstract.lef
+  source scripts/handoff_lef.tcl
+  write_verilog -remove_cells [concat $fill_cells $tap_master] $handoff_dir/dcoh.v
+  write_verilog -include_pwr_gnd $handoff_dir/dcoh_physical.v
 }
