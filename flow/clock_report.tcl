@@ -16,7 +16,7 @@ source flow/procs.tcl
 if {[string match *cts.odb $input_db]} {
   estimate_parasitics -placement
 } else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 }
 
 # LATENCY AND SKEW
