@@ -15,6 +15,11 @@ and the specification, and gave S1 to S7. Each case was then worked on the RTL w
 copy of the RTL carrying the fault, which that run failed. S1 to S3 turned out to be faults of the specification's text,
 not of the design, and S4 one of the interface's tie rule.
 
+After the RTL freeze the interface was read for hosts and software that break its rules, and gave H1 to H3. The RTL was
+not changed for them. Each is stated in the interface as a host or integration rule, with what the block does when it is
+broken, and a testbench monitor fails every run in which the bench breaks it. The one exception is the directed cases of
+test=go and test=snoop, which send unexpected GOs on purpose. Each monitor was seen to fail a run made to break its rule.
+
 The last column names what covers each row: a testbench run (``+test=NAME``), a protocol model with its fault run, a
 script of the flow or a sign-off check. Results are in the run records, not here. Where no test covers a case, the row
 says so.
@@ -262,3 +267,28 @@ says so.
      - serious
      - Both shortcuts go into the pipeline model, with fault runs for S1 and S3.
      - make model, as the protocol model notes record
+   * - H1
+     - A host sends GO_WritePull for CQIDs that wait for no GO, one in every cycle. Bogus answers go ahead of releases, so
+       no line leaves while it does so.
+     - minor
+     - None in the design, since a host that keeps the CXL rules pulls only requests it has received. The interface
+       states the rule and the outcome: lines wait with their order kept, more than 8 waiting unexpected GOs are dropped
+       unanswered, and releases resume when the flood stops.
+     - host rule monitor in every run, with test=go and test=snoop marking their deliberate unexpected GOs; fault run
+       test=host_go_flood
+   * - H2
+     - A host snoops without H2D Req credit. The ninth waiting snoop overwrites the oldest entry of the 8-entry response
+       queue, so one UQID is never answered and another is answered twice. At 16 waiting the count wraps and none is
+       answered.
+     - minor
+     - None in the design, since the credits bound the queue. The interface states the rule and the outcome.
+     - host rule monitor in every run, besides the reference model's credit count; fault run test=host_snoop_credit
+   * - H3
+     - Software reads STATUS or a counter during a long link reset. No snapshot is taken then, so it reads zero or the
+       last values from before the reset, STATUS bit 0 included, where the interface promised values at most 16 clk_ring
+       cycles old.
+     - minor
+     - None in the design. The interface limits the age bound to a running link side and states the integration rule:
+       software learns of link resets from the reset control and reads these registers from 8 clk_ring cycles after
+       rst_cxl_n rises.
+     - integration rule monitor in every run; fault run test=host_ring_in_reset

@@ -219,6 +219,15 @@ Host assumptions
 * A write completes once the host stops snooping its line. A host that snoops a line in every window between request and GO
   replays that write for as long as it does so.
 * The host sends no H2D Rsp for requests made before a link reset.
+* The host sends GO_WritePull and GO_ERR_WritePull only for requests that it has sampled and not yet pulled. Any other is
+  unexpected (see Bogus answers), and its answer goes ahead of every line. While an unexpected GO waits in every cycle, no
+  line is released and the latency bound's edge g never comes. The lines keep their GOs and their order, and releases
+  resume once no unexpected GO waits. Unexpected GOs beyond the 8 that can wait are dropped, and the host gets no D2H Data
+  for their UQIDs.
+* The host sends a snoop only with an H2D Req credit. The response queue holds 8 entries, one per credit, and a snoop that
+  arrives with 8 responses waiting overwrites the oldest of them. That older UQID is never answered and the new one is
+  answered twice, so only the number of responses stays right. With 16 waiting the queue reads as empty and none of them
+  is answered. Hits and replays are not affected, and the queue is back in order once it has drained.
 
 Resets
 ------
@@ -259,8 +268,8 @@ cycles later with ``hop`` decreased by one (modulo 16). A valid frame that arriv
 loads the register and is passed on unchanged apart from ``hop``, and a read is passed on with the register's value in ``data``.
 Writes to read-only or unused addresses are ignored, and reads of unused addresses return zero.
 
-Link-side counters reach the ring as snapshots, taken again every few clk_ring cycles, so a read returns a value at most
-16 clk_ring cycles old. Counters are 32 bits, clear on a link reset and wrap.
+Link-side counters reach the ring as snapshots, taken again every few clk_ring cycles, so while the link side runs a read
+returns a value at most 16 clk_ring cycles old. Counters are 32 bits, clear on a link reset and wrap.
 
 =======  ==============  ====  ==========  ======================================================================
 address  name            type  reset       content
@@ -275,6 +284,13 @@ address  name            type  reset       content
 0x07     SNOOP_REPLAYS   RO    0           snoops that caused a replay
 0x08     UNEXPECTED_RSP  RO    0           H2D Rsp that matched no waiting tracker, or had another opcode
 =======  ==============  ====  ==========  ======================================================================
+
+No snapshot is taken while the link side is in reset. A read of STATUS or of a counter during a link reset, or in the
+first 8 clk_ring cycles after rst_cxl_n rises, returns either zero or the last snapshot from before the reset, in which
+STATUS bit 0 can still read 1. The first snapshot after the reset reaches the node within about 4 clk_ring cycles of the
+pin's rise, and the window doubles that. Software must therefore learn of a link reset from the chip's reset control, not
+from STATUS, and read STATUS and the counters only after that window. Nothing is lost, because the counters restart from
+zero at the reset and every snapshot after the window is current.
 
 Test modes
 ----------
