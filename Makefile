@@ -177,8 +177,8 @@ ir-maps:
 
 # HAND-OFF VIEWS
 # The constraints of each mode are recorded from constraints/ into a file that stands alone. Each mode's timing
-# model is written at each corner in a session of its own; the functional sessions also write that corner's
-# parasitics, and the slow one the LEF and both netlists. Every view is then read by the tool that takes it: the
+# model is written at each corner in a session of its own. The functional sessions also write that corner's
+# parasitics, and the slow one the LEF and both netlists. Every view is then read by the tool that takes it, the
 # constraints with the netlist and parasitics in OpenSTA, the LEF, the models and the netlist with fill in OpenROAD,
 # and the GDS in KLayout.
 HANDOFF       := $(BUILD)/handoff
@@ -218,7 +218,7 @@ $(HANDOFF_SLOW): $(HANDOFF)/dcoh_func_slow.lib
 $(HANDOFF)/dcoh_fast.spef: $(HANDOFF)/dcoh_func_fast.lib
 	@test -s $@
 
-# The kit's Liberty warns of its own arcs (1212) on every reading; those lines are left out of the tail.
+# The kit's Liberty warns of its own arcs (1212) on every reading, so those lines are left out of the tail.
 $(HANDOFF)/work/readback_%.log: $(HANDOFF_SDC) $(HANDOFF)/dcoh.v $(HANDOFF)/dcoh_slow.spef $(HANDOFF)/dcoh_fast.spef \
   scripts/handoff_readback.tcl
 	@echo "read back: constraints, $*"
@@ -239,7 +239,7 @@ $(HANDOFF)/readback.rpt: $(HANDOFF_SDC) $(HANDOFF_READS) $(HANDOFF_LIBS) $(HANDO
 
 # FEED POINTS
 # Sign-off feeds the grid at bumps on the M9 straps of the final layout. The configuration includes a committed copy,
-# which sign-off holds equal to this one; 'make bumps' renews it.
+# which sign-off holds equal to this one. 'make bumps' renews it.
 $(BUILD)/signoff/bumps.toml: $(BUILD)/eco/final.def scripts/bumps.tcl
 	@mkdir -p $(@D)
 	@BUMPS_DEF=$< BUMPS_OUT=$@ $(OPENROAD) -no_splash -exit scripts/bumps.tcl > $(@D)/bumps.log 2>&1 || \

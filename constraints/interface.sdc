@@ -1,5 +1,3 @@
-# Needs fabric_clock, link_clock, ring_clock, chain_clocks and chain_delay from the mode file.
-
 proc ports_matching {direction pattern} {
   set found {}
   foreach port [all_${direction}s] {

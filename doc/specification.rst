@@ -7,7 +7,7 @@ Requests leave in any order. A commit pointer per stream lets D2H Data and AXI w
 
 The block is implemented flat as one level, top module ``dcoh``. At about 48,000 cells a hierarchy would buy nothing, and the
 flat timing is then the sign-off timing. What the ports and registers show is specified in the Beaver-DCOH interface, which
-is the reference for the testbench. This note gives the design behind it, its sizes and its budgets.
+is the reference for the testbench.
 
 Units
 -----
@@ -148,7 +148,7 @@ the cycle before edge q, when the synchronised ``wr_ptr`` shows an unread slot, 
    * - edge
      - step
    * - q
-     - command SRAM samples the read of slot ``rd_ptr``, command word valid about 220 ps later (estimate)
+     - command SRAM samples the read of slot ``rd_ptr``, command word valid one read access later (see `Memories`_)
    * - q+1
      - command register loaded, with legality judged on the way in
    * - q+2
@@ -171,8 +171,9 @@ Same-line order
 
 The newest tracker of each line carries a *last* flag. A new legal command compares its address with the flagged trackers,
 so it matches at most one. On a match it waits on that tracker and takes the flag over. Otherwise it takes the flag and is
-ready at once. A tracker drops its flag with its free, at the edge after its release. A command that matches a tracker released in the same cycle
-still waits on it, and is woken by the registered release at the next edge, so no waiter is left without a wake.
+ready at once. A tracker drops its flag with its free, at the edge after its release. A command that matches a tracker
+released in the same cycle still waits on it, and is woken by the registered release at the next edge, so no waiter is
+left without a wake.
 
 Error entries take no part in the compare. They neither take the flag nor wait, because an error entry that held the flag
 would free at its stream head with no regard to the line, and release a later write to that line while an older one is
@@ -181,7 +182,7 @@ still outstanding.
 A tracker released at edge *r* (the edge at which the data SRAMs sample its read) has its line loaded into the D2H Data
 output register at *r* + 1, and the host samples it at *r* + 2. Its waiter is woken at *r* + 1, its pick is registered at
 *r* + 2, and the host samples its request at *r* + 4 at the earliest, two edges after the data. A new command to that line
-arriving around the release is held to the same edges: it either waits on the released tracker or, seeing the retiring
+arriving around the release is held to the same edges. It either waits on the released tracker or, seeing the retiring
 flag, is kept off the allocation-cycle issue. At most one request per line is outstanding, and writes to one line reach
 the host in acceptance order.
 
@@ -211,12 +212,13 @@ GO_WritePull and GO_ERR_WritePull arrive on two H2D Rsp slots per cycle. A GO wh
 request and has no GO stores its UQID there. A tracker that holds a GO and is the head of its stream is *eligible*. An error
 entry is eligible as soon as it is the head of its stream.
 
-Eligible heads wait in an age-ordered list, at most one per stream, entered in the order in which they became eligible (ties:
-slot 0 before slot 1, then the lower tracker index). One D2H Data message is sent per cycle. A waiting bogus answer goes
-first. Otherwise the oldest entry of the list is released, and a line needs a D2H Data credit for it. An error entry at the
-front of the list completes in its turn, needs no credit and reads no data.
+Eligible heads wait in an age-ordered list, at most one per stream, entered in the order in which they became eligible.
+Within one cycle a head with a GO on slot 0 enters first, then one with a GO on slot 1, then a successor whose predecessor
+left, and a new error head last. One D2H Data message is sent per cycle. A waiting bogus answer goes first. Otherwise the
+oldest entry of the list is released, and a line needs a D2H Data credit for it. An error entry at the front of the list
+completes in its turn, needs no credit and reads no data.
 
-A GO normally takes the staged path: it is taken at g+1, when the head enters the list, and released at g+2. A lone stream
+A GO normally takes the staged path. It is taken at g+1, when the head enters the list, and released at g+2. A lone stream
 head is released directly, in the cycle in which its GO is taken, when all of these hold:
 
 * the GO is on slot 0 and names a stream head that is not snooped,
@@ -241,7 +243,7 @@ list needs to see that release.
      - GO sampled into the H2D Rsp input register
      - GO sampled into the H2D Rsp input register
    * - g+1
-     - release: UQID stored, the SRAMs sample the read (line valid about 227 ps later, estimate), the stream head advances
+     - release: UQID stored, the SRAMs sample the read (line valid one read access later), the stream head advances
      - GO taken by its tracker (UQID stored), the head enters the age list
    * - g+2
      - D2H Data output register loaded, completion pushed, tracker freed
@@ -423,10 +425,10 @@ The kit's Liberty for the macro is typical only (0.7 V, 25 C). It gives 218 ps f
 with an output transition from 9 ps at 5 fF to 227 ps at 500 fF, and 50 ps setup and hold on every input. We budget 227 ps
 for the read access. The same view is used at the slow and fast corners, so every timing figure through these macros is an
 estimate. The kit's simulation model does not have the LEF's ports, so the project keeps its own model with the LEF's pins
-for simulation and sign-off. The specification takes 3 mW per SRAM for the IR drop, but the typical view itself charges
-about 5.9 mW per macro on the workload, and sign-off can only add to a view's power, not lower it. The drop is therefore
-judged at the view's own SRAM power, about 59 mW for the ten, which is above the specification's figure. Every SRAM
-power figure rests on the typical-only view and is an estimate.
+for simulation and sign-off. The requirements take 3 mW per SRAM for the IR drop, but the typical view itself charges
+about twice that on the workload, and sign-off can only add to a view's power, not lower it. The drop is therefore judged
+at the view's own SRAM power (see `Power grid`_), which is above the required figure. Every SRAM power figure rests on
+the typical-only view and is an estimate.
 
 Crossings
 ---------
@@ -720,26 +722,26 @@ Die size
 ~~~~~~~~
 
 The outline is W by 2W. The core keeps a margin m = 1.08 um (four rows) inside the die on every side. The synthesised
-netlist at 48 trackers has 6,951 um2 of standard cells, and 7,751 um2 once every scanned flop takes its scan twin, which is
-the figure the floorplan uses. The ten macros take 10 x 8.36 x 33.6 = 2,809 um2. At 52% starting utilisation, counted over
-the core less the keep-out, the core needs (7,751 + 2,809) / 0.52 = 20,308 um2 outside the keep-out, whose share of the
-core is (24 - m)\ :sup:`2` = 525 um2. Then
+netlist of run 04 (48 trackers) has 6,951 um2 of standard cells, and 7,751 um2 once every scanned flop takes its scan
+twin, which is the figure the floorplan uses. The ten macros take 10 x 8.36 x 33.6 = 2,809 um2. At 52% starting
+utilisation, counted over the core less the keep-out, the core needs (7,751 + 2,809) / 0.52 = 20,308 um2 outside the
+keep-out, whose share of the core is (24 - m)\ :sup:`2` = 525 um2. Then
 
    (W - 2m) (2W - 2m) = 20,308 + 525 = 20,833 um2, W = 103.684 um.
 
-W is rounded up to a whole number of 1.08 um steps, which keeps rows and sites whole. The die is then 104.76 x 209.52 um and
-the core 102.60 x 207.36 um. The utilisation is 10,560 / (21,275 - 525) = 50.9%. The exact W lies only 0.004 um above 96
-steps, so a netlist about 1 um2 smaller gives a die one step smaller (103.68 x 207.36 um). The floorplan script repeats this
-calculation from the synthesised netlist, and the die is fixed from it at RTL freeze. The figures here are derived from the
-synthesised netlist and the cells' LEF sizes. The placed and routed outlines are in the run records, and the first
-placement there was made at 64 trackers.
+W is rounded to the nearest whole number of 1.08 um steps, which keeps rows and sites whole and the starting utilisation
+within half a step of the target. The die is then 103.68 x 207.36 um (96 steps) and the core 101.52 x 205.20 um. The
+utilisation is 10,560 / (20,832 - 525) = 52.0%. The floorplan script repeats this calculation from the synthesised
+netlist, and the die was fixed from it at RTL freeze. The figures here are derived from the synthesised netlist and the
+cells' LEF sizes. The placed and routed outlines are in the run records, and the first placement there was made at 64
+trackers.
 
 Regions
 ~~~~~~~
 
 Two columns of five macros stand back to back 0.19 um (four M4 tracks) above the keep-out's top edge, as far west as the
 fabric logic allows. The gap is there because the memories' lowest pins lie too near the keep-out's M4 blockage for the
-router to reach them. A column is 5 x 33.6 = 168 um tall, from y = 24.19 um to 192.19 um, 16.25 um below the core's top.
+router to reach them. A column is 5 x 33.6 = 168 um tall, from y = 24.19 um to 192.19 um, 14.09 um below the core's top.
 Each column has a pin channel of 7 um at its pin face for escape routing and hold cells, kept free for the global placer
 by a soft blockage.
 
@@ -783,14 +785,14 @@ densities are measured at placement:
      - 525 in the core
      - none
 
-Run 04's extents were narrower in the fabric strip (1.08 to 11.88 um), so its figures are of regions 5.6 um further west.
-The strip of 16.25 um above the columns (about 500 um2) joins the rows on both sides and takes cells of either region.
+Run 04's extents were narrower in the fabric strip (1.08 to 12.17 um), so its figures are of regions 5.6 um further west.
+The strip of 14.09 um above the columns (about 430 um2) joins the rows on both sides and takes cells of either region.
 With the columns placed east of the keep-out instead (the west channel starting at x = 24), the link logic would get about
 49.0 x 207.4 = 10,150 um2 and reach 66%. That is the imbalance that this placement avoids.
 
 Rows that reach the keep-out start again at its east edge, so every row is at least 24 um long. Rows shorter than 14 um
-beside a macro or the keep-out are removed when the rows are cut around them, because they would get no tap. Density and
-overflow are checked at the first global route.
+beside a macro or the keep-out are removed when the rows are cut around them, because they would get no tap. Density is
+checked at placement and overflow at the first global route.
 
 Macros
 ~~~~~~
@@ -824,17 +826,17 @@ are placed beside the macro row that holds their bits, 128 bits per 33.6 um row,
    * - west
      - AXI, clk_fab, rst_fab_n
      - 662
-     - 185.5 um above the keep-out
-     - 63.6 um, 34%
+     - 183.4 um above the keep-out
+     - 63.6 um, 35%
    * - east
      - D2H Req, Rsp, Data, H2D Req, Rsp, clk_cxl, rst_cxl_n
      - 735
-     - 209.5 um
+     - 207.4 um
      - 70.6 um, 34%
    * - north
      - ring, test, clk_ring, rst_ring_n
      - 109
-     - 104.8 um
+     - 103.7 um
      - 10.5 um, 10%
 
 On the west edge, clk_fab and rst_fab_n sit just above the keep-out, near the fabric PLL, and the other AXI pins beside the
@@ -895,9 +897,9 @@ BREADY, the static test controls and the clocks has a flop next to it. Drivers a
 The requirements name the snoop fanout and the 512-bit line as risks. These and the other tight paths are worked through
 below, and every figure in this list is an estimate.
 
-* SRAM read data to the east edge. The line from the western column travels about 86 um (from its pin face at x = 18.9 to
-  the east edge), from the eastern column about 69 um. On M5 to M7 with repeaters this costs a few tens of picoseconds for
-  every 20 um at the slow corner, far inside 597 ps.
+* SRAM read data to the east edge. In the run 05 floorplan the line from the western column travels about 79 um (from its
+  pin face at x = 24.8 to the east edge), from the eastern column about 62 um. On M5 to M7 with repeaters this costs a few
+  tens of picoseconds for every 20 um at the slow corner, far inside 597 ps.
 * Snoop compare. Each of the 46 address bits fans out to 48 comparators spread over the link region. We expect about 150 ps
   for the fanout tree and its wire, 30 ps for the XNOR, about 100 ps for the 46-input reduction in three levels and about
   60 ps for the qualification and the next state, about 340 ps against 734 ps. The same compare in allocation starts from
@@ -916,7 +918,7 @@ Synthesis and placement results for these paths are recorded in the run records.
 Power grid
 ----------
 
-The grid is sized from the power of the workload on the run 04 layout: 85.6 mW at the typical corner, of which 58.7 mW
+The grid is sized from the power of the workload on the run 04 layout, 85.6 mW at the typical corner, of which 58.7 mW
 is in the ten SRAMs (5.9 mW each, 8.4 mA at 0.7 V) and 27 mW in the logic. Each rail carries 123 mA. The SRAMs put 84 mA
 into the 16.7 x 168 um of the macro pair, about 30 uA/um2, while the logic draws about 2 uA/um2. The macro pair is
 therefore the grid's main load.
@@ -963,10 +965,11 @@ earlier M5, M6 and M7 straps stay as they were, since the router needs their tra
 
 Cell rails. The M1 and M2 followpins reach a via stack to M5 every 5.4 um, and at 2 uA/um2 their drop is under 0.5 mV.
 
-Before routing, ``make grid-drop`` solves the placed layout's grid with OpenROAD at the same resistances and bumps as
-sign-off, with each cell's power from a vectorless estimate at the typical corner (0.1 toggles per clock, which gave 84
-of the workload's 86 mW), and fails above the limit. Its figure only guides the design; the drop is judged by sign-off.
-On the run 04 placement the new grid gave 0.88% on VDD and 0.83% on VSS where the old grid gave 16.1% and 10.7%.
+Before routing, ``make grid-drop`` solves the grid of the clock-tree stage's layout with OpenROAD at the same resistances
+and bumps as sign-off, with each cell's power from a vectorless estimate at the typical corner, and fails above the limit.
+At 0.1 toggles per clock the estimate gave 84 mW on run 04's routed layout, where the workload gave 85.6 mW. Its figure only guides the design, and the drop is judged by
+sign-off. In the grid study of the run 05 record, on run 04's database and power, the new grid gave 0.88% on VDD and
+0.83% on VSS, where the old grid gave 16.1% and 10.7% with 3 mW added to each SRAM.
 
 The block is implemented as one level, so the whole 3% is spent inside it, measured from the bumps. In a hierarchy the
 chip's budget must be shared between the levels, since their drops add, and the drop in the chip's own grid up to the
@@ -1011,12 +1014,13 @@ the kit's slow Liberty.
 
 The SRAM clock pins are taken off their nets before the trees are built, so that the tree builder balances the registers
 alone, and each pin is then hung on its domain's tree through a repeater of its own (BUFx12f). The repeater stands at the
-tree net whose arrival, with the repeater and its wire to the macro pin, comes nearest to 15 ps ahead of the registers'
+tree net whose arrival, with the repeater and its wire to the macro pin, comes nearest to 5 ps ahead of the registers'
 mean at the slow corner, among the nets that pass within 120 um. The wire is priced at 0.7 ps/um. Once the repeaters
 stand, the stage reads each pin's arrival and the registers' mean again. For two rounds a pin more than 12 ps off its aim
 moves to another net, and for up to four more a pin more than 6 ps off takes the next smaller or larger repeater. The
-15 ps lead keeps the macros inside the 80 ps skew window with the derates, while hold cells give the SRAM inputs their
-50 ps of hold.
+lead keeps the macros inside the 80 ps skew window with the derates, while hold cells give the SRAM inputs their 50 ps
+of hold. Runs 05 and 06 aimed at 20 and 15 ps. The lead was cut to 5 ps when the clock check, timing the routed layout
+with its extraction, found too little of the 80 ps window left at 15 ps. No run record covers the 5 ps lead yet.
 
 In run 04 the repeaters were priced at half their real wire delay (0.5 against 0.9 ps/um after a BUFx8) and only nets
 within 45 um were tried. The western column's read clocks face away from the link tree, so only late leaf nets lay
@@ -1025,11 +1029,12 @@ over 93 ps. ``make cts`` and ``make clock-check`` report the skew and insertion 
 included, at the slow and the fast corner, in functional and capture mode, and the latter fails above the targets.
 
 The longest pin wire is clk_fab's, from the pin just above the keep-out to the fabric centroid at about (6, 116), which
-is about 98 um long. On M7 (12.5 ohm and 0.147 fF per um) that is 1.2 kohm and 14 fF, about 7 ps of wire delay, plus about 35 ps for an SLVT
-BUFx4 driving it at the slow corner, 42 ps in all. The link tree has the most sinks and the thinnest margin, so its
-insertion is measured at the clock-tree trial on the first placement, from each pin at the slow corner with derates, in
-functional and capture modes. In shift, clk_scan reaches all three trees through the muxes from the north edge. Shift runs
-at 100 MHz, so its insertion matters only for hold, which sign-off checks in that mode.
+is about 98 um long. On M7 (12.5 ohm and 0.147 fF per um) that is 1.2 kohm and 14 fF, about 7 ps of wire delay, plus
+about 35 ps for an SLVT BUFx4 driving it at the slow corner, 42 ps in all. The link tree has the most sinks and the
+thinnest margin, so its insertion was measured at the clock-tree trial on the first placement (run 02), from each pin at
+the slow corner with derates, in functional and capture modes. In shift, clk_scan reaches all three trees through the
+muxes from the north edge. Shift runs at 100 MHz, so its insertion matters only for hold, which sign-off checks in that
+mode.
 
 Cells
 -----

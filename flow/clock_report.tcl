@@ -20,9 +20,9 @@ if {[string match *cts.odb $input_db]} {
 }
 
 # LATENCY AND SKEW
-# Latency counts from the clock pin with derates: early for the least, late for the most. The memories' clock pins
-# count with the registers of their domain. The tree is what follows the controller's output.
-# Each memory clock pin belongs to the domain whose controller drives its net.
+# Latency counts from the clock pin with derates, early for the least and late for the most. The tree is what
+# follows the controller's output. Each memory clock pin counts with the registers of the domain whose controller
+# drives its net.
 set memory_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} continue

@@ -30,7 +30,8 @@ if {[dict size $spef_files] == [llength $corners]} {
 puts "timing on $parasitics"
 
 # REPAIR
-# Only cells that the repair adds, sizes or moves lose their wires; the rest of the routing stays.
+# Only the nets of cells that the repair adds, removes, sizes or moves lose their wires. The rest of the routing
+# stays.
 proc cell_places {} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {

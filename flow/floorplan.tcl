@@ -73,7 +73,7 @@ set m $core_margin
 set keepout_in_core [expr {($keepout_x2 - $m) * ($keepout_y2 - $m)}]
 set needed [expr {($cell_area + $macro_area) / $utilisation + $keepout_in_core}]
 # W takes the whole step nearest the exact figure, which keeps the starting utilisation within half a step of the
-# target; rounding up cost a whole step (about 1.1 points) when the figure lay just past a step.
+# target. Rounding up cost a whole step (about 1.1 points) when the figure lay just past a step.
 set width [expr {(6 * $m + sqrt(4 * $m * $m + 8 * $needed)) / 4}]
 set width [expr {round($width / $die_step) * $die_step}]
 if {$die_width ne ""} {
@@ -123,7 +123,7 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 set fabric_width [expr {$fabric_area / $fabric_density / ($core_y2 - $column_bottom)}]
 set west_x [expr {$core_x1 + max($fabric_width + $pin_channel, $row_min_width + $site_width)}]
 # The columns keep one place on the step common to the sites and the M5 tracks. Three other places on that step
-# left hundreds of router markers among the densest memory pins; this one routed clean at both die sizes tried.
+# left hundreds of router markers among the densest memory pins, and this one routed clean at both die sizes tried.
 set west_x [expr {[snap_up [expr {$west_x - $macro_offset_x}] $macro_pitch_x] + $macro_offset_x}]
 set east_x [expr {$west_x + $macro_width}]
 set east_face [expr {$east_x + $macro_width}]
@@ -174,7 +174,7 @@ foreach inst $macros {
   lappend boxes $edges
 }
 
-# Pin channels stay free for the global placer; legalisation may still put hold and escape buffers there.
+# Pin channels stay free for the global placer. Legalisation may still put hold and escape buffers there.
 foreach {x1 x2} [list [expr {$west_x - $pin_channel}] $west_x $east_face [expr {$east_face + $pin_channel}]] {
   set channel [odb::dbBlockage_create $block [um $x1] [um $column_bottom] [um $x2] [um $column_top]]
   $channel setSoft
@@ -229,7 +229,7 @@ proc spread {ports low high} {
   return $aims
 }
 
-# Data bits: row r holds the line bits of memories r and r+4, interleaved in bit order like the macros' own pins.
+# Row r of data pins holds the line bits of memories r and r+4, interleaved in bit order like the macros' own pins.
 proc line_aims {name} {
   set aims {}
   for {set row 0} {$row < 4} {incr row} {

@@ -3,7 +3,7 @@ set def [expr {[info exists ::env(GRID_DEF)] ? $::env(GRID_DEF) : "$build_dir/ct
 set bumps [expr {[info exists ::env(GRID_BUMPS)] ? $::env(GRID_BUMPS) : "$build_dir/cts/bumps.toml"}]
 set output_dir [file dirname $def]
 set supply 0.7                       ;# V, typical corner, as the sign-off drop is judged
-set activity 0.1                     ;# toggles per clock of every net; gave 84 of the 86 mW that the workload gave
+set activity 0.1                     ;# toggles per clock of every net; 84 mW against the workload's 86 on run 04
 
 read_lef $tech_lef
 foreach lef $cell_lefs {

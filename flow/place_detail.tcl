@@ -5,7 +5,7 @@ source flow/procs.tcl
 stage_hook place_detail
 
 # REPAIR AND LEGALISATION
-# The nets of the new chains get their buffers here; scan_en got its tree during global placement.
+# The nets of the new chains get their buffers here. scan_en got its tree during global placement.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement

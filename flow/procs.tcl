@@ -77,9 +77,9 @@ proc report_slack {channel clocks} {
   }
 }
 
-# Runs check_setup into a file and stops at what it finds. Behind the clock trees, port delays count from a
-# register's clock pin, and the timer then lists an input port that drives nothing as an unconstrained endpoint;
-# such ports are left out.
+# Runs check_setup into a file and stops at what it finds. An input port that drives nothing is left out, because
+# behind the clock trees its delay counts from a register's clock pin and the timer lists it as an unconstrained
+# endpoint.
 proc check_constraints {file} {
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $file
   set findings {}
@@ -99,8 +99,8 @@ proc check_constraints {file} {
 }
 
 # Gives each port that meets logic a buffer of its own, so that no gate hangs on a port. An input may go straight
-# to buffers, inverters and registers' data and scan pins; an output may hang alone on a register, a buffer or an
-# inverter. Returns the number of buffers added.
+# to buffers, inverters and registers' data and scan pins, and an output may hang alone on a register, a buffer or
+# an inverter. Returns the number of buffers added.
 proc buffer_ports_at_logic {buffer_cell} {
   set added 0
   foreach port [[ord::get_db_block] getBTerms] {

@@ -6,7 +6,7 @@ source flow/load.tcl
 source flow/procs.tcl
 
 # DETAILED ROUTE
-# Signals stay on M2 to M7 and reach their pins on M1; M8 and M9 carry the grid alone.
+# Signals stay on M2 to M7 and reach their pins on M1. M8 and M9 carry the grid alone.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $build_dir/route/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1

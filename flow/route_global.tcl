@@ -8,7 +8,7 @@ source flow/procs.tcl
 file mkdir $build_dir/route
 
 # GLOBAL ROUTE
-# The route must end without overflow; otherwise the stage stops here with the congestion report written.
+# A route that ends with overflow stops the stage here, with the congestion report written.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $build_dir/route/congestion.rpt -verbose

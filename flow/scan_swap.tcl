@@ -5,8 +5,8 @@ source flow/load.tcl
 stage_hook scan_swap
 
 # SWAP TO SCAN FLOPS
-# A scan twin has two more pins, so each register is made anew under its own name. SE joins scan_en now; SI stays
-# open until the chains are stitched by location.
+# A scan twin has two more pins, so each register is made anew under its own name. SE joins scan_en now, and SI
+# stays open until the chains are stitched by location.
 set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
   error "no scan_en net"

@@ -93,7 +93,7 @@ set memory_clock_repeater BUFx12f_ASAP7_75t_SL
 set memory_clock_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set memory_clock_lead 5              ;# memories clocked ahead of the registers' mean, ps at the slow corner
 set memory_repeater_delay 30         ;# repeater at the tree net with the memory's pin, ps
-set memory_wire_ps_per_um 0.7        ;# and its wire to the memory, from run 04's 0.9 ps/um after a BUFx8
+set memory_wire_ps_per_um 0.7        ;# its wire to the memory, against 0.9 in run 04 after a BUFx8
 set memory_clock_reach 120           ;# farthest tree pin from a memory's clock pin, um
 set memory_clock_tolerance 6         ;# ps from the aim that changes a repeater
 set hold_margin 15                   ;# ps at every corner

@@ -1,4 +1,4 @@
-// AXI4 write slave of the fabric side: write queue, link handshake and B responses.
+// AXI4 write slave of the fabric side, with the write queue, the link handshake and the B responses.
 module axi_write_slave (
   input  logic         clk,
   input  logic         rst_n,                // fabric reset, registered
@@ -73,7 +73,7 @@ module axi_write_slave (
 
   logic [1:0]   wake;
 
-  // AW channel: entry bits follow the command word (line, stream, opcode, then the four checks).
+  // AW channel, entry bits in command word order
   logic         aw_valid_in;
   logic         aw_ready_seen;
   logic [3:0]   aw_id_in;
@@ -95,7 +95,7 @@ module axi_write_slave (
   logic [54:0]  aw_head;
   logic         aw_room;
 
-  // W channel: data, strobes, last, poison
+  // W channel
   logic         w_valid_in;
   logic         w_ready_seen;
   logic [577:0] w_in_entry;
@@ -486,7 +486,7 @@ module axi_write_slave (
   end
 
   // B OUTPUT REGISTER
-  // BREADY drives only this register's load enable; b_read belongs to the register.
+  // BREADY drives only the load enable of this register, which also advances b_read.
   assign b_available = b_write != b_read;
 
   always_ff @(posedge clk) begin

@@ -1,4 +1,4 @@
-// On-chip clock controller: PLL clock in functional mode, scan clock in shift, two PLL pulses per capture.
+// On-chip clock controller giving the PLL clock, the scan clock in shift and two PLL pulses per capture.
 module clock_controller (
   input  logic pll_clk,
   input  logic clk_scan,

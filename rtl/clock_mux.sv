@@ -1,4 +1,4 @@
-// Clock select built as a NAND-NAND mux from kit cells; the select must change while both clocks are low.
+// Clock select built as a NAND-NAND mux from kit cells.
 module clock_mux (
   input  logic clk0,
   input  logic clk1,
@@ -10,6 +10,7 @@ module clock_mux (
   logic leg0_n;
   logic leg1_n;
 
+  // The mux has no glitch guard, so the select may change only while both clocks are low.
   INVx1_ASAP7_75t_SL u_select_inv (
     .A (select),
     .Y (select_n)

@@ -1,4 +1,4 @@
-// Link side of the write queue: link handshake, command reads, legality and the free pointer.
+// Link side of the write queue, with the link handshake, command reads, legality and the free pointer.
 module command_reader #(
   parameter  int STREAMS     = 16,
   parameter  int COPIES      = 4,
@@ -142,10 +142,11 @@ module command_reader #(
   end
 
   // LEGALITY
-  // The address is held in several copies, each driving one group of same-line compares.
-  // One 64-byte beat with every strobe set, INCR, size 6, aligned, WLAST on the beat, and the stream enabled.
+  // A legal write is one 64-byte beat with every strobe set, INCR, size 6, aligned, WLAST on the beat, and its stream
+  // enabled.
   assign legal = !cmd_rd_data[52] && (&cmd_rd_data[57:53]) && (&cmd_rd_data[127:64]);
 
+  // The address is held in several copies, each driving one group of same-line compares.
   always_ff @(posedge clk) begin
     if (capture) begin
       cmd_address <= {COPIES{cmd_rd_data[45:0]}};

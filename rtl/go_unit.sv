@@ -80,14 +80,14 @@ module go_unit #(
   localparam int         DEPTH            = STREAMS;  // one eligible head per stream
   localparam int         SOURCES          = 4;        // GO slot 0, GO slot 1, successor, new error head
 
-  // Release order entry: tracker, slot, stream, error entry, completes with SLVERR, tracker snooped.
+  // Release order entry
   typedef struct packed {
-    logic [INDEX_BITS-1:0]  index;
+    logic [INDEX_BITS-1:0]  index;   // tracker
     logic [6:0]             slot;
     logic [STREAM_BITS-1:0] stream;
-    logic                   error;
-    logic                   slverr;
-    logic                   dead;
+    logic                   error;   // error entry
+    logic                   slverr;  // completes with SLVERR
+    logic                   dead;    // tracker snooped
   } entry_t;
 
   logic                   rsp_valid   [2];
@@ -277,7 +277,7 @@ module go_unit #(
   assign direct.dead   = 1'b0;
 
   // SNOOPED ENTRIES
-  // An entry whose tracker a snoop hits is marked dead, unless it is released in this cycle: its data then reaches
+  // An entry whose tracker a snoop hits is marked dead, unless it is released in this cycle. Its data then reaches
   // the host by edge s+4, so the snoop is ordered after it. Dead entries leave the order one cycle later, when the
   // tracker's bogus answer holds back every data release anyway.
   always_comb begin
@@ -299,7 +299,7 @@ module go_unit #(
   assign ev_error_write = release_valid && candidate.error;
 
   // ENTRANTS
-  // A tracker becomes eligible when it is its stream head and holds a GO: by a GO on either slot, or by its
+  // A tracker becomes eligible when it is its stream head and holds a GO, through a GO on either slot or through its
   // predecessor leaving. Within one cycle that is also the age order, and a new error head comes last.
   // The fields are selected by the CQID alone, without the tracker states, because a direct release sends them
   // on to the read address and the successor compare in the same cycle.

@@ -134,7 +134,7 @@ module request_tracker #(
 
   // ALLOCATION
   // The next tracker to allocate is chosen a cycle ahead, so the write enables of all trackers hang off registers.
-  // When no tracker is free, the one released in this cycle is chosen; it is allocated while it retires.
+  // When no tracker is free, the one released in this cycle is chosen, and it is allocated while it retires.
   always_comb begin
     for (int t = 0; t < TRACKERS; t++) begin
       free[t]      = state[t] == FREE;
@@ -168,7 +168,7 @@ module request_tracker #(
 
   // SAME-LINE COMPARE
   // Only the flagged tracker of a line can match, so at most one bit is set. The match is registered and settled
-  // in the next cycle: a new tracker that matched is kept from issue meanwhile, and then waits unless its
+  // in the next cycle. Meanwhile a new tracker that matched is kept from issue, and it then waits unless its
   // predecessor was released at the edge that allocated it.
   always_comb begin
     for (int t = 0; t < TRACKERS; t++) begin
@@ -205,8 +205,8 @@ module request_tracker #(
   assign match_wake = released_valid && released_index == match_index;
 
   // STREAM POSITION
-  // Trackers learn of a release from its registered copy, one cycle late. Until then the release is pending: every
-  // other tracker of that stream counts one place closer to its head, and so does a tracker allocated meanwhile.
+  // Trackers learn of a release from its registered copy, one cycle late. While the release is pending, every other
+  // tracker of that stream counts one place closer to its head, and so does a tracker allocated meanwhile.
   assign released_same_stream = released_valid && released_stream == cmd_stream;
   assign alloc_count          = stream_count[cmd_stream];
   assign alloc_distance       = released_same_stream ? INDEX_BITS'(alloc_count - 1'b1) : INDEX_BITS'(alloc_count);
@@ -294,7 +294,7 @@ module request_tracker #(
     end
   end
 
-  // The hit is registered twice: one copy marks the trackers, the other goes to the release order.
+  // The hit is registered twice. One copy marks the trackers and the other goes to the release order.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_valid  <= 1'b0;

@@ -56,7 +56,7 @@ foreach line [split $sdc \n] {
 
 # CHECKS
 # Unconstrained endpoints, unclocked registers, loops and generated clocks without a path to their master are
-# faults. Inputs without an input delay and registers with several clocks are listed in the log only: the reset pins
+# faults. Inputs without an input delay and registers with several clocks are listed in the log only. The reset pins
 # have a bound from the pin instead, and in shift the PLL clocks reach every scanned register through its clock mux
 # as far as this check sees, while the mux's held select leaves clk_scan alone to time them.
 sta::redirect_string_begin

@@ -171,7 +171,7 @@ foreach name {VDD VSS} {
   }
 }
 
-# Obstructions: the whole die less the keep-out on each signal layer, and nothing in the keep-out.
+# Obstructions cover the whole die less the keep-out on each signal layer, and nothing lies in the keep-out.
 set obstructed {}
 foreach obstruction [$master getObstructions] {
   set layer [[$obstruction getTechLayer] getName]

@@ -44,7 +44,7 @@ proc overlap {a b} {
   expr {max(0, min($ax2, $bx2) - max($ax1, $bx1)) * max(0, min($ay2, $by2) - max($ay1, $by1))}
 }
 
-# Row area and cell area of each region and each bin; a cell counts where its centre lies.
+# Row area and cell area of each region and each bin. A cell counts where its centre lies.
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -70,6 +70,7 @@ set free_core [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1) - [overlap $k
 puts [format "utilisation %.4f (cells and taps %.1f um2, macros %.1f um2, core less keep-out %.1f um2)" \
   [expr {($cell_area + $macro_area) / $free_core}] $cell_area $macro_area $free_core]
 
+# DENSITY BY REGION
 # Seen to fail on a copy of a placed DEF with the rows of most of the link region removed.
 set over 0
 puts [format "%-14s %10s %10s %8s" region rows_um2 cells_um2 density]
@@ -94,7 +95,8 @@ foreach {name box} $regions {
   }
 }
 
-# Densest bins of bin by bin um, over their rows.
+# DENSEST BINS
+# Square bins of side bin, each with its density over its rows.
 foreach cell $cells {
   lassign $cell x y area
   set key [expr {int(($x - $core_x1) / $bin)}],[expr {int(($y - $core_y1) / $bin)}]

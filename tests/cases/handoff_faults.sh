@@ -1,5 +1,4 @@
 # Repeat with "make check-cases CASES=tests/cases/handoff_faults.sh" after make handoff: each spoilt view must fail.
-# One fault at a time goes into a copy of the hand-off views, and the reading that must catch it runs on the copy.
 set -u
 build=$CASE_LAYOUT
 out=$CASE_DIR
