@@ -1,0 +1,22 @@
+name,figure,value
+dcoh,bench_cycles,4099
+dcoh,bench_lines_per_cycle_L128,0.361
+dcoh,bench_lines_per_cycle_L72,0.634
+dcoh,bench_lines_per_cycle_L96,0.48
+dcoh,bench_one_line_interval,21
+dcoh,bench_window_end_ns,2596.7
+dcoh,bench_window_start_ns,818.7
+dcoh,bench_write_gbps,64
+dcoh,cell_area_um2,8432.26
+dcoh,core_area_um2,20831.9
+dcoh,die_area_um2,21499.1
+dcoh,excepted_endpoints,1152
+dcoh,exceptions,18
+dcoh,hold_slack_ns,0.016315
+dcoh,max_delays_ns,0.8889
+dcoh,period_ns,0.8889
+dcoh,power_mw,85.3015
+dcoh,setup_slack_ns,0.038593
+dcoh,synth_cells,48384
+dcoh,timed_endpoints,70267
+dcoh,wire_length_um,391455
