@@ -20,6 +20,9 @@ not changed for them. Each is stated in the interface as a host or integration r
 broken, and a testbench monitor fails every run in which the bench breaks it. The one exception is the directed cases of
 test=go and test=snoop, which send unexpected GOs on purpose. Each monitor was seen to fail a run made to break its rule.
 
+The closure runs on the frozen design gave C1 to C3. They were found by sign-off and the project's own checks on
+layouts, not by reading, and each was fixed at the stage that caused it.
+
 The last column names what covers each row: a testbench run (``+test=NAME``), a protocol model with its fault run, a
 script of the flow or a sign-off check. Results are in the run records, not here. Where no test covers a case, the row
 says so.
@@ -292,3 +295,23 @@ says so.
        software learns of link resets from the reset control and reads these registers from 8 clk_ring cycles after
        rst_cxl_n rises.
      - integration rule monitor in every run; fault run test=host_ring_in_reset
+   * - C1
+     - The grid of 1.6 um M8 and M9 straps on a 40 um pitch, at sign-off's 0.4 ohm per square, dropped 16.1% on VDD and
+       10.7% on VSS at the workload's power, most of the SRAM pair's 84 mA crossing 40 um of M7 between M8 straps.
+     - serious
+     - M8 and M9 straps of 1.5 um on a 5 um pitch for each rail under a fixed 40 um bump array, sized in the
+       specification (Power grid); the bumps script fails on a bump that lies on no strap of its rail.
+     - ``make grid-drop`` before routing; sign-off ir; tests/cases/bumps_off_strap.sh
+   * - C2
+     - The western column's read clocks face away from the link tree. Their repeaters, priced at half their wire delay
+       and limited to nets within 45 um, reached only late leaf nets, so clk_cxl spread over 93 ps with the macro pins.
+     - serious
+     - Every net within 120 um tried with the wire priced as measured, then each repeater moved or resized until its
+       pin meets its aim; a lead of 5 ps.
+     - ``make clock-check`` on the routed layout, both modes and corners; memory input hold reports (``make cts``)
+   * - C3
+     - The fabric strip was sized from the cells named under u_axi, which in the flat netlist are registers only, so
+       the strip stood at 57% where 55% was planned.
+     - minor
+     - The strip is sized from the clk_fab domain found through the clock network (7,551 cells, 1,644 um2).
+     - region density report (``make checks``)

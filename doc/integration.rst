@@ -1,13 +1,14 @@
 Beaver-DCOH integration notes
 =============================
 
-Beaver-DCOH is a hard block of about 105 x 210 um in ASAP7, one per x16 CXL port. It sits between the accelerator fabric on
+Beaver-DCOH is a hard block of 103.68 x 207.36 um in ASAP7, one per x16 CXL port. It sits between the accelerator fabric on
 its west edge and the CXL link layer on its east edge, with the register ring and the test controls on its north edge. The
 fabric clock PLL sits in a 24 x 24 um keep-out at the block's southwest corner. The Beaver-DCOH interface specifies what is
 seen at the ports and registers, and these notes cover what the chip needs to place, clock, power and test the block.
 
-The outline is derived from the synthesised netlist at 48 trackers, 104.76 x 209.52 um (Beaver-DCOH specification,
-Floorplan), and is fixed at RTL freeze. The outline of each placed and routed run is in the run records.
+The outline was derived from the synthesised netlist at 48 trackers and 52% starting utilisation (Beaver-DCOH
+specification, Floorplan) and is fixed at RTL freeze. Two instances, one for each port, may be placed mirrored about the
+y axis, which puts the keep-out in the south-east corner and swaps the west and east pin edges.
 
 Pins
 ----
@@ -24,18 +25,18 @@ Pins
    * - west
      - ``axi_aw*``, ``axi_w*``, ``axi_b*``, clk_fab, rst_fab_n
      - 662
-     - M4, M6
+     - M4
      - clk_fab
    * - east
      - ``d2h_req_*``, ``d2h_rsp_*``, ``d2h_data_*``, ``h2d_req_*``, ``h2d_rsp0_*``, ``h2d_rsp1_*``, clk_cxl, rst_cxl_n
      - 735
-     - M4, M6
+     - M4
      - clk_cxl
    * - north
      - ``ring_in_*``, ``ring_out_*``, clk_ring, rst_ring_n, clk_scan, test_mode, scan_en, ``scan_in[7:0]``,
        ``scan_out[7:0]``
      - 109
-     - M5, M7
+     - M5
      - clk_ring, clk_scan
 
 * West pins stay above the keep-out. clk_fab and rst_fab_n sit next to it, close to the PLL.
@@ -85,8 +86,25 @@ each pin is at most 350 ps in functional and capture modes, with at most 80 ps s
 Resets
 ------
 
-rst_cxl_n, rst_fab_n and rst_ring_n are asynchronous and active low, and each may be applied alone. Minimum pulse widths and
-what each reset shows at the ports are in the Beaver-DCOH interface (Resets).
+rst_cxl_n, rst_fab_n and rst_ring_n are asynchronous and active low, and each may be applied alone. What each reset shows
+at the ports is in the Beaver-DCOH interface (Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - pin
+     - minimum low time
+     - synchronised to
+   * - rst_cxl_n
+     - 16 ns (16 clk_cxl cycles rounded up)
+     - clk_cxl, and clk_fab
+   * - rst_fab_n
+     - 16 ns
+     - clk_fab, and clk_cxl
+   * - rst_ring_n
+     - 80 ns
+     - clk_ring
 
 * At power-up, hold all three low together, with the clocks running, for the longest of the minimum widths. State that one
   domain keeps through the other's reset is cleared only then.
@@ -213,6 +231,39 @@ The block holds one node of the chip's daisy-chained register ring on clk_ring. 
 and ``ring_out_*`` goes to the next, both on the north edge. A frame takes two clk_ring cycles through the node. Frames,
 addressing by hop count and the register map are in the Beaver-DCOH interface (Register ring).
 
+Host and integration rules
+--------------------------
+
+The block relies on these rules of its neighbours, which the Beaver-DCOH interface states (Host assumptions, Resets and
+Register ring). The testbench has a monitor for the first, second and fourth, and fails every run that breaks one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - neighbour
+     - rule
+     - when broken
+   * - host
+     - GO_WritePull and GO_ERR_WritePull only for requests sampled and not yet pulled
+     - no line is released while an unexpected GO waits in every cycle; more than 8 waiting are dropped
+   * - host
+     - a snoop only with an H2D Req credit
+     - a ninth waiting snoop overwrites the oldest response, one UQID unanswered and one answered twice
+   * - host
+     - no H2D Rsp for requests made before a link reset
+     - a GO that names no waiting tracker is answered as unexpected, and one whose tracker already holds a later
+       request is taken as that request's GO
+   * - software
+     - STATUS and the counters read only from 8 clk_ring cycles after rst_cxl_n rises
+     - the read returns zero or the snapshot from before the link reset
+   * - fabric
+     - valid signals low while rst_fab_n is low, and the AXI master reset with the block
+     - writes of the reset master may be answered after its own reset
+   * - tester
+     - the capture sequence and clock rules of Test
+     - extra or missing capture pulses
+
 Keep-out
 --------
 
@@ -224,14 +275,51 @@ clk_fab.
 Power
 -----
 
-* Supplies are VDD and VSS. The block's grid runs from M1 to M9, M8 and M9 carry power only, and the chip connects to the
-  block's M9 straps.
-* The chip must feed each rail on M9 at points on a 40 um pitch, each point joining about 16 um of strap, with one column of
-  points over the SRAM columns (which span about 19 to 36 um from the block's west edge in the derived floorplan). Sign-off of the block's IR
-  drop assumes these feed points.
-* The whole drop limit of 3% per rail is spent inside the block, measured from the feed points. Drop in the chip's grid up to
-  those points must be budgeted by the chip.
-* Each SRAM is taken as 3 mW. The power of the block at the workload's activity is recorded in the run records.
+The supplies are VDD and VSS, 0.7 V at the typical corner. The block's grid runs from M1 to M9. M8 (horizontal) and M9
+(vertical) carry power only, as 1.5 um straps on a 5 um pitch for each rail with VDD and VSS alternating, and the
+abstract gives both rails as pins on every M8 and M9 strap.
+
+The chip feeds each rail at bumps on a fixed 40 um array, each bump joining 16 um of the M9 strap of its rail below it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - rail
+     - first bump (x, y from the block's origin)
+     - bumps
+   * - VDD
+     - 31.5, 14 um
+     - columns at x = 31.5 and 71.5 um, rows at y = 14 to 174 um, ten in all
+   * - VSS
+     - 34, 34 um
+     - columns at x = 34 and 74 um, rows at y = 34 to 194 um, ten in all
+
+One column of each rail lies over the SRAM columns, which span 24.8 to 41.5 um from the west edge. The block's drop was
+signed off with these bumps as its only sources (``signoff/dcoh.bumps.toml``, written by ``make bumps``). A chip whose
+bump array lies elsewhere must bring its feed to these points or judge the block's drop again.
+
+The block's own drop at the workload's power, from the bumps, is 0.75% on VDD (5.3 mV) and 0.88% on VSS (6.2 mV)
+against its limit of 3% (run 07, sign-off). Drops of the levels of a hierarchy add, so the chip must share its own
+budget between its grid up to the bumps and the block, and give the block at least these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - mode
+     - power
+     - source
+   * - func
+     - 85.3 mW
+     - sign-off, run 07: the workload at 1.125 GHz and 1.0 GHz, typical corner, 58.8 mW of it in the ten SRAMs, 6.7 mW
+       in the clock trees and 1.3 mW leakage
+   * - shift, capture
+     - not measured
+     - sign-off's power check runs the functional workload only
+
+The SRAMs' power is what their typical view charges, about 5.9 mW each on the workload, above the 3 mW per SRAM that
+the specification assumes, and it is an estimate.
 
 Memories
 --------
@@ -274,14 +362,11 @@ Memories in the GDS
 ~~~~~~~~~~~~~~~~~~~
 
 The kit has no layout for ``fakeregfile_128x64``, so the GDS holds an empty cell of that name, placed as the DEF places
-the macro: five instances at x = 19.17 um without rotation and five at x = 35.89 um mirrored about the y axis, with
+the macro: five instances at x = 24.786 um without rotation and five at x = 41.506 um mirrored about the y axis, with
 their lower edges from y = 24.192 um on a 33.6 um pitch. The integrator must supply a cell of the same name, drawn to the
 kit's LEF of the macro (8.36 x 33.6 um, origin at its lower left corner and pins on its west edge), and merge it so that
 it takes the place of the empty cell. A chip that uses another memory behind ``sram_2clk_128x64`` needs a new layout of
 the block.
-
-The GDS also carries the DEF's placement blockages on layer 31/0, which is not a layer of the kit: one box over the
-keep-out and two over the channels beside the memory columns. They must be left out at the merge.
 
 Abstract
 ~~~~~~~~
@@ -310,7 +395,7 @@ allowed to put the PLL inside the block's outline there.
      - M5
      - 109
 
-VDD has pins on 6 M8 and 2 M9 straps, and VSS on 7 M8 and 2 M9 straps.
+VDD has pins on 41 M8 and 21 M9 straps, and VSS on 41 M8 and 20 M9 straps (run 08).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -323,7 +408,7 @@ with and without those lines, but the copy is kept so that the views do not depe
 * Setup and hold at the inputs and the delays to the outputs count from the clock pins, with the block's insertion
   delay included, so the chip's timer needs no latency of its own for the block.
 * Clock pins carry the insertion delay from the pin to the registers as clock tree path arcs. At the slow corner and
-  with a sharp edge at the pin it is 251 ps for clk_cxl and 237 ps for clk_fab in func and capture.
+  with a sharp edge at the pin it is 265 ps for clk_cxl and 215 ps for clk_fab in func and capture (run 08).
 * Each arc has its early delays in a second timing group, marked by an ``sdf_cond`` of ``1'b1``. A timer that reads only
   one group of a pair takes the late delays for hold too.
 * The model leaves out exceptions with ``-through`` or ``-to``, so it may be tighter than the block. Every crossing
@@ -355,7 +440,7 @@ last digit of a few values.
 What was read back
 ~~~~~~~~~~~~~~~~~~
 
-The readings below were made by ``make handoff`` on run 04's final layout in ``build/final``, and every one passed.
+The readings below were made by ``make handoff`` on the release layout (run 08), and every one passed.
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +466,7 @@ The readings below were made by ``make handoff`` on run 04's final layout in ``b
        constant or meeting no cell has none; the fast model's insertion is below the slow model's
    * - ``dcoh_physical.v``
      - OpenROAD, with the kit's LEF
-     - it links, holds the same 58,294 cells as ``dcoh.v`` besides 3,624 tap and 305,478 fill cells, and every supply
+     - it links, holds the same 57,258 cells as ``dcoh.v`` besides 3,624 tap and 308,451 fill cells, and every supply
        pin is connected
    * - GDS
      - KLayout
@@ -417,19 +502,20 @@ With the hand-off SDC and SPEF in OpenSTA, the worst slack is as follows.
      - hold, slow (ps)
      - hold, fast (ps)
    * - func
-     - +21.2
-     - +41.8
-     - +15.5
+     - +27.6
+     - +44.6
+     - +17.1
    * - shift
-     - +436.9
-     - +35.7
-     - +7.2
+     - +424.1
+     - +43.2
+     - +17.0
    * - capture
-     - +21.2
-     - +41.8
-     - +15.5
+     - +27.6
+     - +44.6
+     - +17.1
 
-Sign-off, with its own extraction, read +33.5 ps of setup at the slow corner on the same layout in run 04.
+Sign-off, with its own extraction, read +38.6 ps of setup and +16.3 ps of hold on the same layout (run 07, whose layout
+run 08 repeats).
 
 Not read back: the models' delays were not compared with timing of the netlist, no top level has been built with the
 views, no router has tried the pins of the abstract, and the GDS has not been merged with a memory layout.

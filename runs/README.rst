@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Slacks are at the slow corner with 5% derates and the locked uncertainty;
 "hold" is the worst hold slack at the fast corner. Placement figures use ideal clocks. Area is the die's. The records
-beside this table give the paths, causes and fixes.
+beside this table give the paths, causes and fixes. ``signoff.csv`` holds the figures that the sign-off command wrote
+in run 07 with ``--record``, against which every later whole run is held.
 
 .. list-table::
    :header-rows: 1
@@ -88,5 +89,32 @@ beside this table give the paths, causes and fixes.
      - 0
      - +7.2
      -
+     - 0
+     - 21,499
+   * - 05 closure, sign-off subset
+     - 48
+     - GDS; parasitics, slack, electrical, power, ir
+     - +31.3 (ECO, SS)
+     - 0
+     - +17.5
+     - 14 tracks
+     - 0
+     - 21,499
+   * - 06 closure, ECO
+     - 48
+     - GDS
+     - +27.7 (ECO, SS)
+     - 0
+     - +17.2
+     - 14 tracks
+     - 0
+     - 21,499
+   * - 07 recorded sign-off
+     - 48
+     - GDS, whole sign-off with --record
+     - +38.6 (sign-off, all clocks)
+     - 0
+     - +16.3
+     - 14 tracks
      - 0
      - 21,499
