@@ -118,3 +118,12 @@ in run 07 with ``--record``, against which every later whole run is held.
      - 14 tracks
      - 0
      - 21,499
+   * - 08 release 1.0
+     - 48
+     - GDS, hand-off, whole sign-off with --release
+     - +38.6 (sign-off, all clocks)
+     - 0
+     - +16.3
+     - 14 tracks
+     - 0
+     - 21,499
