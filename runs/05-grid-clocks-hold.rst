@@ -20,8 +20,8 @@ The drop ran from 30 to 100 mV over the whole die, so it was the top of the grid
 longer add 3 mW to each SRAM's own 5.9 mW, which alone would have brought VDD to about 12%.
 
 We solved the grid with OpenROAD on the run 04 database at sign-off's resistances, feed points and instance powers, and
-got sign-off's figures back to the digit (16.09% and 10.69%). laypnr's solver gave 9.76% on VDD for the same grid, so
-the estimate runs in OpenROAD. The grid was then sized in the specification (Power grid): M8 and M9 straps of 1.5 um,
+got sign-off's figures back to the digit (16.09% and 10.69%). The place-and-route tool's own solver gave 9.76% on VDD
+for the same grid, so the estimate runs in OpenROAD (tools/README.rst). The grid was then sized in the specification (Power grid): M8 and M9 straps of 1.5 um,
 the kit's widest with 1 um spacing, on a 5 um pitch for each rail, under a fixed 40 um bump array of each rail with one
 column over the macro pair. M5 to M7 over the logic stayed as they were.
 
