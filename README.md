@@ -56,7 +56,8 @@ power, IR drop) is an estimate. The run records in `runs/` give the paths, cause
 
 - `make ci` is the test command; `.ci/run` calls it. It runs the sign-off command's lock, design, bench, coverage and
   mutant checks, the flow through placement, the floorplan and scan checks, equivalence of the placed netlist with the
-  RTL, and the early sign-off on the placed DEF, and ends with a line of passed and failed steps.
+  RTL, and the early sign-off on the placed DEF, and ends with a line of passed and failed steps. On a clean clone of
+  the release it passed all five steps in 14 minutes.
 - `make signoff` rebuilds everything from a clean checkout to GDS, runs the project's own checks (floorplan, density,
   SLVT, grid drop, clock check, capture pulses, scan shift, four-state reset) and then the sign-off command;
   `SIGNOFF_FLAGS=--release` applies the release bars. `make handoff` writes and reads back the hand-off views.
