@@ -24,7 +24,7 @@ run gave the same.
 | port delays 400 / 440 / 2000 ps | as locked | met, counted from the mean clock arrival; port registers within 5.2 ps of the mean in func and capture | sign-off sdc, clocks |
 | skew within each domain, SRAM clock pins included | <= 80 ps | clk_cxl 75.3 ps, clk_fab 47.9 ps, clk_ring 24.9 ps at SS (46.7, 33.0, 15.1 at FF), func and capture | `make clock-check` |
 | insertion from the pin, controller included | <= 350 ps | clk_cxl 297 ps, clk_fab 241 ps, clk_ring 134 ps at SS | `make clock-check` |
-| starting utilisation | 52% | 52.0% (die 103.68 x 207.36 um, 21,499 um2 against the 21,500 goal) | `make checks`, sign-off goals |
+| starting utilisation | 52% | 51.9% at the floorplan, the die fixed at freeze (103.68 x 207.36 um, 21,499 um2 against the 21,500 goal) | `make checks`, sign-off goals |
 | SLVT cells | <= 32% | 3.97% of 57,248 cells | `make checks` |
 | static IR drop per rail | <= 3% | VDD 0.75%, VSS 0.88% at 85.3 mW (SRAMs at their view's 5.9 mW each, not 3 mW) | sign-off ir, power |
 | throughput at GO latency = 48 | 64 GB/s | 64.0 GB/s | bench, test=workload |
