@@ -136,6 +136,92 @@ $(BUILD)/gds/dcoh.gds: $(BUILD)/gds/gds.sum
 	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(BUILD)/eco/final.def -rd gds_file=$@ \
 	  > $(@D)/gds.log 2>&1 || { tail -n 40 $(@D)/gds.log; exit 1; }
 
+# ECO 1
+# Release 1.1 holds STATUS bit 0 at 0 through a link reset. The RTL and testbench change is a patch that is applied
+# to a copy of the sources in the build folder, and that copy is synthesised only as the reference for equivalence.
+# The layout change is one stage on the released final layout, which stays as the stages above build it.
+ECO1        := $(BUILD)/eco1
+ECO1_SRC    := $(ECO1)/src
+ECO1_RTL    := $(addprefix $(ECO1_SRC)/,$(RTL))
+ECO1_CONFIG := signoff/dcoh_eco1.toml
+ECO1_HOOKS  := tools/eco1_hooks      # apart from the stages' hooks, whose contents every stage's sum holds
+
+.PHONY: eco1 eco1-checks
+
+eco1: $(ECO1)/dcoh.gds $(ECO1)/bumps.toml
+
+$(ECO1)/source.sum: eco/eco1.patch eco/prepare_source.py $(RTL) $(sort $(wildcard tb/*.sv sim/*.v)) design.json \
+  scripts/xcheck.sh
+$(ECO1_SRC)/design.json $(ECO1_RTL) &: $(ECO1)/source.sum
+	@echo "eco1: patched sources"
+	@python3 eco/prepare_source.py eco/eco1.patch $(ECO1_SRC) > $(ECO1)/source.log 2>&1 || \
+	  { cat $(ECO1)/source.log; exit 1; }
+
+$(ECO1)/synth/synth.sum: $(ECO1_RTL) tools/synth.tcl $(SDC) tools/tools.mk
+$(ECO1)/synth/dcoh.v: $(ECO1)/synth/synth.sum
+	@echo "eco1: synthesis of the patched sources"
+	@rm -rf $(@D)/stages
+	@$(SYNTH_RUN) $(@D) $(ECO1_RTL) > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
+
+$(ECO1)/eco1.sum: $(BUILD)/eco/final.odb $(BUILD)/place/placed.def $(ECO1)/synth/dcoh.v eco/eco1.tcl $(COMMON) \
+  $(wildcard $(ECO1_HOOKS)/*.tcl)
+$(ECO1)/final.odb $(ECO1)/final.def $(ECO1)/final.v $(ECO1)/chains.txt &: $(ECO1)/eco1.sum
+	@echo "flow: eco1"
+	@FLOW_HOOKS=$(ECO1_HOOKS) $(PNR_RUN) eco/eco1.tcl > $(ECO1)/eco1.log 2>&1 || { tail -n 40 $(ECO1)/eco1.log; exit 1; }
+	@cat $(ECO1)/eco1.rpt
+
+$(ECO1)/gds.sum: $(ECO1)/final.def flow/gds.py
+$(ECO1)/dcoh.gds: $(ECO1)/gds.sum
+	@echo "flow: eco1 gds"
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO1)/final.def -rd gds_file=$@ \
+	  > $(ECO1)/gds.log 2>&1 || { tail -n 40 $(ECO1)/gds.log; exit 1; }
+
+$(ECO1)/bumps.toml: $(ECO1)/final.def scripts/bumps.tcl
+	@BUMPS_DEF=$< BUMPS_OUT=$@ $(OPENROAD) -no_splash -exit scripts/bumps.tcl > $(ECO1)/bumps.log 2>&1 || \
+	  { tail -n 40 $(ECO1)/bumps.log; exit 1; }
+
+# The project's own checks on the ECO's layout: floorplan, density and SLVT share, skew and insertion in every mode
+# and corner, the static drop, scan shift through the new chain record, capture pulses, and the four-state reset check
+# on the patched sources.
+eco1-checks: eco1
+	@mkdir -p $(ECO1)/checks
+	@for check in check_floorplan report_density check_slvt; do \
+	  echo "check: $$check, eco1"; \
+	  CHECK_DEF=$(ECO1)/final.def $(OPENROAD) -no_splash -exit scripts/$$check.tcl > $(ECO1)/checks/$$check.log 2>&1 || \
+	    { tail -n 40 $(ECO1)/checks/$$check.log; exit 1; }; \
+	  tail -n 1 $(ECO1)/checks/$$check.log; \
+	done
+	@for view in $(CLOCK_VIEWS); do \
+	  echo "check: clocks, eco1, $$view"; \
+	  CLOCK_DB=$(ECO1)/final.odb CLOCK_CHECK=1 CLOCK_MODE=$${view%_*} CLOCK_CORNER=$${view##*_} \
+	    $(PNR_RUN) flow/clock_report.tcl > $(ECO1)/clock_report_$$view.log 2>&1 || \
+	    { tail -n 20 $(ECO1)/clock_report_$$view.log; exit 1; }; \
+	  head -n 4 $(ECO1)/clocks_$$view.rpt; \
+	done
+	@echo "check: grid drop, eco1"
+	@GRID_DEF=$(ECO1)/final.def GRID_BUMPS=$(ECO1)/bumps.toml $(OPENROAD) -no_splash -exit flow/grid_drop.tcl \
+	  > $(ECO1)/grid_drop.log 2>&1 || { tail -n 40 $(ECO1)/grid_drop.log; exit 1; }
+	@cat $(ECO1)/grid_drop.rpt
+	$(MAKE) NETLIST=$(ECO1)/final.v CHAIN_RECORD=$(ECO1)/chains.txt DFT_SIM_DIR=$(ECO1)/dftsim dft-sims
+	XCHECK_SIM="$(XCHECK_SIM)" XCHECK_DIR=$(realpath $(BUILD))/eco1/xcheck sh $(ECO1_SRC)/scripts/xcheck.sh
+
+# ECO 1 HAND-OFF VIEWS
+# The hand-off rules above run again on a build folder of their own that holds the ECO's layout in place of the
+# released one, so every view is written and read back the same way. The LEF's pins and outline must equal
+# release 1.0's.
+ECO1_VIEWS := $(ECO1)/views
+
+.PHONY: eco1-handoff
+
+eco1-handoff: $(ECO1)/dcoh.gds $(ECO1)/final.odb $(HANDOFF)/readback.rpt scripts/compare_lef.py
+	@mkdir -p $(ECO1_VIEWS)/eco $(ECO1_VIEWS)/gds
+	@ln -sfn $(abspath $(ECO1)/final.odb) $(ECO1_VIEWS)/eco/final.odb
+	@ln -sfn $(abspath $(ECO1)/dcoh.gds) $(ECO1_VIEWS)/gds/dcoh.gds
+	$(MAKE) BUILD=$(ECO1_VIEWS) -o $(ECO1_VIEWS)/eco/final.odb -o $(ECO1_VIEWS)/gds/dcoh.gds handoff
+	@python3 scripts/compare_lef.py $(HANDOFF)/dcoh.lef $(ECO1_VIEWS)/handoff/dcoh.lef > $(ECO1_VIEWS)/handoff/lef_compare.rpt || \
+	  { cat $(ECO1_VIEWS)/handoff/lef_compare.rpt; exit 1; }
+	@cat $(ECO1_VIEWS)/handoff/lef_compare.rpt
+
 # PROJECT CHECKS
 checks: $(BUILD)/place/placed.def $(BUILD)/floorplan/floorplan.def
 	@mkdir -p $(BUILD)/checks
@@ -280,14 +366,18 @@ early: $(BUILD)/place/placed.def
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
-# The whole run, and the project's own checks on the final layout. SIGNOFF_FLAGS can add --record or --release.
-signoff: gds cts checks grid-drop clock-check $(BUILD)/signoff/bumps.toml
+# The whole run of each configuration, and the project's own checks on both final layouts. SIGNOFF_FLAGS can add
+# --record or --release to ECO 1's run, and SIGNOFF_FLAGS_DCOH to release 1.0's, which is held to its record. Every
+# own check runs before the first sign-off run, whose parasitics would otherwise start the timing ECO stage again.
+signoff: gds cts checks grid-drop clock-check $(BUILD)/signoff/bumps.toml eco1
 	@CHECK_DEF=$(BUILD)/eco/final.def $(OPENROAD) -no_splash -exit scripts/check_slvt.tcl > $(BUILD)/checks/check_slvt_final.log 2>&1 || \
 	  { tail -n 40 $(BUILD)/checks/check_slvt_final.log; exit 1; }
 	@tail -n 1 $(BUILD)/checks/check_slvt_final.log
 	$(MAKE) NETLIST=$(BUILD)/eco/final.v CHAIN_RECORD=$(BUILD)/place/chains.txt dft-sims
 	$(MAKE) xcheck
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS)
+	$(MAKE) eco1-checks
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS_DCOH)
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/eco1 $(SIGNOFF_FLAGS)
 
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the real build folder. EQUIV_NETLIST selects the netlist,

@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+"""Copy the RTL, testbench, models, four-state check and design description into FOLDER and patch them there."""
+import json
+import pathlib
+import shutil
+import subprocess
+import sys
+
+if len(sys.argv) != 3:
+    sys.exit("usage: prepare_source.py PATCH FOLDER")
+patch = pathlib.Path(sys.argv[1]).resolve()
+folder = pathlib.Path(sys.argv[2])
+
+# COPY
+if folder.exists():
+    shutil.rmtree(folder)
+folder.mkdir(parents=True)
+for tree in ("rtl", "tb", "sim"):
+    shutil.copytree(tree, folder / tree)
+(folder / "scripts").mkdir()
+shutil.copy("scripts/xcheck.sh", folder / "scripts")
+shutil.copy("design.json", folder / "design.json")
+
+# PATCH
+# The patch must apply exactly: no fuzz, no offset beyond the context, no file left half patched.
+result = subprocess.run(["patch", "-p1", "--fuzz=0", "--no-backup-if-mismatch", "--batch", "-i", str(patch)],
+                        cwd=folder, capture_output=True, text=True)
+sys.stdout.write(result.stdout)
+if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
+    sys.stderr.write(result.stderr)
+    sys.exit(f"{patch.name} does not apply cleanly to the sources")
+
+# DESIGN DESCRIPTION
+# Its paths count from the project's root, so the copy's own files get the folder in front.
+design = json.loads((folder / "design.json").read_text())
+prefix = folder.as_posix() + "/"
+
+
+def moved(path):
+    return prefix + path if path.split("/")[0] in ("rtl", "tb") else path
+
+
+design["files"] = [moved(path) for path in design["files"]]
+design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+design["model"] = moved(design["model"])
+(folder / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+print(f"{patch.name} applied in {folder}")

@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+"""Compare the outline and pins of two abstract views of one block: the released one and a later one."""
+import re
+import sys
+
+if len(sys.argv) != 3:
+    sys.exit("usage: compare_lef.py RELEASED_LEF NEW_LEF")
+
+
+def read_view(path):
+    text = open(path).read()
+    macros = re.findall(r"^MACRO (\S+)$", text, re.M)
+    if len(macros) != 1:
+        sys.exit(f"FAIL {path} holds {len(macros)} macros, not one")
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", text, re.M)
+    origin = re.search(r"^\s*ORIGIN (\S+) (\S+) ;", text, re.M)
+    if not size:
+        sys.exit(f"FAIL {path} has no SIZE")
+    outline = (size.group(1), size.group(2), origin.groups() if origin else ("0", "0"))
+
+    # PINS
+    # Each pin by name: direction, use, and every shape by layer, in order.
+    pins = {}
+    for match in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", text, re.M | re.S):
+        name, body = match.groups()
+        direction = re.search(r"DIRECTION (\S+) ;", body)
+        use = re.search(r"USE (\S+) ;", body)
+        shapes = []
+        layer = None
+        for line in body.splitlines():
+            line = line.strip()
+            if line.startswith("LAYER "):
+                layer = line.split()[1]
+            elif line.startswith(("RECT", "POLYGON")):
+                shapes.append((layer, " ".join(line.rstrip(" ;").split())))
+        if not shapes:
+            sys.exit(f"FAIL {path}: pin {name} has no shape")
+        pins[name] = (direction.group(1) if direction else "", use.group(1) if use else "", tuple(shapes))
+    if len(pins) != len(re.findall(r"^\s*PIN \S+$", text, re.M)):
+        sys.exit(f"FAIL {path}: a PIN block could not be read")
+    return macros[0], outline, pins
+
+
+released_name, released_outline, released_pins = read_view(sys.argv[1])
+new_name, new_outline, new_pins = read_view(sys.argv[2])
+
+# COMPARISON
+faults = []
+if new_name != released_name:
+    faults.append(f"macro {new_name}, released {released_name}")
+if new_outline != released_outline:
+    faults.append(f"outline {new_outline}, released {released_outline}")
+for name in sorted(set(released_pins) - set(new_pins)):
+    faults.append(f"pin {name} is missing")
+for name in sorted(set(new_pins) - set(released_pins)):
+    faults.append(f"pin {name} is new")
+for name in sorted(set(released_pins) & set(new_pins)):
+    if new_pins[name] != released_pins[name]:
+        faults.append(f"pin {name} differs: {new_pins[name]} against {released_pins[name]}")
+
+shapes = sum(len(pin[2]) for pin in released_pins.values())
+print(f"released view: {sys.argv[1]}, {len(released_pins)} pins with {shapes} shapes, outline "
+      f"{released_outline[0]} x {released_outline[1]} um")
+print(f"new view: {sys.argv[2]}, {len(new_pins)} pins")
+for fault in faults:
+    print(f"FAULT {fault}")
+if faults:
+    print(f"FAIL {len(faults)} differences in outline and pins")
+    sys.exit(1)
+print(f"PASS outline and all {len(released_pins)} pins equal, shapes, layers, directions and uses included")
