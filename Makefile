@@ -139,12 +139,13 @@ $(BUILD)/gds/dcoh.gds: $(BUILD)/gds/gds.sum
 # ECO 1
 # Release 1.1 holds STATUS bit 0 at 0 through a link reset. The RTL and testbench change is a patch that is applied
 # to a copy of the sources in the build folder, and that copy is synthesised only as the reference for equivalence.
-# The layout change is one stage on the released final layout, which stays as the stages above build it.
+# The layout change is one stage on the released final layout, which stays as the stages above build it. Its hooks
+# stand apart from the stages' hooks, whose contents every released stage's sum holds.
 ECO1        := $(BUILD)/eco1
 ECO1_SRC    := $(ECO1)/src
 ECO1_RTL    := $(addprefix $(ECO1_SRC)/,$(RTL))
 ECO1_CONFIG := signoff/dcoh_eco1.toml
-ECO1_HOOKS  := tools/eco1_hooks      # apart from the stages' hooks, whose contents every stage's sum holds
+ECO1_HOOKS  := tools/eco1_hooks
 
 .PHONY: eco1 eco1-checks
 

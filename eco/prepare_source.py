@@ -15,8 +15,9 @@ folder = pathlib.Path(sys.argv[2])
 if folder.exists():
     shutil.rmtree(folder)
 folder.mkdir(parents=True)
+# Plain copies, so that every file is newer than the sums that make holds it to.
 for tree in ("rtl", "tb", "sim"):
-    shutil.copytree(tree, folder / tree)
+    shutil.copytree(tree, folder / tree, copy_function=shutil.copy)
 (folder / "scripts").mkdir()
 shutil.copy("scripts/xcheck.sh", folder / "scripts")
 shutil.copy("design.json", folder / "design.json")

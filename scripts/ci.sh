@@ -43,14 +43,22 @@ function_checks() {
   verdict build/ci/function.out
 }
 
+eco1_function_checks() {
+  make build/eco1/src/design.json || return 1
+  signoff run signoff/dcoh_eco1.toml --only "$CI_ECO1_CHECKS" --out build/signoff/ci-eco1 -j 12 | tee build/ci/eco1.out
+  verdict build/ci/eco1.out
+}
+
 early_checks() {
   signoff run signoff/dcoh.toml --early build/place/placed.def --out build/signoff/ci-early -j 8 | tee build/ci/early.out
   verdict build/ci/early.out
 }
 
 CI_FUNCTION_CHECKS="${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
+CI_ECO1_CHECKS="${CI_ECO1_CHECKS:-lock,design,bench}"
 
 step function function_checks
+step eco1 eco1_function_checks
 step place make place
 step checks make checks
 step equivalence make equivalence
