@@ -452,3 +452,34 @@ check-cases:
 	done; \
 	echo "check-cases: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# TIMING MODELS AGAINST FLAT TIMING
+# Each mode's model at each corner is timed against the netlist with that corner's parasitics, under the hand-off
+# constraints, in a session of its own. All six run, and the target fails after the summary if any of them failed or
+# left no summary. HANDOFF on the command line selects another folder of views.
+COMPARE_THREADS ?= 4
+
+.PHONY: handoff-compare
+
+handoff-compare:
+	@mkdir -p $(HANDOFF)/work
+	@rm -f $(HANDOFF)/compare.rpt.new
+	@failed=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in slow fast; do \
+	    echo "compare: timing model, $$mode $$corner"; \
+	    report=$(HANDOFF)/work/compare_$${mode}_$$corner.rpt; \
+	    CLOCK_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) FLOW_THREADS=$(COMPARE_THREADS) \
+	      $(STA) -no_splash -exit scripts/handoff_compare.tcl > $(HANDOFF)/work/compare_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    line=$$(tail -n 1 $$report 2>/dev/null); \
+	    case "$$line" in \
+	      "compare $$mode $$corner: pass,"*) ;; \
+	      "compare $$mode $$corner: "*) failed=1 ;; \
+	      *) failed=1; line="compare $$mode $$corner: FAIL, no summary, see $(HANDOFF)/work/compare_$${mode}_$$corner.log" ;; \
+	    esac; \
+	    echo "$$line" >> $(HANDOFF)/compare.rpt.new; \
+	  done; \
+	done; \
+	mv -f $(HANDOFF)/compare.rpt.new $(HANDOFF)/compare.rpt; \
+	cat $(HANDOFF)/compare.rpt; \
+	[ $$failed -eq 0 ]

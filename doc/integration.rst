@@ -517,5 +517,159 @@ With the hand-off SDC and SPEF in OpenSTA, the worst slack is as follows.
 Sign-off, with its own extraction, read +38.6 ps of setup and +16.3 ps of hold on the same layout (run 07, whose layout
 run 08 repeats).
 
-Not read back: the models' delays were not compared with timing of the netlist, no top level has been built with the
-views, no router has tried the pins of the abstract, and the GDS has not been merged with a memory layout.
+Not read back: no top level has been built with the views, no router has tried the pins of the abstract, and the GDS
+has not been merged with a memory layout. The models' delays are compared with flat timing below.
+
+Timing models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-compare`` times the block's ports twice for each mode at each corner, once through the timing model
+and once through the netlist, and compares the two port by port. Both sessions run in OpenSTA under the same
+boundary: the hand-off constraints of the mode, BUFx2_ASAP7_75t_R driving every input, 4 fF on every output and each
+clock at the block's clock pin. The model is timed as the only instance of a netlist with the block's ports. The
+netlist is timed with the corner's SPEF and the kit's libraries, mended as for the readings above. Each session writes
+its full comparison to ``build/handoff/work/compare_MODE_CORNER.rpt``, and ``build/handoff/compare.rpt`` holds the
+summary line of each. ``HANDOFF=DIR`` on the command line runs it on another folder of views.
+
+We compare four classes of times.
+
+* Input setup and hold. The window of an input is counted where its edge enters the input's driving cell: the latest
+  arrival that meets setup and the earliest that meets hold, the worse of rise and fall. The driver's delay into the
+  pin is part of the window, as it is for the chip's timer.
+* Clock to output. The latest and the earliest arrival at each output of any constrained path.
+* Insertion. The earliest and the latest latency of each clock from its source, through the driver at the clock pin,
+  to the registers, for both edges.
+* Every time counts from the clock's edge at the input of the clock pin's driving cell.
+
+The port delays of the hand-off constraints count from a named register's clock pin, which the model does not have. In
+the model's session each such delay counts from the clock's source instead, plus that register's clock arrival in the
+netlist's session (late for a maximum delay, early for a minimum), so both sessions put the same edge at each port.
+
+Both sessions apply the derates of the constraints. The model's setup and hold arcs already hold the block's ±5%, and
+the timer's cell delay derate does not touch check arcs. Its clock to output arcs hold nominal delays and take the
+derate from the timer, as the netlist's cells do. Its clock tree path arcs hold nominal delays too, and the timer does
+not derate them, so the netlist's insertion is compared with the derates removed. OpenSTA reports a model's internal
+latency only for a clock that clocks one of its ports, which leaves out clk_cxl and clk_fab in shift. The script
+therefore reads the clock tree path tables at the pin's slew itself, and holds them equal to OpenSTA's figure wherever
+OpenSTA gives one.
+
+The reset pins are bounded by a maximum delay of 888.9 ps from the pin that ignores the clock latency. The model turns
+that bound into setup arcs against the clocks, which count the clock tree, so it cannot hold the bound, and its reset
+windows come out later by about the insertion. The three reset pins are reported and not judged.
+
+A port timed on one side only fails the comparison, and so does a port timed on neither side unless it is held
+constant, meets no cell or has no port delay (test_mode, scan_en, h2d_req_opcode and clk_scan outside shift). A missing
+view, a report that can't be parsed or any message while the constraints and parasitics are read fails it as well.
+
+Tolerance
+^^^^^^^^^
+
+A model holds tables of delays and constraints at its pins, and the tolerance follows from what those tables leave out.
+
+* Interpolation. The timer interpolates linearly between table points. Where the boundary puts the pins, the setup and
+  hold tables are spaced 5 to 40 ps in slew, and their second differences bound the error at about 1.5 ps. The clock to
+  output tables have coarse load axes around the budget's 4 fF (from 2.88 to 23.04 fF on many data outputs), where the
+  same estimate reaches 6.8 ps at slow and 3.5 ps at fast. The estimate overstates a table that is nearly straight in
+  load. Values are printed to 0.01 ps.
+* Lumped pins. A Liberty pin is one capacitance, while the wire behind it also has resistance, which the netlist's
+  delay calculation sees. The budget driver then has another delay and slew, and the first cell another input slew.
+  The effect grows with the wire. On h2d_rsp0_cqid[11], whose pin has 12.5 fF, OpenSTA's delay calculators put the
+  driver's delay between 25% below and 40% above its delay into the same capacitance lumped, so we allow half
+  of the driver's delay into each of the model's pins that a time passes through.
+* Derates and the clock's on-chip variation need no allowance. Both sessions apply the same derates, and the insertion
+  is compared without them. The timer removes no common clock pessimism on a port path in either session, so the
+  variation along a shared clock tree plays no part.
+
+Each time may therefore differ from flat timing by 1 ps, plus half the driver's delay into the model's clock pin (the
+largest of the mode's clocks), plus, for input setup and hold, half the driver's delay into the model's data pin. The
+clock pin's share is 6.1 ps at slow and 3.0 ps at fast, which gives outputs and insertion a tolerance of 7.07 and
+4.03 ps. That is well above the clock pins' own effect, which the insertion shows below 1.3 ps, and it holds the output
+tables' interpolation estimate at both corners. Inputs get 7.93 to 41.71 ps at slow and 4.43 to 18.58 ps at fast, the
+most at h2d_rsp0_cqid[10]. The data pin's share was added after the first comparison of the release views showed the
+input differences growing with the pin's capacitance, so that part was not set blind.
+
+Results
+^^^^^^^
+
+The comparison ran on the hand-off views of release 1.0 (run 08's layout), every mode at both corners, and passed in
+all six. It compared 823 input windows, 671 outputs at their latest and earliest arrival, and the insertion of three
+clocks in each mode (clk_ring reaches no register in shift).
+
+.. list-table:: Largest difference, model less netlist, and the tolerance at that port, in ps
+   :header-rows: 1
+   :widths: 10 8 17 17 17 17 14
+
+   * - mode
+     - corner
+     - input setup
+     - input hold
+     - clock to output
+     - insertion
+     - resets, not judged
+   * - func
+     - slow
+     - −7.14 of 29.48
+     - −8.95 of 29.48
+     - −1.79 of 7.07
+     - +0.70 of 7.07
+     - +102 to +236
+   * - func
+     - fast
+     - −6.94 of 13.55
+     - −6.75 of 13.55
+     - −0.67 of 4.03
+     - +0.34 of 4.03
+     - +65 to +160
+   * - shift
+     - slow
+     - −8.23 of 29.48
+     - −10.14 of 29.48
+     - −2.99 of 7.07
+     - −1.21 of 7.07
+     - +206 to +210
+   * - shift
+     - fast
+     - −7.41 of 13.55
+     - −7.22 of 13.55
+     - −1.18 of 4.03
+     - +0.45 of 4.03
+     - +132 to +141
+   * - capture
+     - slow
+     - −7.14 of 29.48
+     - −8.95 of 29.48
+     - −1.79 of 7.07
+     - +0.70 of 7.07
+     - +102 to +236
+   * - capture
+     - fast
+     - −6.94 of 13.55
+     - −6.75 of 13.55
+     - −0.67 of 4.03
+     - +0.34 of 4.03
+     - +65 to +160
+
+The largest input differences are at h2d_rsp0_cqid[11] in every mode and corner, and the largest output difference at
+d2h_data_data[187]. The six sessions took 9.6 minutes on four threads.
+
+What the chip must allow for:
+
+* The model is optimistic for hold at every input. Its earliest allowed arrival lies 0.1 to 2.1 ps before flat timing's
+  where the pin has less than 2 fF, and up to 10.1 ps before it behind long wires (h2d_rsp0_cqid[11], shift, slow).
+  69 inputs have more than 6 fF at the pin. A top timed with the models needs that much hold margin at those pins, or
+  must time them flat.
+* The model is optimistic at the reset pins by 65 to 236 ps. The chip must keep the 888.9 ps bound from each reset pin
+  with a constraint of its own.
+* The model's clock to output and clock tree arcs hold no derate, and its check arcs hold the block's. A top must apply
+  at least the block's cell and net derates (±5%) to the model's delay arcs and no check derate to it. A top that
+  balances its clocks to the clock tree arcs must add the block's variation itself: clk_cxl reaches its latest
+  register 283.5 ps after the source at slow without derates and 297.7 ps with them.
+
+The comparison was seen to fail on a model whose delay tables into axi_awready were scaled by 1.5 (clock to output
+247.7 ps late, ``tests/cases/handoff_model_bad.sh``) and on a folder without the slow SPEF.
+
+Not run or not checked: output slews, minimum pulse widths and periods, and the pins' capacitances on their own were
+not compared. The exceptions that the model leaves out were not looked at port by port. A model error below the
+tolerance goes unseen, which is 7.07 ps on an output at slow and up to 41.71 ps at the input with the most capacitance,
+and only the one bad model above was tried. No top level has been timed with the models, and no other layout's views
+have been compared.
