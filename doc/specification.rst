@@ -498,6 +498,11 @@ sees at most one bit in transition and reads either the old or the new value.
      - pin to other domain
      - reset synchroniser and register
      - Each domain that reacts to the other's reset synchronises that pin itself.
+   * - rst_cxl_n
+     - pin to ring
+     - reset synchroniser and register
+     - Since release 1.1 (ECO 1). The ring node holds STATUS bit 0 at 0 while it sees the link reset, and until its
+       first snapshot after it.
 
 The completion FIFO's read pointer stays in the fabric domain, since the link side needs no full check.
 
@@ -552,6 +557,11 @@ are both asserted).
      - The fabric side discards the FIFO by copying this pointer after a link reset. A pointer reset to 0 would jump
        several Gray bits at once.
 
+Since release 1.1 an assertion in the RTL's top holds each Gray pointer that crosses to at most one changed bit at each
+edge of its own clock while its reader is out of reset, outside the test modes. The free pointer is held to it only
+while ``link_up`` is set, since the handshake reloads it. Sign-off does not judge Gray coding, so the testbench's runs
+carry the check.
+
 Each reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -566,6 +576,13 @@ Each reset alone
   or which was in flight then, may still be answered OKAY. The flush answers every other open write with SLVERR.
 * Ring. Ring registers return to their reset values (every stream enabled), and the enable synchronisers follow within three
   fabric cycles.
+
+Since release 1.1 the ring node also watches the link reset, through its own synchroniser of rst_cxl_n and one register on
+clk_ring. From the second clk_ring edge after the pin falls, STATUS bit 0 reads 0, and a flag that the node sets at its
+first snapshot after the reset ends keeps it at 0 until then. The snapshot from before the reset can otherwise still show
+the link up. The two registers of the synchroniser are not scanned, like every reset synchroniser, since their set and
+clear come from the pin. The register and the flag join chain 7 with the other clk_ring registers, since chains never mix
+domains. The interface (Register ring) gives the bounds.
 
 No port accepts a transfer while the logic behind it is in reset. The Beaver-DCOH interface (Resets) gives what each reset
 shows at the ports.
