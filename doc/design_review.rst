@@ -20,6 +20,13 @@ not changed for them. Each is stated in the interface as a host or integration r
 broken, and a testbench monitor fails every run in which the bench breaks it. The one exception is the directed cases of
 test=go and test=snoop, which send unexpected GOs on purpose. Each monitor was seen to fail a run made to break its rule.
 
+Release 1.1 changes the RTL once, as ECO 1: STATUS bit 0 now reads 0 through a link reset, which closes H3. The
+change was read on its own by one reader with the requirements, the interface's reset table, register ring and test
+modes, the new interface text and the patch, hunting failing cases at reset edges and mode changes. That read gave E1
+to E5, and the new testbench run gave E6. It worked the cases by hand, edge by edge, and ran the link and ring reset cases in a scratch RTL simulation that
+models no metastability, so the setup and recovery windows and the scan modes rest on reasoning. None of the five
+makes bit 0 read 1 wrongly. The cases that did not fail are listed after the table.
+
 The closure runs on the frozen design gave C1 to C3. They were found by sign-off and the project's own checks on
 layouts, not by reading, and each was fixed at the stage that caused it.
 
@@ -291,10 +298,55 @@ says so.
        last values from before the reset, STATUS bit 0 included, where the interface promised values at most 16 clk_ring
        cycles old.
      - minor
-     - None in the design. The interface limits the age bound to a running link side and states the integration rule:
-       software learns of link resets from the reset control and reads these registers from 8 clk_ring cycles after
-       rst_cxl_n rises.
-     - integration rule monitor in every run; fault run test=host_ring_in_reset
+     - Release 1.0: none in the design, with an integration rule. Release 1.1 (ECO 1): a synchroniser of rst_cxl_n
+       on clk_ring and a flag set at the node's first snapshot after the reset hold bit 0 at 0 from the second
+       clk_ring edge after the fall until that snapshot. The counters keep the rule.
+     - STATUS check in every run; test=reset_link_status; test=host_ring_in_reset;
+       tests/cases/eco1_status_in_link_reset.sh (1.1 bench against 1.0 RTL)
+   * - E1
+     - After a ring reset alone, the node loads the capture that the link side made as the ring reset began, so reads
+       sampled at the fourth to sixth clk_ring edge after rst_ring_n rises return counters 18 to 23 cycles old (80 ns
+       reset), where the new text said they read 0. Bit 0 is right.
+     - minor
+     - Text: such reads can return the snapshot from the start of the ring reset for eight cycles, and software waits
+       for them. The RTL was not changed, since the values are earlier true counts and release 1.0 behaves the same.
+     - the interface's Register ring section; no bench run reads counters in those cycles
+   * - E2
+     - The eight-edge window was counted from the rise of rst_cxl_n. With rst_ring_n rising 150 ns later, bit 0 stays 0
+       until eight edges after the ring's rise, 37 edges after the link's.
+     - note
+     - Text: the window ends eight edges after the later of the two rises. The value read is 0, so nothing wrong reaches
+       software.
+     - the interface's Register ring section
+   * - E3
+     - "No snapshot is taken while the link side is in reset" is false for the node, which can load zeros or the last
+       capture, bit by bit mixed, as the reset begins. The RTL comment on the held data missed the same case.
+     - note
+     - Text and the RTL comment reworded. Bit 0 is held by the new flag in that case.
+     - the interface's Register ring section
+   * - E4
+     - The reset rule (16 cycles of the slowest clock that uses the pin) now gives 80 ns for rst_cxl_n, since clk_ring
+       watches it, against the stated 16 ns.
+     - note
+     - Text: 16 ns stays, because the ring's synchroniser asserts asynchronously. Pulses of 2 and 16 ns at 25 ring and
+       4 link phases gave no stale bit 0 in the scratch simulation.
+     - the interface's Resets section
+   * - E5
+     - After shift or capture the new registers hold scan data, and with the reset pins high bit 0 can read 1 for up to
+       three clk_ring edges after test_mode falls. Release 1.0 has the same gap for every register.
+     - note
+     - Text: functional mode after a test begins with the power-up reset.
+     - the interface's Test modes section
+   * - E6
+     - Found by release 1.1's link reset run, not by the read. A host that holds d2h_req_crd high from the rise of
+       rst_cxl_n until it samples the first H2D Req credit gets two D2H Reqs for what the interface counted as one
+       credit: the block counts the credit sampled one edge before the host first samples h2d_req_crd high. Release
+       1.0 does the same.
+     - minor
+     - The interface was off by one cycle: the block accepts D2H credits from the first cycle after its reset ends and
+       returns H2D Req credits from the cycle after. The text and the testbench's credit model now say so. The RTL
+       was not changed, since it accepts no transfer while in reset.
+     - test=reset_link (its merged run holds the credit high through the boundary); the failing run is in the run record
    * - C1
      - The grid of 1.6 um M8 and M9 straps on a 40 um pitch, at sign-off's 0.4 ohm per square, dropped 16.1% on VDD and
        10.7% on VSS at the workload's power, most of the SRAM pair's 84 mA crossing 40 um of M7 between M8 straps.
@@ -315,3 +367,22 @@ says so.
      - minor
      - The strip is sized from the clk_fab domain found through the clock network (7,551 cells, 1,644 um2).
      - region density report (``make checks``)
+
+Cases of ECO 1 that did not fail
+--------------------------------
+
+* A fall of rst_cxl_n ahead of the setup window of the first clk_ring edge E1, at every phase: bit 0 reads 0 from E1 and
+  the flag clears at E2. A fall inside the window: the E1 read may return 1, as the interface allows, and E2 reads 0.
+* A fall in every state of the snapshot handshake: the node ends up waiting with its request at 1, holding the old
+  capture, zeros or a mix, and a mix only while bit 0 is already held.
+* A rise of rst_cxl_n at every phase: the flag sets at the fourth, sixth or seventh edge, and bit 0 follows the link
+  side by the seventh, one edge inside the stated eight. No bit 0 of 1 from data captured before or during a link
+  reset in 396 scratch runs while clk_cxl runs.
+* A ring reset before, during or after a link reset, power-up with all three resets together (the flag's unknown
+  value clears at E2), and a fabric reset alone, which the new logic does not see.
+* clk_ring or clk_cxl stopped during a link reset, which the reset rules exclude: bit 0 stays 0 longer, never 1.
+* Other clock ratios: the stated edge counts hold while clk_cxl stays above about 0.85 GHz, and bit 0 is right at
+  any ratio.
+* Scan shift and capture: the two new scan registers belong to chain 7 with the rest of clk_ring, and the handshake
+  recovers from any loaded state, so bit 0 cannot stay 0 for good.
+

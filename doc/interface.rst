@@ -233,7 +233,8 @@ Resets
 ------
 
 Each reset pin must be held low for at least 16 cycles of the slowest clock that uses it: 16 ns for rst_fab_n and rst_cxl_n,
-80 ns for rst_ring_n. At power-up all three are held low together for at least 80 ns while the clocks run. No port accepts a
+80 ns for rst_ring_n. The ring node's synchroniser of rst_cxl_n asserts asynchronously, so 16 ns stays enough for
+rst_cxl_n although clk_ring now watches it. At power-up all three are held low together for at least 80 ns while the clocks run. No port accepts a
 transfer while the logic behind it is in reset. As AXI requires, the fabric holds its valid signals low while rst_fab_n is
 low. Inside, every reset pin passes a synchroniser that asserts asynchronously, so a short pulse is caught, and logic
 sees the reset only through one more register, so it asserts and releases at a clock edge.
@@ -254,8 +255,10 @@ link       Trackers, credits, counters and the link side of the queue clear. D2H
            pin fell, or which was in flight then, may be answered with either status, since the host drops all
            state of a link reset.
            The link side then drops every queued write, so no write accepted before the reset is sent after it, and comes up.
-           The fabric side accepts again once it sees the link side up. The block returns H2D Req credits from the first cycle
-           after the reset ends and accepts D2H credits in that cycle.
+           The fabric side accepts again once it sees the link side up. The block accepts D2H credits from the first
+           cycle after the reset ends and returns H2D Req credits from the cycle after that. A D2H credit that the block
+           samples at the edge just before the one at which h2d_req_crd is first sampled high counts, and so does every
+           later one. An earlier one does not.
 ring       Ring registers return to their reset values (every stream enabled). The fabric side follows within three clk_fab
            cycles. Ring outputs are invalid during the reset.
 =========  =====================================================================================================================
@@ -285,12 +288,25 @@ address  name            type  reset       content
 0x08     UNEXPECTED_RSP  RO    0           H2D Rsp that matched no waiting tracker, or had another opcode
 =======  ==============  ====  ==========  ======================================================================
 
-No snapshot is taken while the link side is in reset. A read of STATUS or of a counter during a link reset, or in the
-first 8 clk_ring cycles after rst_cxl_n rises, returns either zero or the last snapshot from before the reset, in which
-STATUS bit 0 can still read 1. The first snapshot after the reset reaches the node within about 4 clk_ring cycles of the
-pin's rise, and the window doubles that. Software must therefore learn of a link reset from the chip's reset control, not
-from STATUS, and read STATUS and the counters only after that window. Nothing is lost, because the counters restart from
-zero at the reset and every snapshot after the window is current.
+The link side takes no snapshot while it is in reset, but the node can still load one as the reset begins, either the
+last capture from before it or zeros, or a mix of the two bit by bit. Since release 1.1 the node watches rst_cxl_n
+through a synchroniser of its own on clk_ring and holds STATUS bit 0 (link side up) at 0 from the link reset until its
+first snapshot after it:
+
+* A STATUS read whose frame is sampled on ring_in at the second rising clk_ring edge after rst_cxl_n falls, or at any
+  later edge while rst_cxl_n is low, returns bit 0 as 0. A read sampled at the first edge can still return 1.
+* After rst_cxl_n rises, bit 0 stays 0 until the node has taken its first snapshot after it sees the reset end. That
+  snapshot comes by the eighth rising clk_ring edge after the later of the rises of rst_cxl_n and rst_ring_n, with
+  clk_cxl at 1.125 GHz and clk_ring at 200 MHz. From then on bit 0 follows the link side, and it rises once the link side
+  is up.
+* Bits 15 to 8 of STATUS and the six counters are not held. From the fall of rst_cxl_n until that first snapshot each of
+  their bits reads 0 or its value in the last snapshot before the reset. Nothing is lost, because the counters restart
+  from zero at the link reset and every snapshot after the window is current.
+
+After a ring reset alone, a read sampled in the first eight clk_ring cycles after rst_ring_n rises can return the
+snapshot that the node loaded as the ring reset began. Software that reads the counters after a ring reset waits for
+those eight cycles. STATUS bit 0 is not affected, because a link reset that meets the ring reset clears the link side's
+capture, and one that follows it is held by the synchroniser.
 
 Test modes
 ----------
@@ -304,5 +320,6 @@ capture    1          0        clk_cxl and clk_fab give exactly two pulses at th
                                clk_ring runs from its pin
 =========  =========  =======  ===================================================================================
 
+Functional mode after a test begins with the power-up reset, since the registers hold scan or capture data until then.
 Each chain holds flops of one domain: chains 0 to 4 clk_cxl, 5 and 6 clk_fab, 7 clk_ring. A chain shifts on the rising edge of
 clk_scan and its output changes after that edge.
