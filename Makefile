@@ -206,23 +206,6 @@ eco1-checks: eco1
 	$(MAKE) NETLIST=$(ECO1)/final.v CHAIN_RECORD=$(ECO1)/chains.txt DFT_SIM_DIR=$(ECO1)/dftsim dft-sims
 	XCHECK_SIM="$(XCHECK_SIM)" XCHECK_DIR=$(realpath $(BUILD))/eco1/xcheck sh $(ECO1_SRC)/scripts/xcheck.sh
 
-# ECO 1 HAND-OFF VIEWS
-# The hand-off rules above run again on a build folder of their own that holds the ECO's layout in place of the
-# released one, so every view is written and read back the same way. The LEF's pins and outline must equal
-# release 1.0's.
-ECO1_VIEWS := $(ECO1)/views
-
-.PHONY: eco1-handoff
-
-eco1-handoff: $(ECO1)/dcoh.gds $(ECO1)/final.odb $(HANDOFF)/readback.rpt scripts/compare_lef.py
-	@mkdir -p $(ECO1_VIEWS)/eco $(ECO1_VIEWS)/gds
-	@ln -sfn $(abspath $(ECO1)/final.odb) $(ECO1_VIEWS)/eco/final.odb
-	@ln -sfn $(abspath $(ECO1)/dcoh.gds) $(ECO1_VIEWS)/gds/dcoh.gds
-	$(MAKE) BUILD=$(ECO1_VIEWS) -o $(ECO1_VIEWS)/eco/final.odb -o $(ECO1_VIEWS)/gds/dcoh.gds handoff
-	@python3 scripts/compare_lef.py $(HANDOFF)/dcoh.lef $(ECO1_VIEWS)/handoff/dcoh.lef > $(ECO1_VIEWS)/handoff/lef_compare.rpt || \
-	  { cat $(ECO1_VIEWS)/handoff/lef_compare.rpt; exit 1; }
-	@cat $(ECO1_VIEWS)/handoff/lef_compare.rpt
-
 # PROJECT CHECKS
 checks: $(BUILD)/place/placed.def $(BUILD)/floorplan/floorplan.def
 	@mkdir -p $(BUILD)/checks
@@ -323,6 +306,23 @@ $(HANDOFF)/readback.rpt: $(HANDOFF_SDC) $(HANDOFF_READS) $(HANDOFF_LIBS) $(HANDO
 	  -rd handoff_dir=$(HANDOFF) > $(HANDOFF)/work/gds.log 2>&1 || { tail -n 40 $(HANDOFF)/work/gds.log; exit 1; }
 	@tail -q -n 1 $(HANDOFF_READS) $(HANDOFF)/work/views.log $(HANDOFF)/work/gds.log > $@
 	@cat $@
+
+# ECO 1 HAND-OFF VIEWS
+# The hand-off rules above run again on a build folder of their own that holds the ECO's layout in place of the
+# released one, so every view is written and read back the same way. The LEF's pins and outline must equal
+# release 1.0's.
+ECO1_VIEWS := $(ECO1)/views
+
+.PHONY: eco1-handoff
+
+eco1-handoff: $(ECO1)/dcoh.gds $(ECO1)/final.odb $(HANDOFF)/readback.rpt scripts/compare_lef.py
+	@mkdir -p $(ECO1_VIEWS)/eco $(ECO1_VIEWS)/gds
+	@ln -sfn $(abspath $(ECO1)/final.odb) $(ECO1_VIEWS)/eco/final.odb
+	@ln -sfn $(abspath $(ECO1)/dcoh.gds) $(ECO1_VIEWS)/gds/dcoh.gds
+	$(MAKE) BUILD=$(ECO1_VIEWS) -o $(ECO1_VIEWS)/eco/final.odb -o $(ECO1_VIEWS)/gds/dcoh.gds handoff
+	@python3 scripts/compare_lef.py $(HANDOFF)/dcoh.lef $(ECO1_VIEWS)/handoff/dcoh.lef > $(ECO1_VIEWS)/handoff/lef_compare.rpt || \
+	  { cat $(ECO1_VIEWS)/handoff/lef_compare.rpt; exit 1; }
+	@cat $(ECO1_VIEWS)/handoff/lef_compare.rpt
 
 # FEED POINTS
 # Sign-off feeds the grid at bumps on the M9 straps of the final layout. The configuration includes a committed copy,
