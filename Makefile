@@ -483,3 +483,113 @@ handoff-compare:
 	mv -f $(HANDOFF)/compare.rpt.new $(HANDOFF)/compare.rpt; \
 	cat $(HANDOFF)/compare.rpt; \
 	[ $$failed -eq 0 ]
+
+# TEST-MODE POWER
+# Power and static drop in scan shift and in capture at the typical corner, from the activity of the scan-shift and
+# capture-pulse simulations of the routed netlist, with the registers started from random values so that no net
+# stays unknown. Shift is measured over its whole run after start-up. Capture is measured over its time in test mode
+# and over each capture's pulse pair, and its drop is solved for the test-mode average and for the pair of highest
+# power. The drop is flow/grid_drop.tcl's, on the final DEF and its own feed points. The power sessions run one
+# thread each, TEST_POWER_JOBS at a time.
+include tools/test_power.mk
+
+TEST_POWER_DIR      ?= $(BUILD)/test_power
+TEST_POWER_NETLIST  := $(BUILD)/eco/final.v
+TEST_POWER_SPEF     := $(BUILD)/handoff/dcoh_slow.spef
+TEST_POWER_DEF      := $(BUILD)/eco/final.def
+TEST_POWER_START_NS := 20
+TEST_POWER_PULSES   := u_occ_cxl.u_mux.clk_out u_occ_fab.u_mux.clk_out
+TEST_POWER_JOBS     ?= 4
+TEST_SHIFT          := $(TEST_POWER_DIR)/shift
+TEST_CAPTURE        := $(TEST_POWER_DIR)/capture
+TEST_DROPS          := $(TEST_SHIFT)/drop/grid_drop.rpt $(TEST_CAPTURE)/drop_test_mode/grid_drop.rpt \
+  $(TEST_CAPTURE)/drop_peak/grid_drop.rpt
+
+.PHONY: test-mode-power
+
+test-mode-power: $(TEST_POWER_DIR)/test_mode_power.rpt
+
+$(TEST_SHIFT)/activity.saif: $(TEST_POWER_NETLIST) $(CHAIN_RECORD) scripts/scan_shift.tcl scripts/scan_shift.sv \
+  scripts/netlist_sim.tcl
+	@echo "test-mode power: scan-shift simulation"
+	@mkdir -p $(@D)
+	@NETLIST_SIM="$(NETLIST_SIM) $(SIM_KNOWN_START) \
+	  $(call SIM_ACTIVITY,$@,scan_shift.pins.dut,$(TEST_POWER_START_NS))" \
+	  tclsh scripts/scan_shift.tcl $(TEST_POWER_NETLIST) $(CHAIN_RECORD) $(@D) > $(@D)/simulation.log 2>&1 || \
+	  { tail -n 20 $(@D)/simulation.log; exit 1; }
+	@tail -n 1 $(@D)/simulation.log
+	@test -s $@ || { echo "test-mode power: the shift simulation wrote no activity"; exit 1; }
+
+$(TEST_SHIFT)/pins/shift.saif: $(TEST_SHIFT)/activity.saif scripts/pin_activity.py
+	@mkdir -p $(@D)
+	@python3 scripts/pin_activity.py --scope scan_shift/pins/dut $(TEST_POWER_NETLIST) $< $@ \
+	  > $(TEST_SHIFT)/activity.log 2>&1 || { cat $(TEST_SHIFT)/activity.log; exit 1; }
+	@cat $(TEST_SHIFT)/activity.log
+
+$(TEST_CAPTURE)/dump.vcd: $(TEST_POWER_NETLIST) scripts/capture_pulses.tcl scripts/capture_pulses.sv \
+  scripts/netlist_sim.tcl
+	@echo "test-mode power: capture-pulse simulation"
+	@mkdir -p $(@D)
+	@NETLIST_SIM="$(NETLIST_SIM) $(SIM_KNOWN_START) $(call SIM_DUMP,$@)" \
+	  tclsh scripts/capture_pulses.tcl $(TEST_POWER_NETLIST) $(@D) > $(@D)/simulation.log 2>&1 || \
+	  { tail -n 20 $(@D)/simulation.log; exit 1; }
+	@tail -n 1 $(@D)/simulation.log
+	@test -s $@ || { echo "test-mode power: the capture simulation wrote no dump"; exit 1; }
+
+# The windows' activity of the nets goes to windows/, and the same for every pin to pins/.
+$(TEST_CAPTURE)/windows.tsv: $(TEST_CAPTURE)/dump.vcd scripts/capture_windows.py scripts/pin_activity.py
+	@echo "test-mode power: capture windows"
+	@rm -rf $(@D)/windows $(@D)/pins
+	@mkdir -p $(@D)/pins
+	@python3 scripts/capture_windows.py --scope capture_pulses.pins.dut --start $(TEST_POWER_START_NS) \
+	  --test-mode test_mode --scan-enable scan_en $(addprefix --pulse ,$(TEST_POWER_PULSES)) $< $(@D)/windows
+	@: > $(@D)/activity.log
+	@for saif in $(@D)/windows/*.saif; do \
+	  python3 scripts/pin_activity.py --scope capture_pulses/pins/dut $(TEST_POWER_NETLIST) $$saif \
+	    $(@D)/pins/$$(basename $$saif) >> $(@D)/activity.log 2>&1 || { tail -n 1 $(@D)/activity.log; exit 1; }; \
+	done
+	@grep "^pin_activity: test_mode " $(@D)/activity.log
+	@mv $(@D)/windows/windows.tsv $@
+
+# One line of work a session: the shift window, then the capture windows dealt out to TEST_POWER_JOBS sessions.
+$(TEST_SHIFT)/power.tsv $(TEST_CAPTURE)/power.tsv &: $(TEST_SHIFT)/pins/shift.saif $(TEST_CAPTURE)/windows.tsv \
+  $(TEST_POWER_NETLIST) $(TEST_POWER_SPEF) scripts/test_mode_power.tcl scripts/mode_activity.tcl $(SDC) \
+  flow/settings.tcl
+	@echo "test-mode power: power of each window, $(TEST_POWER_JOBS) sessions at a time"
+	@rm -rf $(TEST_SHIFT)/power $(TEST_CAPTURE)/power
+	@{ echo "shift $(TEST_SHIFT)/pins/shift.saif"; \
+	  ls $(TEST_CAPTURE)/pins/*.saif | awk -v jobs=$(TEST_POWER_JOBS) \
+	    '{ group[NR % jobs] = group[NR % jobs] " " $$0 } END { for (slot in group) print "capture" group[slot] }'; \
+	} | xargs -L 1 -P $(TEST_POWER_JOBS) sh -c 'log=$(TEST_POWER_DIR)/$$0/power_$$(basename $$1 .saif).log; \
+	  POWER_MODE=$$0 POWER_ACTIVITY="$$*" POWER_OUT=$(TEST_POWER_DIR)/$$0/power POWER_NETLIST=$(TEST_POWER_NETLIST) \
+	  POWER_SPEF=$(TEST_POWER_SPEF) $(STA) -no_splash -threads 1 -exit scripts/test_mode_power.tcl > $$log 2>&1 || \
+	  { tail -n 5 $$log; exit 1; }; grep "^power" $$log' || exit 1
+	@for mode in $(TEST_SHIFT) $(TEST_CAPTURE); do \
+	  first=$$(ls $$mode/power/*.tsv | head -n 1); \
+	  { head -n 1 $$first; for table in $$mode/power/*.tsv; do tail -n +2 $$table; done; } > $$mode/power.tsv; \
+	done
+
+# The drop of each rail in shift, in the capture average and in the capture pair of highest power, three sessions of
+# one thread at a time.
+$(TEST_DROPS) &: $(TEST_SHIFT)/power.tsv $(TEST_CAPTURE)/power.tsv $(TEST_POWER_DEF) $(TEST_POWER_SPEF) \
+  scripts/test_mode_drop.tcl scripts/mode_activity.tcl flow/grid_drop.tcl flow/settings.tcl scripts/bumps.tcl $(SDC)
+	@echo "test-mode power: static drop"
+	@BUMPS_DEF=$(TEST_POWER_DEF) BUMPS_OUT=$(TEST_POWER_DIR)/bumps.toml $(OPENROAD) -no_splash -exit scripts/bumps.tcl \
+	  > $(TEST_POWER_DIR)/bumps.log 2>&1 || { tail -n 20 $(TEST_POWER_DIR)/bumps.log; exit 1; }
+	@awk -F'\t' 'NR == 1 { for (i = 1; i <= NF; i++) column[$$i] = i; next } \
+	  $$1 ~ /^pair_/ && (peak == "" || $$column["total_mw"] > best) { peak = $$1; best = $$column["total_mw"] } \
+	  END { if (peak == "") exit 1; print peak }' $(TEST_CAPTURE)/power.tsv > $(TEST_CAPTURE)/peak
+	@printf "%s %s %s\n" shift/drop shift shift/pins/shift.saif \
+	  capture/drop_test_mode capture capture/pins/test_mode.saif \
+	  capture/drop_peak capture capture/pins/$$(cat $(TEST_CAPTURE)/peak).saif | \
+	xargs -L 1 -P 3 sh -c 'rm -rf $(TEST_POWER_DIR)/$$0; mkdir -p $(TEST_POWER_DIR)/$$0; \
+	  ln -s $(abspath $(TEST_POWER_DEF)) $(TEST_POWER_DIR)/$$0/final.def; \
+	  DROP_MODE=$$1 DROP_ACTIVITY=$(TEST_POWER_DIR)/$$2 DROP_SPEF=$(TEST_POWER_SPEF) \
+	  GRID_DEF=$(TEST_POWER_DIR)/$$0/final.def GRID_BUMPS=$(TEST_POWER_DIR)/bumps.toml \
+	  $(OPENROAD) -no_splash -threads 1 -exit scripts/test_mode_drop.tcl > $(TEST_POWER_DIR)/$$0/drop.log 2>&1 || \
+	  { tail -n 5 $(TEST_POWER_DIR)/$$0/drop.log; exit 1; }; \
+	  grep -h "drop .* limit" $(TEST_POWER_DIR)/$$0/grid_drop.rpt' || exit 1
+
+$(TEST_POWER_DIR)/test_mode_power.rpt: $(TEST_DROPS) scripts/test_mode_report.py scripts/pin_activity.py
+	@python3 scripts/test_mode_report.py $(addprefix --clock ,clk_scan clk_cxl clk_fab clk_ring $(TEST_POWER_PULSES)) \
+	  $(TEST_POWER_DIR) $@

@@ -314,12 +314,125 @@ budget between its grid up to the bumps and the block, and give the block at lea
      - 85.3 mW
      - sign-off, run 07: the workload at 1.125 GHz and 1.0 GHz, typical corner, 58.8 mW of it in the ten SRAMs, 6.7 mW
        in the clock trees and 1.3 mW leakage
-   * - shift, capture
-     - not measured
-     - sign-off's power check runs the functional workload only
+   * - shift
+     - 11.3 mW
+     - estimate, ``make test-mode-power`` on release 1.0's layout: the scan-shift simulation's activity
+   * - capture
+     - 12.6 mW, 86.4 mW peak
+     - estimate, as for shift: the capture-pulse simulation's activity, averaged over test mode and over the worst
+       pulse pair
 
 The SRAMs' power is what their typical view charges, about 5.9 mW each on the workload, above the 3 mW per SRAM that
 the specification assumes, and it is an estimate.
+
+Test-mode power
+~~~~~~~~~~~~~~~
+
+Sign-off judges power and drop in functional mode only. We estimated both for scan shift and for capture on release
+1.0's routed layout (run 08) with ``make test-mode-power``, at sign-off's power corner (typical libraries, 0.7 V) with
+the extracted parasitics of the final layout. The activity of each mode comes from a simulation of the routed netlist,
+the scan-shift simulation for shift and the capture-pulse simulation for capture. The static drop is solved with the
+resistances, bumps and solver of the grid-drop estimate on the final layout. Every figure here is an estimate, and
+none is a sign-off result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 14 16 24
+
+   * - mode
+     - window measured
+     - average power
+     - peak over the pulse pair
+     - drop VDD / VSS
+   * - shift
+     - the whole shift run after start-up, 16.88 us with 1,688 clk_scan cycles at 100 MHz
+     - 11.3 mW
+     - no pulse pair
+     - 0.26% / 0.24% (1.8 / 1.7 mV)
+   * - capture
+     - all test-mode time of the capture simulation after start-up, 0.90 us with 20 captures
+     - 12.6 mW
+     - 86.4 mW, over 2.05 ns
+     - 0.78% / 0.87% (5.5 / 6.1 mV) at the peak, 0.27% / 0.25% (1.9 / 1.8 mV) at the average
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 9 9 9 9 9 9 9 9
+
+   * - window (mW)
+     - total
+     - internal
+     - switching
+     - leakage
+     - sequential
+     - combinational
+     - clock
+     - macro
+   * - shift
+     - 11.33
+     - 8.17
+     - 1.84
+     - 1.33
+     - 2.41
+     - 1.43
+     - 0.82
+     - 6.68
+   * - capture, test-mode average
+     - 12.64
+     - 8.99
+     - 2.31
+     - 1.33
+     - 2.79
+     - 1.85
+     - 0.87
+     - 7.12
+   * - capture, peak pulse pair
+     - 86.41
+     - 72.41
+     - 12.67
+     - 1.34
+     - 18.19
+     - 8.10
+     - 6.14
+     - 53.97
+
+The peak over a pulse pair is within 2% of the functional power (85.3 mW, run 07, sign-off), and its static drop is
+close to the functional drop (0.75% and 0.88%), so the static drop in capture stays within what sign-off judged in
+functional mode. Shift draws about a seventh of the functional power. The ten SRAMs take 54 mW of the peak. Their
+typical view charges every clock edge whatever the enables, so that share is as uncertain as the SRAMs' functional
+power. The 20 pulse pairs range from 57.2 to 86.4 mW. A pair whose two domains pulse further apart spreads the same
+edges over a longer window, and the state left by the preceding shift sets the register and logic toggles.
+
+Activity used
+^^^^^^^^^^^^^
+
+* Both simulations start their flip-flops from random values and the SRAMs and other variables from 0, and both
+  still pass their checks. In a run of the capture simulation from the simulator's usual unknown start, made for this
+  comparison, the nets stayed unknown for 60% of their time, and an unknown net counts no toggles.
+* Shift. Every clock mux passes clk_scan at 100 MHz to the registers and the SRAMs. The simulation's pattern, pairs of
+  ones and zeros, toggles every scanned register on every second cycle. The PLL clocks run at their pins (clk_cxl at
+  1.125 GHz, clk_fab at 1.0 GHz, clk_ring at 200 MHz) and reach only the clock controllers.
+* Capture. The simulation runs 20 captures at several phases of the PLL clocks, most after three shift cycles with
+  scan_in held at 0, with the resets held low. Each capture gives two pulses of clk_cxl at 1.125 GHz and two of
+  clk_fab at 1.0 GHz, and clk_ring runs from its pin at 200 MHz while scan_en is low. The average covers all
+  test-mode time after 20 ns, with 57 clk_scan pulses and 40 capture pulses of each PLL clock. Each pulse pair is
+  averaged from the first capture pulse of either domain to one period after the second pulse of the later domain
+  (2.0 to 3.2 ns), and the peak is the highest of the 20 pairs. Its drop is the static drop at that average.
+
+Not measured
+^^^^^^^^^^^^
+
+* The dynamic drop. Within a pulse pair the current comes at the clock edges, above the pair's average, and neither
+  the transient drop nor the effect of decoupling capacitance was estimated.
+* Production patterns. The activity is that of the two simulations' own patterns. The capture simulation holds the
+  resets low, which the Test section above rules out for a tester, so from the second pulse of a capture at the
+  latest the registers behind the registered resets load their reset values. Other patterns change the register and
+  logic power, 26 mW of the peak.
+* Glitches, which the zero-delay simulations do not make, as in the sign-off power check.
+* Any corner other than typical at 0.7 V.
+* The toggles of scan_en's own buffer tree in the capture average, which the capture constraints hold constant. We did
+  not check whether the timer charges them.
+* The sign-off drop check, which was not run in either test mode.
 
 Memories
 --------
