@@ -231,6 +231,18 @@ layout-picture: $(BUILD)/eco/final.def
 	convert $(BUILD)/eco/final.png -resize 300x600 -colors 64 doc/layout.png
 	convert $(BUILD)/eco/grid.png -resize 300x600 -colors 64 doc/grid.png
 
+# ECO PICTURE
+# doc/eco1.png shows ECO 1's cells on its final layout, highlighted with the signal nets that they touch, among the
+# outlines of the cells around them.
+.PHONY: eco1-picture
+
+eco1-picture: $(ECO1)/final.def scripts/eco_picture.tcl
+	@echo "picture: eco1"
+	@PICTURE_DEF=$< PICTURE_REPORT=$(ECO1)/eco1.rpt PICTURE_PNG=$(ECO1)/eco1.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit scripts/eco_picture.tcl > $(ECO1)/picture.log 2>&1 || \
+	  { tail -n 40 $(ECO1)/picture.log; exit 1; }
+	convert $(ECO1)/eco1.png -resize 700x -colors 128 doc/eco1.png
+
 # IR MAPS
 # The static drop of each rail in the whole sign-off run, as the worst pin in each 1 um bin. The colour runs from blue
 # at no drop to red at the worst drop or at the 3% limit, whichever is larger, and the limit is marked on the scale.
