@@ -380,8 +380,10 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
 # The whole run of each configuration, and the project's own checks on both final layouts. SIGNOFF_FLAGS can add
-# --record or --release to ECO 1's run, and SIGNOFF_FLAGS_DCOH to release 1.0's, which is held to its record. Every
-# own check runs before the first sign-off run, whose parasitics would otherwise start the timing ECO stage again.
+# --record or --release to ECO 1's run, and SIGNOFF_FLAGS_DCOH to release 1.0's, which is held to its record. The
+# command takes one of the two at a time, so a first record and the release bars are two runs. Every own check runs
+# before the first sign-off run, whose parasitics would otherwise start the timing ECO stage again, so a second call
+# of this target in the same build folder rebuilds release 1.0's ECO stage.
 signoff: gds cts checks grid-drop clock-check $(BUILD)/signoff/bumps.toml eco1
 	@CHECK_DEF=$(BUILD)/eco/final.def $(OPENROAD) -no_splash -exit scripts/check_slvt.tcl > $(BUILD)/checks/check_slvt_final.log 2>&1 || \
 	  { tail -n 40 $(BUILD)/checks/check_slvt_final.log; exit 1; }

@@ -6,6 +6,11 @@ its west edge and the CXL link layer on its east edge, with the register ring an
 fabric clock PLL sits in a 24 x 24 um keep-out at the block's southwest corner. The Beaver-DCOH interface specifies what is
 seen at the ports and registers, and these notes cover what the chip needs to place, clock, power and test the block.
 
+Release 1.1 is release 1.0 with one functional ECO: STATUS bit 0 reads 0 through a link reset (Register ring below).
+The ECO added eight cells in free sites of the released layout and moved none, so the outline, the pins, the keep-out,
+the grid and the bumps are those of 1.0, and the 1.1 abstract's outline and every pin shape equal 1.0's
+(``make eco1-handoff`` compares them). The views below are 1.1's unless a figure says otherwise.
+
 The outline was derived from the synthesised netlist at 48 trackers and 52% starting utilisation (Beaver-DCOH
 specification, Floorplan) and is fixed at RTL freeze. Two instances, one for each port, may be placed mirrored about the
 y axis, which puts the keep-out in the south-east corner and swaps the west and east pin edges.
@@ -231,6 +236,11 @@ The block holds one node of the chip's daisy-chained register ring on clk_ring. 
 and ``ring_out_*`` goes to the next, both on the north edge. A frame takes two clk_ring cycles through the node. Frames,
 addressing by hop count and the register map are in the Beaver-DCOH interface (Register ring).
 
+Since release 1.1 the node watches rst_cxl_n through a synchroniser of its own and reads STATUS bit 0 as 0 from the
+second clk_ring edge after the pin falls until its first snapshot after the reset, at most eight clk_ring edges after
+the later of the rises of rst_cxl_n and rst_ring_n. Software can therefore poll STATUS for the link state. The counters
+are not held, and software still reads them only after that window. rst_cxl_n keeps its 16 ns minimum width.
+
 Host and integration rules
 --------------------------
 
@@ -316,7 +326,7 @@ budget between its grid up to the bumps and the block, and give the block at lea
        in the clock trees and 1.3 mW leakage
    * - shift
      - 11.3 mW
-     - estimate, ``make test-mode-power`` on release 1.0's layout: the scan-shift simulation's activity
+     - estimate, ``make test-mode-power`` on release 1.0's and 1.1's layouts: the scan-shift simulation's activity
    * - capture
      - 12.6 mW, 86.4 mW peak
      - estimate, as for shift: the capture-pulse simulation's activity, averaged over test mode and over the worst
@@ -329,7 +339,8 @@ Test-mode power
 ~~~~~~~~~~~~~~~
 
 Sign-off judges power and drop in functional mode only. We estimated both for scan shift and for capture on release
-1.0's routed layout (run 08) with ``make test-mode-power``, at sign-off's power corner (typical libraries, 0.7 V) with
+1.0's routed layout (run 08) and again on release 1.1's (run 09), which gave the same figures to 0.01 mW and 0.01%,
+with ``make test-mode-power``, at sign-off's power corner (typical libraries, 0.7 V) with
 the extracted parasitics of the final layout. The activity of each mode comes from a simulation of the routed netlist,
 the scan-shift simulation for shift and the capture-pulse simulation for capture. The static drop is solved with the
 resistances, bumps and solver of the grid-drop estimate on the final layout. Every figure here is an estimate, and
@@ -553,7 +564,8 @@ last digit of a few values.
 What was read back
 ~~~~~~~~~~~~~~~~~~
 
-The readings below were made by ``make handoff`` on the release layout (run 08), and every one passed.
+The readings below were made by ``make handoff`` on release 1.0's layout (run 08) and by ``make eco1-handoff`` on
+release 1.1's (run 09), and every one passed on both.
 
 .. list-table::
    :header-rows: 1
@@ -579,8 +591,8 @@ The readings below were made by ``make handoff`` on the release layout (run 08),
        constant or meeting no cell has none; the fast model's insertion is below the slow model's
    * - ``dcoh_physical.v``
      - OpenROAD, with the kit's LEF
-     - it links, holds the same 57,258 cells as ``dcoh.v`` besides 3,624 tap and 308,451 fill cells, and every supply
-       pin is connected
+     - it links, holds the same cells as ``dcoh.v`` besides 3,624 tap cells and the fill (1.0: 57,258 cells and
+       308,451 fill cells; 1.1: 57,266 and 308,387), and every supply pin is connected
    * - GDS
      - KLayout
      - one top cell ``dcoh`` within the outline, ``fakeregfile_128x64`` the only empty cell with one instance for each
@@ -704,8 +716,9 @@ input differences growing with the pin's capacitance, so that part was not set b
 Results
 ^^^^^^^
 
-The comparison ran on the hand-off views of release 1.0 (run 08's layout), every mode at both corners, and passed in
-all six. It compared 823 input windows, 671 outputs at their latest and earliest arrival, and the insertion of three
+The comparison ran on the hand-off views of release 1.0 (run 08's layout) and again on those of release 1.1 (run 09's),
+every mode at both corners, and passed in all six both times. The table gives 1.0's differences. 1.1's are the same to
+0.01 ps but for the insertion in func and capture at slow, +0.69 ps. It compared 823 input windows, 671 outputs at their latest and earliest arrival, and the insertion of three
 clocks in each mode (clk_ring reaches no register in shift).
 
 .. list-table:: Largest difference, model less netlist, and the tolerance at that port, in ps

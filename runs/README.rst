@@ -4,7 +4,8 @@ Runs
 One row for each run that decided something. Slacks are at the slow corner with 5% derates and the locked uncertainty;
 "hold" is the worst hold slack at the fast corner. Placement figures use ideal clocks. Area is the die's. The records
 beside this table give the paths, causes and fixes. ``signoff.csv`` holds the figures that the sign-off command wrote
-in run 07 with ``--record``, against which every later whole run is held.
+with ``--record``: dcoh's in run 07, against which every later whole run of release 1.0 is held, and dcoh_eco1's in run
+09.
 
 .. list-table::
    :header-rows: 1
@@ -124,6 +125,15 @@ in run 07 with ``--record``, against which every later whole run is held.
      - +38.6 (sign-off, all clocks)
      - 0
      - +16.3
+     - 14 tracks
+     - 0
+     - 21,499
+   * - 09 ECO 1, release 1.1
+     - 48
+     - ECO on the released layout, GDS, hand-off, whole sign-off of 1.0 (--release) and of 1.1 (--record)
+     - +38.6 (sign-off, all clocks)
+     - 0
+     - +16.0
      - 14 tracks
      - 0
      - 21,499

@@ -20,3 +20,24 @@ dcoh,setup_slack_ns,0.038593
 dcoh,synth_cells,48384
 dcoh,timed_endpoints,70267
 dcoh,wire_length_um,391455
+dcoh_eco1,bench_cycles,4099
+dcoh_eco1,bench_lines_per_cycle_L128,0.361
+dcoh_eco1,bench_lines_per_cycle_L72,0.634
+dcoh_eco1,bench_lines_per_cycle_L96,0.48
+dcoh_eco1,bench_one_line_interval,21
+dcoh_eco1,bench_window_end_ns,2596.7
+dcoh_eco1,bench_window_start_ns,818.7
+dcoh_eco1,bench_write_gbps,64
+dcoh_eco1,cell_area_um2,8434.17
+dcoh_eco1,core_area_um2,20831.9
+dcoh_eco1,die_area_um2,21499.1
+dcoh_eco1,excepted_endpoints,1164
+dcoh_eco1,exceptions,18
+dcoh_eco1,hold_slack_ns,0.016039
+dcoh_eco1,max_delays_ns,0.8889
+dcoh_eco1,period_ns,0.8889
+dcoh_eco1,power_mw,85.3031
+dcoh_eco1,setup_slack_ns,0.038593
+dcoh_eco1,synth_cells,48481
+dcoh_eco1,timed_endpoints,70288
+dcoh_eco1,wire_length_um,391557

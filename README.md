@@ -11,76 +11,103 @@ clocks.
 
 ## Targets and results
 
-Version 1.0 is commit 7061167. Its release run (run 08, runs/08-release.rst) rebuilt every stage from a clean
-checkout, wrote and read back the hand-off views, and ended **SIGNOFF PASS** with the release bars and nothing open.
-The design is signed off at its targets. The figures below are that run's and its own checks', and run 07's recorded
-run gave the same.
+Version 1.1 is tag v1.1: release 1.0 with one functional ECO, after which STATUS bit 0 reads 0 through a link reset.
+Its release run (run 09, runs/09-release-1.1.rst) rebuilt release 1.0 from a clean checkout, applied the ECO to the
+routed database and ran the project's own checks on both layouts and the sign-off command on both: **SIGNOFF PASS**
+for dcoh with the release bars, held to its 1.0 record, and **SIGNOFF PASS** for dcoh_eco1, recorded. Nothing is open.
+The design is signed off at its targets. The figures below are 1.1's, from that run and its own checks.
 
 | target | required | measured | by |
 |---|---|---|---|
 | clk_cxl, 1.125 GHz, 25 ps setup uncertainty | slack >= 0 | met in func, shift and capture at SS, TT and FF: worst setup +38.6 ps (63 of 63 slack items) | sign-off |
 | clk_fab 1.0 GHz, clk_ring 200 MHz, clk_scan 100 MHz | slack >= 0 | met | sign-off |
-| hold, 8 ps uncertainty, FF | slack >= 0 | met, worst +16.3 ps; SRAM inputs +20.1 ps at FF in every mode | sign-off; `make cts` |
-| port delays 400 / 440 / 2000 ps | as locked | met, counted from the mean clock arrival; port registers within 5.2 ps of the mean in func and capture | sign-off sdc, clocks |
-| skew within each domain, SRAM clock pins included | <= 80 ps | clk_cxl 75.3 ps, clk_fab 47.9 ps, clk_ring 24.9 ps at SS (46.7, 33.0, 15.1 at FF), func and capture | `make clock-check` |
-| insertion from the pin, controller included | <= 350 ps | clk_cxl 297 ps, clk_fab 241 ps, clk_ring 134 ps at SS | `make clock-check` |
+| hold, 8 ps uncertainty, FF | slack >= 0 | met, worst +16.0 ps (1.0: +16.3 ps); SRAM inputs +20.1 ps at FF in every mode | sign-off; `make cts` |
+| port delays 400 / 440 / 2000 ps | as locked | met, counted from the mean clock arrival | sign-off sdc, clocks |
+| skew within each domain, SRAM clock pins included | <= 80 ps | clk_cxl 75.3 ps, clk_fab 47.9 ps, clk_ring 25.4 ps at SS (46.7, 33.0, 15.3 at FF), func and capture | `make eco1-checks` |
+| insertion from the pin, controller included | <= 350 ps | clk_cxl 297 ps, clk_fab 241 ps, clk_ring 135 ps at SS | `make eco1-checks` |
 | starting utilisation | 52% | 51.9% at the floorplan, the die fixed at freeze (103.68 x 207.36 um, 21,499 um2 against the 21,500 goal) | `make checks`, sign-off goals |
-| SLVT cells | <= 32% | 3.97% of 57,248 cells | `make checks` |
+| SLVT cells | <= 32% | 3.96% of 57,256 cells | `make eco1-checks` |
 | static IR drop per rail | <= 3% | VDD 0.75%, VSS 0.88% at 85.3 mW (SRAMs at their view's 5.9 mW each, not 3 mW) | sign-off ir, power |
 | throughput at GO latency = 48 | 64 GB/s | 64.0 GB/s | bench, test=workload |
 | snoop to D2H Rsp | <= 4 cycles | 3 | bench |
 | GO_WritePull to D2H Data | <= 5 cycles | 3 (direct) or 4 | bench |
-| capture pulses on the routed netlist | 2 per capture at the PLL period, none in shift | 86 of 86 windows, both controllers, shortest and longer gaps | `make capture-pulses` |
-| scan shift through every chain | all chains | 8 of 8 chains (1,528 x 5, 1,502 x 2, 332) | `make scan-shift` |
-| control outputs after reset, four states | none unknown | none unknown in 420 samples | `make xcheck` |
+| STATUS bit 0 through a link reset (ECO 1) | 0 from a stated edge until the first snapshot after the reset | 0 from the second clk_ring edge after the fall at ten phases; the first snapshot by edge 7 after the rise | bench, test=reset_link |
+| ECO 1 frozen | goals of the plan | 8 cells added, 0 removed, 0 resized, 0 moved, 15 nets rerouted (at most 16); ports, pins, pin order, outline, placement and M8, M9 unchanged | sign-off frozen, goals |
+| capture pulses on the routed netlist | 2 per capture at the PLL period, none in shift | 86 of 86 windows, both controllers, shortest and longer gaps | `make eco1-checks` |
+| scan shift through every chain | all chains | 8 of 8 chains (1,528 x 5, 1,502 x 2, 334) | `make eco1-checks` |
+| control outputs after reset, four states | none unknown | none unknown in 420 samples | `make eco1-checks` |
 | DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | sign-off |
-| bench, coverage, mutants, gate simulation | pass | 18 of 18; 99.2% of lines, 97.5% of branches; 29 of 30 and 18 of 20 caught; 24 of 24 | sign-off |
-| cells | about 48,000 | 48,384 after synthesis, 57,248 placed with buffers, hold cells and taps | sign-off size, placement |
+| bench, coverage, mutants, gate simulation | pass | 18 of 18; coverage 3 of 3; 29 of 30 and 19 of 20 caught (survivors 6 and 93); 24 of 24 | sign-off |
+| cells | about 48,000 | 48,384 after synthesis of 1.0; 57,256 placed with buffers, hold cells and taps, 8 of them from ECO 1 | sign-off size, placement |
 
 The SRAMs have a typical-only timing view and no layout in the kit, so every figure that passes through them (timing,
 power, IR drop) is an estimate. The run records in `runs/` give the paths, causes and fixes behind these figures.
 
+## Changes since 1.0
+
+- ECO 1: a synchroniser of rst_cxl_n on clk_ring and a flag set at the ring node's first snapshot after the reset hold
+  STATUS bit 0 at 0 through a link reset (interface, Register ring; review rows H3 and E1 to E6). The RTL and
+  testbench change is a patch (`eco/eco1.patch`) that make applies to a copy of the sources; the layout change is one
+  stage on the released routed database (`eco/eco1.tcl`): 8 cells added in free sites, none moved, 15 nets rerouted.
+  `signoff/dcoh_eco1.toml` is its configuration, with a `[frozen]` table against the released layout and the plan's
+  goals.
+- An assertion in the patched RTL holds each crossing Gray pointer to one bit per edge while its reader is out of
+  reset. The testbench checks STATUS in every run, and its credit model and the interface now agree with the block
+  on the first cycle after a link reset (one cycle that the interface had wrong since 1.0).
+- The hand-off timing models are compared with flat timing in every mode and corner (`make handoff-compare`), and
+  power and static drop in shift and capture are estimated (`make test-mode-power`); both are in the integration
+  notes.
+
 ## Status
 
-- RTL freeze is at commit 73d07cf; the one later RTL change is the guard on the D2H data path's tracker reads, which the
-  equivalence review asked for (48,394 cells in the flow's synthesis).
-- Closed in this round: the static IR drop (16.1% and 10.7% in run 04, now under 1%, from a grid sized in the
-  specification), the SRAM clock spread (93 ps, now 75.3 ps), hold repair with the kit's delay cells (4,823 cells,
-  402 um2 in run 04, now 3,890 cells, 266 um2), the fabric strip sized from its clock domain, a strict equivalence step,
-  three host and integration rules with bench monitors, the tester's capture sequence, and the hand-off views.
-- `signoff/pending` is gone: nothing is open. Weaknesses that no check covers are listed in the run records and the
-  review table (`doc/design_review.rst`), among them the three surviving mutants, each equivalent at the ports as the
-  interface defines them (runs/07-recorded-signoff.rst).
+- `signoff/pending` is empty: nothing is open. Release 1.0 stays buildable from its tag, and `make` still rebuilds its
+  database exactly (the 1.0 final DEF of this release run equals run 08's).
+- Open weaknesses, listed in the run records and the review table: survivor 6 of the mutant draw still lives, because
+  the design that the draw simulates carries no assertion, although the Gray pointer assertion catches its mutation on
+  the RTL; the counters are not held through a link reset and read stale for up to eight clk_ring cycles; after a ring
+  reset alone, reads in the first eight clk_ring cycles can return the snapshot from the start of that reset; the
+  test-mode power is an estimate from simulation activity, not a pattern set; the hand-off models leave hold at
+  inputs behind long wires up to 10 ps optimistic and cannot hold the reset pins' bound; no top level has been built
+  with the views; the SRAM figures are estimates; clk_cxl's skew of 75.3 ps leaves 4.7 ps to the 80 ps target.
 
 ## Using it
 
 - `make ci` is the test command; `.ci/run` calls it. It runs the sign-off command's lock, design, bench, coverage and
-  mutant checks, the flow through placement, the floorplan and scan checks, equivalence of the placed netlist with the
-  RTL, and the early sign-off on the placed DEF, and ends with a line of passed and failed steps. On a clean clone of
-  the release it passed all five steps in 14 minutes.
-- `make signoff` rebuilds everything from a clean checkout to GDS, runs the project's own checks (floorplan, density,
-  SLVT, grid drop, clock check, capture pulses, scan shift, four-state reset) and then the sign-off command;
-  `SIGNOFF_FLAGS=--release` applies the release bars. `make handoff` writes and reads back the hand-off views.
-  `make check-cases` shows each own check failing on its bad input (`tests/cases/`). `make model` runs the protocol
-  models (outside CI; needs Debian's `rumur`).
-- Stages: `synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds`, `handoff`. Each saves a database under `build/`
-  and runs again only when the content of its inputs changes. Pictures: `layout-picture`, `ir-maps`.
+  mutant checks of release 1.0, the lock, design and bench checks of ECO 1 on the patched copy, the flow through
+  placement, the floorplan and scan checks, equivalence of the placed netlist with the RTL, and the early sign-off on
+  the placed DEF, and ends with a line of passed and failed steps. ECO 1's coverage and mutants are left to
+  `make signoff`, to keep CI near 20 minutes.
+- `make signoff` rebuilds release 1.0 from a clean checkout to GDS, applies ECO 1 to its routed database, runs the
+  project's own checks on both layouts (floorplan, density, SLVT, grid drop, clock check, capture pulses, scan shift,
+  four-state reset) and then the sign-off command on each: `signoff/dcoh.toml`, held to its 1.0 record, and
+  `signoff/dcoh_eco1.toml`. `SIGNOFF_FLAGS` goes to the second (`--record`, `--release`) and `SIGNOFF_FLAGS_DCOH`
+  to the first.
+- `make handoff` and `make eco1-handoff` write and read back the hand-off views of 1.0 and 1.1; the second also holds
+  1.1's abstract to 1.0's pins and outline. `make handoff-compare` (with `HANDOFF=build/eco1/views/handoff` for 1.1)
+  compares the timing models with flat timing, and `make test-mode-power` estimates power and drop in shift and
+  capture. `make check-cases` shows each own check failing on its bad input (`tests/cases/`). `make model` runs the
+  protocol models (outside CI; needs Debian's `rumur`).
+- Stages: `synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds`, `handoff`, then `eco1` (the patched copy, its
+  synthesis as the equivalence reference, the ECO stage, GDS and bumps). Each saves a database under `build/` and runs
+  again only when the content of its inputs changes. Pictures: `layout-picture`, `eco1-picture`, `ir-maps`.
 
-The project needs the sign-off command `signoff` (configuration `signoff/dcoh.toml`, the specification's limits in
-`signoff/dcoh.limits.toml`), the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator, KLayout
-and ImageMagick. The synthesis, place-and-route, simulation and equivalence tools, and everything that names them, are
-in `tools/` (`tools/README.rst` lists their versions and the steps each runs).
+The project needs the sign-off command `signoff` (configurations `signoff/dcoh.toml` and `signoff/dcoh_eco1.toml`, the
+specification's limits in `signoff/dcoh.limits.toml` and `signoff/dcoh_eco1.limits.toml`), the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator, KLayout, ImageMagick and `patch`. The synthesis,
+place-and-route, simulation and equivalence tools, and everything that names them, are in `tools/`
+(`tools/README.rst` lists their versions and the steps each runs).
 
 ## Where things are
 
 | folder | content |
 |---|---|
-| `rtl/` | the RTL, one module per file; `sim/` the SRAM model and cell models for the project's own simulations |
-| `tb/` | the self-checking testbench, its reference model and the host rule monitors |
+| `rtl/` | release 1.0's RTL, one module per file; `sim/` the SRAM model and cell models for the project's own simulations |
+| `eco/` | ECO 1: the patch to the RTL and testbench, the script that applies it to a copy, and the layout stage |
+| `tb/` | release 1.0's self-checking testbench, its reference model and the host rule monitors |
 | `model/` | Murphi models of the snoop, GO and replay rules |
 | `constraints/` | SDC by clock and interface, and one file per mode (`func`, `shift`, `capture`) |
 | `flow/` | one script per stage, in OpenROAD commands; `scripts/` the project's own checks, hand-off readings and pictures |
-| `signoff/` | sign-off configuration, the locked limits and the bumps |
+| `signoff/` | sign-off configurations of 1.0 and ECO 1, the locked limits and the bumps |
 | `tests/cases/` | bad inputs that make each of the project's own checks fail |
-| `doc/` | specification, interface, design review, integration notes; `grid.png`, `ir_vdd.png` and `ir_vss.png` |
+| `doc/` | specification, interface, design review, integration notes; `grid.png`, `ir_vdd.png`, `ir_vss.png` and `eco1.png` |
 | `runs/` | the run table, the records of runs that decided something, and `signoff.csv`, the recorded sign-off figures |
