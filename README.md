@@ -61,14 +61,21 @@ power, IR drop) is an estimate. The run records in `runs/` give the paths, cause
 ## Status
 
 - `signoff/pending` is empty: nothing is open. Release 1.0 stays buildable from its tag, and `make` still rebuilds its
-  database exactly (the 1.0 final DEF of this release run equals run 08's).
-- Open weaknesses, listed in the run records and the review table: survivor 6 of the mutant draw still lives, because
-  the design that the draw simulates carries no assertion, although the Gray pointer assertion catches its mutation on
-  the RTL; the counters are not held through a link reset and read stale for up to eight clk_ring cycles; after a ring
-  reset alone, reads in the first eight clk_ring cycles can return the snapshot from the start of that reset; the
-  test-mode power is an estimate from simulation activity, not a pattern set; the hand-off models leave hold at
-  inputs behind long wires up to 10 ps optimistic and cannot hold the reset pins' bound; no top level has been built
-  with the views; the SRAM figures are estimates; clk_cxl's skew of 75.3 ps leaves 4.7 ps to the 80 ps target.
+  database exactly (the 1.0 final DEF of run 09 equals run 08's).
+- Open weaknesses, each listed in the run records or the review table:
+  - Survivor 6 of the mutant draw still lives. The Gray pointer assertion catches its mutation on the RTL, but the
+    design that the draw simulates carries no assertion. Survivor 93 is equivalent at the ports as in 1.0, and 1.0's
+    survivor 99 is caught in 1.1 only by a testbench self-check.
+  - The counters are not held through a link reset, and after a ring reset alone reads in the first eight clk_ring
+    cycles can return the snapshot from the start of that reset.
+  - The test-mode power is an estimate from simulation activity, not from a pattern set.
+  - The hand-off models are up to 10 ps optimistic for hold at inputs behind long wires and cannot hold the reset
+    pins' bound. No top level has been built with the views.
+  - The SRAM figures are estimates, and clk_cxl's skew of 75.3 ps leaves 4.7 ps to the 80 ps target.
+  - In the simulator of `tools/tools.mk`, test=scan fails on 1.0's testbench and 1.1's alike. Sign-off runs the
+    testbench in Verilator, where it passes.
+  - A second `make signoff` in one build folder starts release 1.0's timing ECO stage again from the first run's
+    parasitics, so each release run starts from a clean checkout.
 
 ## Using it
 
