@@ -245,7 +245,8 @@ Host and integration rules
 --------------------------
 
 The block relies on these rules of its neighbours, which the Beaver-DCOH interface states (Host assumptions, Resets and
-Register ring). The testbench has a monitor for the first, second and fourth, and fails every run that breaks one.
+Register ring). The testbench has a monitor for the first two, and fails every run that breaks one. Release 1.0's
+testbench also had one for the ring rule, which release 1.1's replaces with a check of STATUS bit 0 in every run.
 
 .. list-table::
    :header-rows: 1
@@ -265,8 +266,10 @@ Register ring). The testbench has a monitor for the first, second and fourth, an
      - a GO that names no waiting tracker is answered as unexpected, and one whose tracker already holds a later
        request is taken as that request's GO
    * - software
-     - STATUS and the counters read only from 8 clk_ring cycles after rst_cxl_n rises
-     - the read returns zero or the snapshot from before the link reset
+     - the counters and STATUS bits 15 to 8 read only from 8 clk_ring cycles after the later rise of rst_cxl_n and
+       rst_ring_n (1.0: STATUS bit 0 too)
+     - the read returns zero or the snapshot from before the reset; since 1.1 STATUS bit 0 reads 0 through a link
+       reset
    * - fabric
      - valid signals low while rst_fab_n is low, and the AXI master reset with the block
      - writes of the reset master may be answered after its own reset
