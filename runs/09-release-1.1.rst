@@ -127,8 +127,9 @@ The new paths are timed at both corners in every mode by sign-off: the new hold 
 register, 0.3 ps below the 1.0 worst. 1.0's survivor 99 (a flush wait of 5 cycles in place of 7) is caught in 1.1 by the merged
 link reset run, but only by the testbench's own check that the STATUS window was measured at all ("bit 0 came back
 within the window after none of the link resets"), not by a check of the interface, so it stays listed as a weakness.
-The reference synthesis of the patched copy gives 48,481 cells against 1.0's 48,384, because synthesis maps the ring
-node afresh. It serves only as the equivalence reference, which passed register by register.
+The reference synthesis of the patched copy counts 48,481 cells against 1.0's 48,384: four more registers and 93 more
+gates, of which the change needs three, since synthesis maps the unchanged logic a little differently once the RTL
+changes. It serves only as the equivalence reference, which passed register by register against the ECO layout.
 
 What failed on the way
 ----------------------
@@ -169,8 +170,12 @@ Not covered
 * The D2H Rsp and Data credits' first-cycle counting is written into the model but exercised by no run.
 * The test-mode power comes from simulation activity with random register starts, not from a pattern set, and no
   dynamic drop was estimated.
-* In the simulator of ``tools/tools.mk``, test=scan fails with two errors (an H2D Req credit and the link clock not
-  stopping), on 1.0's testbench as well; sign-off runs the bench in Verilator, where it passes. It was not looked into.
+* In the four-state simulator of ``tools/tools.mk``, test=scan fails with "H2D Req credit run ended after test_mode
+  rose with scan_en low, so the link clock did not stop" and a second error of the same kind, on 1.0's testbench as
+  well. The controller's pulse counter has no reset, "loaded with two while shifting", and starts unknown. With
+  scan_en low it only counts down, which reaches zero within three PLL edges in silicon and in Verilator (where
+  sign-off runs the bench), but stays unknown in four states, so the gate enable is unknown when test_mode rises. This
+  was read from the RTL and the log; no four-state run with the counter forced known was made.
 
 Release bars on dcoh_eco1
 -------------------------

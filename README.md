@@ -72,8 +72,10 @@ power, IR drop) is an estimate. The run records in `runs/` give the paths, cause
   - The hand-off models are up to 10 ps optimistic for hold at inputs behind long wires and cannot hold the reset
     pins' bound. No top level has been built with the views.
   - The SRAM figures are estimates, and clk_cxl's skew of 75.3 ps leaves 4.7 ps to the 80 ps target.
-  - In the simulator of `tools/tools.mk`, test=scan fails on 1.0's testbench and 1.1's alike. Sign-off runs the
-    testbench in Verilator, where it passes.
+  - In the four-state simulator of `tools/tools.mk`, test=scan fails on 1.0 and 1.1 alike: each clock controller's
+    pulse counter has no reset and starts unknown, and a four-state count-down never leaves the unknown value. In
+    silicon, and in Verilator where sign-off runs the testbench, the counter reaches zero within three PLL edges of
+    functional mode. The testbench has no run that shows this in four states.
   - A second `make signoff` in one build folder starts release 1.0's timing ECO stage again from the first run's
     parasitics, so each release run starts from a clean checkout.
 
