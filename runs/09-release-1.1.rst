@@ -8,8 +8,8 @@ the sign-off command on dcoh with the release bars, which gave SIGNOFF PASS held
 run 08's byte for byte, so make still rebuilds release 1.0 exactly. The command refused the two flags together on ECO
 1's run. In the same folder, after pulling one testbench fix (commit 05db628, which changes no design file and leaves
 the patched copy's synthesis and the ECO layout as they were) and remaking only the patched copy, ECO 1's configuration
-ran once with ``--record`` (41 minutes, SIGNOFF PASS, runs/signoff.csv). A second run with ``--release``, held to that
-record, was started after it; its result is given at the end of this record.
+ran once with ``--record`` (41 minutes, SIGNOFF PASS, runs/signoff.csv) and then once with ``--release``, held to that
+record (43 minutes, SIGNOFF PASS).
 
 The hand-off views of the ECO layout, the model comparison and the test-mode power estimate were made by ``make
 eco1-handoff``, ``make handoff-compare HANDOFF=build/eco1/views/handoff`` and ``make test-mode-power`` on the ECO layout
@@ -180,4 +180,9 @@ Not covered
 Release bars on dcoh_eco1
 -------------------------
 
-The run with ``--release`` was still going when this record was written.
+::
+
+  PASS  record       23 of 23 items passed
+  SIGNOFF PASS dcoh_eco1: 31 passed; not applicable: antenna, levels, faults
+
+Every figure equals the recorded run's, and nothing is pending.

@@ -130,7 +130,7 @@ with ``--record``: dcoh's in run 07, against which every later whole run of rele
      - 21,499
    * - 09 ECO 1, release 1.1
      - 48
-     - ECO on the released layout, GDS, hand-off, whole sign-off of 1.0 (--release) and of 1.1 (--record)
+     - ECO on the released layout, GDS, hand-off, whole sign-off of 1.0 (--release) and of 1.1 (--record, then --release)
      - +38.6 (sign-off, all clocks)
      - 0
      - +16.0

@@ -14,7 +14,8 @@ clocks.
 Version 1.1 is tag v1.1: release 1.0 with one functional ECO, after which STATUS bit 0 reads 0 through a link reset.
 Its release run (run 09, runs/09-release-1.1.rst) rebuilt release 1.0 from a clean checkout, applied the ECO to the
 routed database and ran the project's own checks on both layouts and the sign-off command on both: **SIGNOFF PASS**
-for dcoh with the release bars, held to its 1.0 record, and **SIGNOFF PASS** for dcoh_eco1, recorded. Nothing is open.
+for dcoh with the release bars, held to its 1.0 record, and **SIGNOFF PASS** for dcoh_eco1, recorded and then run
+again with the release bars. Nothing is open.
 The design is signed off at its targets. The figures below are 1.1's, from that run and its own checks.
 
 | target | required | measured | by |
