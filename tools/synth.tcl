@@ -31,7 +31,8 @@ set_design_rules -same_polarity
 
 # DESIGN
 read_rtl -top dcoh {*}$sources
-read_sdc -read_dir constraints -read_dir /opt/signoff constraints/dcoh.sdc
+set constraint_dir [expr {[info exists ::env(FLOW_CONSTRAINTS)] ? $::env(FLOW_CONSTRAINTS) : "constraints"}]
+read_sdc -read_dir constraints -read_dir $constraint_dir -read_dir /opt/signoff $constraint_dir/dcoh.sdc
 
 # KEPT CELLS
 # The cells that the wrappers place (clock gates, clock muxes, reset synchronisers, memories) stay as written, as do

@@ -1,0 +1,2 @@
+# A report on a saved database: nothing is changed, so no end check applies.
+check_run {}
