@@ -12,6 +12,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_BUILD   := $(BUILD)
 export FLOW_THREADS := $(PNR_THREADS)
 export FLOW_HOOKS   := $(PNR_HOOKS)
+export FLOW_CONSTRAINTS ?= constraints
 export EQUIV_THREADS EQUIV_WALL_S
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -116,14 +117,11 @@ $(BUILD)/route/routed.odb $(BUILD)/route/routed.def $(BUILD)/route/routed.v &: $
 	$(call layout_stage,route_detail)
 
 # ECO
-# A round on the routed database. Where a sign-off run has left its parasitics, the round times with them, so the
-# stage runs again once they change.
-ECO_PARASITICS := $(BUILD)/signoff/full/parasitics
-export ECO_PARASITICS
-
+# A round on the routed database, timed on the router's own extraction, so that nothing that a sign-off run leaves
+# in the build folder changes it.
 eco: $(BUILD)/eco/final.def
 
-$(BUILD)/eco/eco.sum: $(BUILD)/route/routed.odb flow/eco.tcl $(COMMON) $(wildcard $(ECO_PARASITICS)/*.spef)
+$(BUILD)/eco/eco.sum: $(BUILD)/route/routed.odb flow/eco.tcl $(COMMON)
 $(BUILD)/eco/final.odb $(BUILD)/eco/final.def $(BUILD)/eco/final.v &: $(BUILD)/eco/eco.sum
 	$(call layout_stage,eco)
 
@@ -205,6 +203,46 @@ eco1-checks: eco1
 	@cat $(ECO1)/grid_drop.rpt
 	$(MAKE) NETLIST=$(ECO1)/final.v CHAIN_RECORD=$(ECO1)/chains.txt DFT_SIM_DIR=$(ECO1)/dftsim dft-sims
 	XCHECK_SIM="$(XCHECK_SIM)" XCHECK_DIR=$(realpath $(BUILD))/eco1/xcheck sh $(ECO1_SRC)/scripts/xcheck.sh
+
+# SPEED GRADE 1.25 GHZ
+# The grade runs clk_cxl at 800 ps with every other limit of release 1.1. It is built from release 1.1's patched
+# sources in a build folder of its own, by the same stages and settings as release 1.0, with the grade's constraints.
+# The floorplan script fixes the outline, macros, pins, grid and bumps, so the grade drops into the same slot.
+GRADE         := $(BUILD)/g1250
+GRADE_SRC     := $(GRADE)/src
+GRADE_RTL     := $(addprefix $(GRADE_SRC)/,$(RTL))
+GRADE_SDC_DIR := constraints/grade_1250
+GRADE_SDC     := $(sort $(SDC) $(wildcard $(GRADE_SDC_DIR)/*.sdc))
+GRADE_MAKE     = $(MAKE) BUILD=$(GRADE) RTL="$(GRADE_RTL)" SDC="$(GRADE_SDC)" FLOW_CONSTRAINTS=$(GRADE_SDC_DIR)
+
+.PHONY: grade-source grade-synth grade-place grade-trial
+
+grade-source: $(GRADE_SRC)/design.json
+
+$(GRADE)/source.sum: eco/eco1.patch eco/prepare_source.py $(RTL) $(sort $(wildcard tb/*.sv sim/*.v)) design.json \
+  scripts/xcheck.sh
+$(GRADE_SRC)/design.json $(GRADE_RTL) &: $(GRADE)/source.sum
+	@echo "grade: patched sources with clk_cxl at 0.8 ns"
+	@python3 eco/prepare_source.py --clock clk_cxl=0.8 eco/eco1.patch $(GRADE_SRC) > $(GRADE)/source.log 2>&1 || \
+	  { cat $(GRADE)/source.log; exit 1; }
+
+grade-synth: grade-source
+	$(GRADE_MAKE) synth
+
+grade-place: grade-source
+	$(GRADE_MAKE) place
+
+# The trial's slack by path class at the slow corner, on the placed grade with ideal clocks and placement
+# parasitics, in functional and capture mode.
+grade-trial: grade-place scripts/path_classes.tcl
+	@mkdir -p $(GRADE)/trial
+	@for mode in func capture; do \
+	  echo "trial: path classes, $$mode"; \
+	  CLOCK_MODE=$$mode TRIAL_DB=$(GRADE)/place/placed.odb TRIAL_OUT=$(GRADE)/trial/classes_$$mode.rpt \
+	    FLOW_BUILD=$(GRADE) FLOW_CONSTRAINTS=$(GRADE_SDC_DIR) $(PNR_RUN) scripts/path_classes.tcl \
+	    > $(GRADE)/trial/classes_$$mode.log 2>&1 || { tail -n 40 $(GRADE)/trial/classes_$$mode.log; exit 1; }; \
+	  cat $(GRADE)/trial/classes_$$mode.rpt; \
+	done
 
 # PROJECT CHECKS
 checks: $(BUILD)/place/placed.def $(BUILD)/floorplan/floorplan.def
@@ -381,9 +419,8 @@ bench:
 
 # The whole run of each configuration, and the project's own checks on both final layouts. SIGNOFF_FLAGS can add
 # --record or --release to ECO 1's run, and SIGNOFF_FLAGS_DCOH to release 1.0's, which is held to its record. The
-# command takes one of the two at a time, so a first record and the release bars are two runs. Every own check runs
-# before the first sign-off run, whose parasitics would otherwise start the timing ECO stage again, so a second call
-# of this target in the same build folder rebuilds release 1.0's ECO stage.
+# command takes one of the two at a time, so a first record and the release bars are two runs. A second call in the
+# same build folder rebuilds no stage, since no stage reads what sign-off writes.
 signoff: gds cts checks grid-drop clock-check $(BUILD)/signoff/bumps.toml eco1
 	@CHECK_DEF=$(BUILD)/eco/final.def $(OPENROAD) -no_splash -exit scripts/check_slvt.tcl > $(BUILD)/checks/check_slvt_final.log 2>&1 || \
 	  { tail -n 40 $(BUILD)/checks/check_slvt_final.log; exit 1; }

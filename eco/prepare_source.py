@@ -1,15 +1,20 @@
 #!/usr/bin/env python3
 """Copy the RTL, testbench, models, four-state check and design description into FOLDER and patch them there."""
+import argparse
 import json
 import pathlib
 import shutil
 import subprocess
 import sys
 
-if len(sys.argv) != 3:
-    sys.exit("usage: prepare_source.py PATCH FOLDER")
-patch = pathlib.Path(sys.argv[1]).resolve()
-folder = pathlib.Path(sys.argv[2])
+parser = argparse.ArgumentParser()
+parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                    help="give a clock of the design description another period")
+parser.add_argument("patch")
+parser.add_argument("folder")
+arguments = parser.parse_args()
+patch = pathlib.Path(arguments.patch).resolve()
+folder = pathlib.Path(arguments.folder)
 
 # COPY
 if folder.exists():
@@ -44,5 +49,15 @@ def moved(path):
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["model"] = moved(design["model"])
+
+# CLOCK PERIODS
+# A speed grade runs its clocks at other periods, and the bench takes the first clock's from the description.
+for setting in arguments.clock:
+    port, _, value = setting.partition("=")
+    clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+    if len(clocks) != 1 or not value:
+        sys.exit(f"--clock {setting}: no single clock {port} with a period")
+    clocks[0]["period_ns"] = float(value)
+    clocks[0]["target_ns"] = float(value)
 (folder / "design.json").write_text(json.dumps(design, indent=2) + "\n")
 print(f"{patch.name} applied in {folder}")

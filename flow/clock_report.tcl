@@ -2,7 +2,7 @@ source flow/settings.tcl
 set mode $::env(CLOCK_MODE)
 set corners [list $::env(CLOCK_CORNER)]
 if {$mode ne "flow"} {
-  set flow_sdc constraints/$mode.sdc
+  set flow_sdc $constraint_dir/$mode.sdc
 }
 set ::clock_tree_built 1
 set input_db [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build_dir/cts/cts.odb"}]

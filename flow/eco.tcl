@@ -8,25 +8,9 @@ source flow/procs.tcl
 file mkdir $build_dir/eco
 
 # PARASITICS
-# Sign-off's own extraction where a run has left one file for each corner, else the router's extraction.
-set spef_dir [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : "$build_dir/signoff/full/parasitics"}]
-set spef_files {}
-foreach corner $corners {
-  foreach name [dict get $signoff_corners $corner] {
-    if {[file exists $spef_dir/$name.spef]} {
-      dict set spef_files $corner $spef_dir/$name.spef
-    }
-  }
-}
-if {[dict size $spef_files] == [llength $corners]} {
-  dict for {corner file} $spef_files {
-    read_spef -corner $corner $file
-  }
-  set parasitics "sign-off extraction in $spef_dir"
-} else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-  set parasitics "the router's extraction"
-}
+# The router's own extraction, so that the stage's result depends only on the routed database.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+set parasitics "the router's extraction"
 puts "timing on $parasitics"
 
 # REPAIR

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set mode $::env(CLOCK_MODE)
-set flow_sdc constraints/$mode.sdc
+set flow_sdc $constraint_dir/$mode.sdc
 set corners fast
 set ::clock_tree_built 1
 set input_db $build_dir/cts/cts.odb

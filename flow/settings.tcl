@@ -36,7 +36,9 @@ set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* SDF* ICG* *x1p*_ASA
 # BUILD
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
 set synth_netlist $build_dir/synth/dcoh.v
-set flow_sdc constraints/dcoh.sdc
+# A speed grade keeps its own constraints in a folder of its own.
+set constraint_dir [expr {[info exists ::env(FLOW_CONSTRAINTS)] ? $::env(FLOW_CONSTRAINTS) : "constraints"}]
+set flow_sdc $constraint_dir/dcoh.sdc
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # FLOORPLAN
