@@ -215,7 +215,7 @@ GRADE_SDC_DIR := constraints/grade_1250
 GRADE_SDC     := $(sort $(SDC) $(wildcard $(GRADE_SDC_DIR)/*.sdc))
 GRADE_MAKE     = $(MAKE) BUILD=$(GRADE) RTL="$(GRADE_RTL)" SDC="$(GRADE_SDC)" FLOW_CONSTRAINTS=$(GRADE_SDC_DIR)
 
-.PHONY: grade-source grade-synth grade-place grade-trial
+.PHONY: grade-source grade-trial
 
 grade-source: $(GRADE_SRC)/design.json
 
@@ -226,22 +226,25 @@ $(GRADE_SRC)/design.json $(GRADE_RTL) &: $(GRADE)/source.sum
 	@python3 eco/prepare_source.py --clock clk_cxl=0.8 eco/eco1.patch $(GRADE_SRC) > $(GRADE)/source.log 2>&1 || \
 	  { cat $(GRADE)/source.log; exit 1; }
 
-grade-synth: grade-source
-	$(GRADE_MAKE) synth
+# Any stage of the grade, by its target's name: grade-synth, grade-place, grade-cts and so on.
+grade-%: grade-source
+	$(GRADE_MAKE) $*
 
-grade-place: grade-source
-	$(GRADE_MAKE) place
+# The trial's slack by path class at the slow corner, with placement parasitics, in functional and capture mode: on
+# the placed grade with ideal clocks, and on the clock-tree stage's layout with its trees.
+TRIAL_STAGES := place/placed cts/cts
 
-# The trial's slack by path class at the slow corner, on the placed grade with ideal clocks and placement
-# parasitics, in functional and capture mode.
-grade-trial: grade-place scripts/path_classes.tcl
+grade-trial: grade-place grade-cts scripts/path_classes.tcl
 	@mkdir -p $(GRADE)/trial
-	@for mode in func capture; do \
-	  echo "trial: path classes, $$mode"; \
-	  CLOCK_MODE=$$mode TRIAL_DB=$(GRADE)/place/placed.odb TRIAL_OUT=$(GRADE)/trial/classes_$$mode.rpt \
-	    FLOW_BUILD=$(GRADE) FLOW_CONSTRAINTS=$(GRADE_SDC_DIR) $(PNR_RUN) scripts/path_classes.tcl \
-	    > $(GRADE)/trial/classes_$$mode.log 2>&1 || { tail -n 40 $(GRADE)/trial/classes_$$mode.log; exit 1; }; \
-	  cat $(GRADE)/trial/classes_$$mode.rpt; \
+	@for stage in $(TRIAL_STAGES); do \
+	  for mode in func capture; do \
+	    name=$$(basename $$stage)_$$mode; \
+	    echo "trial: path classes, $$stage, $$mode"; \
+	    CLOCK_MODE=$$mode TRIAL_DB=$(GRADE)/$$stage.odb TRIAL_OUT=$(GRADE)/trial/classes_$$name.rpt \
+	      FLOW_BUILD=$(GRADE) FLOW_CONSTRAINTS=$(GRADE_SDC_DIR) $(PNR_RUN) scripts/path_classes.tcl \
+	      > $(GRADE)/trial/classes_$$name.log 2>&1 || { tail -n 40 $(GRADE)/trial/classes_$$name.log; exit 1; }; \
+	    cat $(GRADE)/trial/classes_$$name.rpt; \
+	  done; \
 	done
 
 # PROJECT CHECKS

@@ -3,6 +3,7 @@ set mode $::env(CLOCK_MODE)
 set flow_sdc $constraint_dir/$mode.sdc
 set corners slow
 set input_db $::env(TRIAL_DB)
+set ::clock_tree_built [string match *cts.odb $input_db]
 source flow/load.tcl
 stage_hook path_classes
 estimate_parasitics -placement
@@ -105,5 +106,5 @@ foreach {class side patterns} $classes {
   set all_total [expr {$all_total + $total($class)}]
 }
 puts $report [format "%-12s %10.4f %9d %10.3f  %s" all [expr {[worst_slack -max] / 1000.0}] $all_failing $all_total \
-  "$mode, slow corner, [llength $paths] endpoints within $window ns"]
+  "$mode, slow corner, [expr {$::clock_tree_built ? "trees" : "ideal clocks"}], [llength $paths] endpoints within $window ns"]
 close $report
