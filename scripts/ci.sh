@@ -49,6 +49,12 @@ eco1_function_checks() {
   verdict build/ci/eco1.out
 }
 
+grade_function_checks() {
+  make grade-source || return 1
+  signoff run signoff/dcoh_1250.toml --only "$CI_GRADE_CHECKS" --out build/signoff/ci-g1250 -j 12 | tee build/ci/g1250.out
+  verdict build/ci/g1250.out
+}
+
 early_checks() {
   signoff run signoff/dcoh.toml --early build/place/placed.def --out build/signoff/ci-early -j 8 | tee build/ci/early.out
   verdict build/ci/early.out
@@ -56,9 +62,11 @@ early_checks() {
 
 CI_FUNCTION_CHECKS="${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 CI_ECO1_CHECKS="${CI_ECO1_CHECKS:-lock,design,bench}"
+CI_GRADE_CHECKS="${CI_GRADE_CHECKS:-lock,design,bench}"
 
 step function function_checks
 step eco1 eco1_function_checks
+step g1250 grade_function_checks
 step place make place
 step checks make checks
 step equivalence make equivalence
