@@ -11,7 +11,9 @@ clocks.
 
 ## Targets and results
 
-Version 1.1 is tag v1.1: release 1.0 with one functional ECO, after which STATUS bit 0 reads 0 through a link reset.
+Version 1.1 is commit 733ac36 (tag v1.1): release 1.0, commit 7061167 (tag v1.0), with one functional ECO, after
+which STATUS bit 0 reads 0 through a link reset. Tags do not travel with a clone of the main branch, so the commits
+name the releases.
 Its release run (run 09, runs/09-release-1.1.rst) rebuilt release 1.0 from a clean checkout, applied the ECO to the
 routed database and ran the project's own checks on both layouts and the sign-off command on both: **SIGNOFF PASS**
 for dcoh with the release bars, held to its 1.0 record, and **SIGNOFF PASS** for dcoh_eco1, recorded and then run
@@ -61,8 +63,8 @@ power, IR drop) is an estimate. The run records in `runs/` give the paths, cause
 
 ## Status
 
-- `signoff/pending` is empty: nothing is open. Release 1.0 stays buildable from its tag, and `make` still rebuilds its
-  database exactly (the 1.0 final DEF of run 09 equals run 08's).
+- `signoff/pending` is empty: nothing is open. Release 1.0 stays buildable from commit 7061167, and `make` still
+  rebuilds its database exactly (the 1.0 final DEF of run 09 equals run 08's).
 - Open weaknesses, each listed in the run records or the review table:
   - Survivor 6 of the mutant draw still lives. The Gray pointer assertion catches its mutation on the RTL, but the
     design that the draw simulates carries no assertion. Survivor 93 is equivalent at the ports as in 1.0, and 1.0's
@@ -77,8 +79,6 @@ power, IR drop) is an estimate. The run records in `runs/` give the paths, cause
     pulse counter has no reset and starts unknown, and a four-state count-down never leaves the unknown value. In
     silicon, and in Verilator where sign-off runs the testbench, the counter reaches zero within three PLL edges of
     functional mode. The testbench has no run that shows this in four states.
-  - A second `make signoff` in one build folder starts release 1.0's timing ECO stage again from the first run's
-    parasitics, so each release run starts from a clean checkout.
 
 ## Using it
 
