@@ -23,7 +23,7 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 read_liberty $macro_lib
-read_sdc constraints/func.sdc
+read_sdc $constraint_dir/func.sdc
 source $platform_dir/setRC.tcl
 set_power_activity -global -activity $activity
 set_power_activity -input -activity $activity
