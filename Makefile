@@ -230,9 +230,10 @@ $(GRADE_SRC)/design.json $(GRADE_RTL) &: $(GRADE)/source.sum
 grade-%: grade-source
 	$(GRADE_MAKE) $*
 
-# The trial's slack by path class at the slow corner, with placement parasitics, in functional and capture mode: on
-# the placed grade with ideal clocks, and on the clock-tree stage's layout with its trees.
-TRIAL_STAGES := place/placed cts/cts
+# The trial's slack by path class at the slow corner, in functional and capture mode: on the placed grade with ideal
+# clocks, and on the clock-tree stage's layout with its trees, both with placement parasitics. TRIAL_STAGES can add
+# eco/final, the routed layout after make grade-eco, which is extracted.
+TRIAL_STAGES ?= place/placed cts/cts
 
 grade-trial: grade-place grade-cts scripts/path_classes.tcl
 	@mkdir -p $(GRADE)/trial

@@ -3,10 +3,15 @@ set mode $::env(CLOCK_MODE)
 set flow_sdc $constraint_dir/$mode.sdc
 set corners slow
 set input_db $::env(TRIAL_DB)
-set ::clock_tree_built [string match *cts.odb $input_db]
+set routed [string match *final.odb $input_db]
+set ::clock_tree_built [expr {$routed || [string match *cts.odb $input_db]}]
 source flow/load.tcl
 stage_hook path_classes
-estimate_parasitics -placement
+if {$routed} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
 
 # PATH CLASSES
 # Each endpoint's worst setup path goes to the first class whose rule it meets. A rule names the class, where the
@@ -106,5 +111,5 @@ foreach {class side patterns} $classes {
   set all_total [expr {$all_total + $total($class)}]
 }
 puts $report [format "%-12s %10.4f %9d %10.3f  %s" all [expr {[worst_slack -max] / 1000.0}] $all_failing $all_total \
-  "$mode, slow corner, [expr {$::clock_tree_built ? "trees" : "ideal clocks"}], [llength $paths] endpoints within $window ns"]
+  "$mode, slow corner, [expr {$routed ? "routed, extracted" : $::clock_tree_built ? "trees" : "ideal clocks"}], [llength $paths] endpoints within $window ns"]
 close $report
