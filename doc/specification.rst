@@ -675,6 +675,11 @@ Clocks and modes
      - 0
      - two pulses at the PLL period on clk_cxl and clk_fab, clk_ring from its pin
 
+The 1.25 GHz grade runs clk_cxl at 0.8 ns from the same link PLL, through the same controller, with every other clock,
+uncertainty, mode and port delay unchanged and every crossing bounded to 0.8 ns. It is built from release 1.1's sources
+without change, in the same outline, pins, grid and bumps, so that it fits the same slot. Its constraints are the files
+of ``constraints/grade_1250``, and its budgets and plan are under `1.25 GHz grade`_.
+
 Clock controllers
 ~~~~~~~~~~~~~~~~~
 
@@ -1060,3 +1065,158 @@ Cells
 Logic uses RVT and LVT cells. SLVT cells are used for the clock trees, the controllers and where timing repair needs them,
 and must stay at or below 32% of all cells. Every flop is a scan flop except the reset synchronisers and the controllers'
 flops. The SLVT share is measured after routing and recorded in the run records.
+
+1.25 GHz grade
+--------------
+
+The grade keeps the floorplan, macros, pins, power grid, bumps, clock structure and flow settings of release 1.1, and the
+floorplan script builds the same die from the grade's netlist. Only the link period changes, from 888.9 to 800 ps, so
+each budget on clk_cxl loses 88.9 ps. Budgets that do not touch clk_cxl are as in `Timing budgets`_. The figures of the
+trial are from run 10, at the slow corner with scan flops, clock gates, 5% derates and the locked uncertainty.
+
+Budgets at 800 ps
+~~~~~~~~~~~~~~~~~
+
+The budgets are derived as in `Timing budgets`_, with about 90 ps from clock to output and 40 ps setup for a scan flop.
+The SRAM read access is 227 ps in the typical view and carries the 10% derate that constraints give the macro, 250 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - path
+     - derivation at 800 ps (ps)
+     - left at 800 ps (ps)
+     - left at 888.9 ps (ps)
+   * - CXL input to its register
+     - 800 - 440 - 25 - 40
+     - 295
+     - 384
+   * - CXL output from its register
+     - 800 - 440 - 25 - 90
+     - 245
+     - 334
+   * - link register to SRAM read address
+     - 800 - 25 - 90 - 50
+     - 635 less the lead
+     - 724 less the lead
+   * - SRAM read data to D2H Data register
+     - 800 - 25 - 250 - 40
+     - 485 plus the lead
+     - 574 plus the lead
+   * - snoop compare and mark, GO match
+     - 800 - 25 - 90 - 40
+     - 645
+     - 734
+   * - crossing, flop to synchroniser
+     - 800 - 90 - 40, latency ignored
+     - 670
+     - 759
+   * - reset pin to each synchroniser
+     - 800
+     - 800
+     - 889
+
+The CXL pins lose the most, since the 440 ps outside the block stays fixed while the period shrinks, so the link ports
+keep 67% of their budget where the internal paths keep 88%. The crossing bound still keeps the skew between the bits of
+one Gray value below the shortest source period (800 ps), so the argument of `Crossings`_ holds unchanged.
+
+Clock trees and hold
+~~~~~~~~~~~~~~~~~~~~
+
+The skew limit of 80 ps is a tenth of the grade's period, and the trees do not depend on the period. On 1.1's routed
+layout clk_cxl spread over 75.3 ps with the macro pins, 4.7 ps inside the limit, and the trial's routed layout gave
+74.4 ps. The tree is therefore planned as in 1.1. The earliest pin of that window is a memory read clock
+(u_cmd_ram[1]) and the latest a tracker register, so the lever held back is the macro clock lead: the read clocks'
+repeaters aim 5 ps ahead of the registers' mean, and an aim of 0 ps moves the early end of the window in by up to that
+lead, at the cost of macro hold, which had 19.5 ps left at the fast corner in the trial.
+
+Insertion stays about 297 ps at the slow corner, 53 ps inside the 350 ps limit, since the controller and the tree are
+the same cells. Port budgets count from the mean arrival, so insertion does not come out of them.
+
+Hold is checked at the fast corner and does not depend on the period. The trial's routed layout had 17.0 ps at the
+fast corner on the router's extraction (1.1's sign-off: 16.0 ps), and every SRAM input had 19.5 ps at the clock-tree
+stage. Hold cells are therefore placed as in 1.1.
+
+Cells and power
+~~~~~~~~~~~~~~~
+
+SLVT cells stay at or below 32% of all cells. The trial used 3.68% of 57,221 cells, against 3.96% in 1.1, so repair has
+about 15,000 cells of room before the limit. In 1.1's sign-off power run the SLVT cells leaked about 3 nW each at the
+typical corner, so even a full use of the limit adds well under 0.1 mW there, and under 1 mW at the slow corner, against
+85 mW of total power. The leakage of the SRAMs (1.3 mW) stays the largest part.
+
+Dynamic power on clk_cxl rises with its rate, since every clk_cxl register and the read ports of the SRAMs are clocked
+11% more often while the workload moves the same lines. The grid-drop estimate (0.1 toggles per clock) gave 90.0 mW on
+the trial's clock-tree layout, against 84.2 mW on 1.1's, and a static drop of 0.79% on VDD and 0.94% on VSS on the same
+grid and bumps. The limit is 3%, so the grid stays as it is. Sign-off judges the drop at the workload's activity.
+
+Test modes
+~~~~~~~~~~
+
+Shift runs on clk_scan at 100 MHz as before. In capture, controller A passes its launch and capture pulses at the PLL's
+800 ps, so capture paths have the functional budgets above, and both modes take the same clock cells. The
+capture-pulse simulation of the routed netlist must run at the grade's link period, and the capture power of the
+worst pulse pair is expected to rise with it, by about 11% over 1.1's 86.4 mW.
+
+Trial and levers
+~~~~~~~~~~~~~~~~
+
+The trial synthesised 1.1's sources at 800 ps and placed them with 1.1's settings. Every path class met, at placement
+with ideal clocks and after the clock-tree stage. The same flow was run on through the routing and ECO stages for
+information, and every class still met on the router's extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 16 22
+
+   * - class
+     - placed (ps)
+     - clock trees (ps)
+     - routed (ps)
+     - lever held back
+   * - arbiter (tracker distance and command to issue select)
+     - +50.9
+     - +48.3
+     - +36.5
+     - SLVT on the select cone
+   * - snoop address compare
+     - +58.1
+     - +46.2
+     - +43.5
+     - SLVT on the compare reduction
+   * - SRAM reads to the east edge
+     - +136.6
+     - +138.6
+     - +167.4
+     - none needed
+   * - GO and commit
+     - +52.2
+     - +35.0
+     - +24.1
+     - buffering of the u_tracker.bogus_pending net
+   * - link ports
+     - +125.4
+     - +29.2
+     - +16.5
+     - input buffers placed at the four snoop address copies
+   * - AXI ports
+     - +190.5
+     - +160.0
+     - +204.4
+     - none needed
+   * - crossings at 800 ps
+     - +274.2
+     - +268.0
+     - +275.1
+     - none needed
+   * - controllers
+     - above +300
+     - above +300
+     - above +300
+     - none needed
+
+No endpoint failed in any class, in functional or capture mode, so the total negative slack is zero. The thinnest
+class is the link ports, where each h2d_req_address pin feeds its bit in all four copies of the snoop address register,
+which the placer spread over about 43 um along the south of the link region. No class needs a change of the RTL, so the grade goes ahead on 1.1's RTL, and the next job runs the grade's layout to sign-off
+with the levers above held for what sign-off finds.

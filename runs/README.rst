@@ -137,3 +137,12 @@ with ``--record``: dcoh's in run 07, against which every later whole run of rele
      - 14 tracks
      - 0
      - 21,499
+   * - 10 1.25 GHz grade trial
+     - 48
+     - placement with 1.1's settings, then the same flow to the ECO stage for information
+     - +50.9 placed, +16.5 routed (router's extraction, all clocks)
+     - 0
+     - +17.0
+     - 1 track
+     - 0
+     - 21,499
