@@ -61,6 +61,15 @@ power, IR drop) is an estimate. The run records in `runs/` give the paths, cause
   power and static drop in shift and capture are estimated (`make test-mode-power`); both are in the integration
   notes.
 
+## Speed grade 1.25 GHz
+
+A faster grade runs clk_cxl at 800 ps with every other limit unchanged (`signoff/dcoh_1250.toml`, with the locked
+`signoff/dcoh_1250.limits.toml`). It is built from 1.1's sources without change, in the same outline, pins and bumps,
+by the same stages with its own constraints (`constraints/grade_1250/`) in `build/g1250`. Its testbench runs at 800 ps
+in CI. The trial (run 10, runs/10-grade-1250-trial.rst) met 800 ps in every path class at placement with 1.1's
+settings, and the same flow, untuned, reached +16.5 ps on the router's extraction after routing. The plan and its
+budgets are in the specification (1.25 GHz grade). The grade is not closed or signed off.
+
 ## Status
 
 - `signoff/pending` is empty: nothing is open. Release 1.0 stays buildable from commit 7061167, and `make` still
@@ -83,7 +92,8 @@ power, IR drop) is an estimate. The run records in `runs/` give the paths, cause
 ## Using it
 
 - `make ci` is the test command; `.ci/run` calls it. It runs the sign-off command's lock, design, bench, coverage and
-  mutant checks of release 1.0, the lock, design and bench checks of ECO 1 on the patched copy, the flow through
+  mutant checks of release 1.0, the lock, design and bench checks of ECO 1 on the patched copy and of the 1.25 GHz
+  grade on the same copy at 800 ps, the flow through
   placement, the floorplan and scan checks, equivalence of the placed netlist with the RTL, and the early sign-off on
   the placed DEF, and ends with a line of passed and failed steps. ECO 1's coverage and mutants are left to
   `make signoff`, to keep CI near 20 minutes.
@@ -99,10 +109,13 @@ power, IR drop) is an estimate. The run records in `runs/` give the paths, cause
   protocol models (outside CI; needs Debian's `rumur`).
 - Stages: `synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds`, `handoff`, then `eco1` (the patched copy, its
   synthesis as the equivalence reference, the ECO stage, GDS and bumps). Each saves a database under `build/` and runs
-  again only when the content of its inputs changes. Pictures: `layout-picture`, `eco1-picture`, `ir-maps`.
+  again only when the content of its inputs changes, and no stage reads what sign-off writes, so `make signoff` can be
+  called again in the same folder. Pictures: `layout-picture`, `eco1-picture`, `ir-maps`.
+- The grade: `grade-source` (the patched copy with clk_cxl at 0.8 ns), then any stage as `grade-STAGE` (`grade-synth`,
+  `grade-place`, `grade-cts`, ...), and `grade-trial` for the slack by path class.
 
-The project needs the sign-off command `signoff` (configurations `signoff/dcoh.toml` and `signoff/dcoh_eco1.toml`, the
-specification's limits in `signoff/dcoh.limits.toml` and `signoff/dcoh_eco1.limits.toml`), the ASAP7 platform of
+The project needs the sign-off command `signoff` (configurations `signoff/dcoh.toml`, `signoff/dcoh_eco1.toml` and
+`signoff/dcoh_1250.toml`, each with the specification's limits in the `.limits.toml` of its name), the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator, KLayout, ImageMagick and `patch`. The synthesis,
 place-and-route, simulation and equivalence tools, and everything that names them, are in `tools/`
 (`tools/README.rst` lists their versions and the steps each runs).
@@ -115,9 +128,9 @@ place-and-route, simulation and equivalence tools, and everything that names the
 | `eco/` | ECO 1: the patch to the RTL and testbench, the script that applies it to a copy, and the layout stage |
 | `tb/` | release 1.0's self-checking testbench, its reference model and the host rule monitors |
 | `model/` | Murphi models of the snoop, GO and replay rules |
-| `constraints/` | SDC by clock and interface, and one file per mode (`func`, `shift`, `capture`) |
+| `constraints/` | SDC by clock and interface, and one file per mode (`func`, `shift`, `capture`); `grade_1250/` the grade's clocks, crossing bounds and modes |
 | `flow/` | one script per stage, in OpenROAD commands; `scripts/` the project's own checks, hand-off readings and pictures |
-| `signoff/` | sign-off configurations of 1.0 and ECO 1, the locked limits and the bumps |
+| `signoff/` | sign-off configurations of 1.0, ECO 1 and the 1.25 GHz grade, the locked limits and the bumps |
 | `tests/cases/` | bad inputs that make each of the project's own checks fail |
 | `doc/` | specification, interface, design review, integration notes; `grid.png`, `ir_vdd.png`, `ir_vss.png` and `eco1.png` |
 | `runs/` | the run table, the records of runs that decided something, and `signoff.csv`, the recorded sign-off figures |
