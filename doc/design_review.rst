@@ -30,6 +30,12 @@ makes bit 0 read 1 wrongly. The cases that did not fail are listed after the tab
 The closure runs on the frozen design gave C1 to C3. They were found by sign-off and the project's own checks on
 layouts, not by reading, and each was fixed at the stage that caused it.
 
+The 1.25 GHz grade was read by one reader with the requirements, the grade's limits, the trial's record (run 10) and
+the specification, hunting failing cases in the budgets at 800 ps across boundaries, corners and modes, scan shift and
+capture at the grade's PLL rate included. It worked the cases with the plan's and the trial's figures and ran no tool,
+and gave G1 and G2 and one weakness, G3. No budget fails on the plan's own figures. Both faults are in how the plan
+argues or checks, and the plan's text was corrected. The cases that did not fail are listed after the table.
+
 The last column names what covers each row: a testbench run (``+test=NAME``), a protocol model with its fault run, a
 script of the flow or a sign-off check. Results are in the run records, not here. Where no test covers a case, the row
 says so.
@@ -367,6 +373,56 @@ says so.
      - minor
      - The strip is sized from the clk_fab domain found through the clock network (7,551 cells, 1,644 um2).
      - region density report (``make checks``)
+   * - G1
+     - The crossing bound of one link period does not keep a Gray pointer written on clk_cxl safe, at 800 ps or at
+       888.9 ps. cpl_wr_ptr_gray steps 1, 2, 3 at link edges k and k + 1: bit 1 sets at k on a 790 ps path, which
+       passes the bound, and bit 0 clears at k + 1 on a 100 ps path, since no minimum is set. The two changes reach
+       the fabric synchronisers about 110 ps apart, and launch skew (74.4 ps) with capture skew (48.7 ps) can close
+       the gap, so one sample could read 0 and the fabric side would count 255 entries. q_free_ptr_gray has the same
+       case. The plan claimed the bound kept the bits' skew below the source period.
+     - serious
+     - The plan's claim is corrected (1.25 GHz grade, Budgets at 800 ps). The grade's constraints are to bound the
+       link-side Gray pointer bits to 600 ps, below the derived 630 ps, before closure. On the trial's routed layout
+       these bits arrive within 415 ps of their launch clock, and within 418 ps on 1.0's, so neither layout meets the
+       case.
+     - the grade's timing with the 600 ps bound, then sign-off timing at the grade; for 1.0 and 1.1 the measured
+       arrivals in the specification
+   * - G2
+     - The acceptance check of the capture pulses has 1.1's link period built in. On the grade's routed netlist it
+       would drive and expect pulses 888.9 ps apart and pass without showing two pulses at the grade's 800 ps.
+     - serious
+     - The capture-pulse simulation is to take the link period of the configuration it checks, expect both link
+       pulses 800 ps apart and the fabric pulses 1.0 ns apart, and be seen to fail with 1.1's period on the grade.
+     - the capture-pulse simulation of the grade's routed netlist at 800 ps
+   * - G3
+     - A synchroniser on clk_cxl has 645 ps to settle in place of 734 ps, so its mean time between failures falls by
+       about e^(88.9/tau) x 1.11, 95 times at tau = 20 ps. The kit gives no settling constant, so neither 1.1 nor the
+       grade has a figure.
+     - weakness
+     - None, since the figure needs a settling constant that the kit does not give. The specification lists it.
+     - none
+
+Cases of the 1.25 GHz grade that did not fail
+---------------------------------------------
+
+* The CXL port budgets (295 ps in, 245 ps out), counted from the mean clock arrival as sign-off counts them. At 888.9 ps
+  the output budget less the whole insertion (334 - 297 = 37 ps) is below 1.1's sign-off slack of 38.6 ps, which
+  confirms that insertion does not come out of the port budgets.
+* The AXI and ring budgets, unchanged, and the internal budgets at 800 ps (635 less the lead, 485 plus the lead, 645 ps),
+  against the trial's routed classes.
+* The SRAM read path with the derate, and with a slow corner up to 1.8 times the typical view, which still leaves about
+  25 ps. These rest on the typical-only view and are estimates.
+* The crossing budget of 670 ps against the trial's worst crossing path of 525 ps, and the write-to-read margin of the
+  data SRAMs, the completion entries and the snapshot words.
+* Skew (74.4 ps), insertion (297 ps, 312 ps with a 5% late derate) and hold at the fast corner (17.0 ps, SRAM inputs
+  19.5 ps).
+* The SLVT share (3.68% used) with its leakage at the limit, 0.06 mW at the typical corner, and the static drop (0.79%
+  and 0.94%, about 1% for the capture pulse pair).
+* Throughput: 48 trackers, each busy for a GO latency of 48 link cycles plus 4, give 0.92 lines a link cycle, above
+  the 0.8 lines a link cycle that the fabric delivers at 1.0 GHz.
+* The die from the grade's netlist, the reset pulse widths and the eight-edge STATUS bound, scan shift at 100 MHz, and
+  the time from the fall of scan_en to the launch pulse.
+
 
 Cases of ECO 1 that did not fail
 --------------------------------

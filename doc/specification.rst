@@ -1078,7 +1078,8 @@ Budgets at 800 ps
 ~~~~~~~~~~~~~~~~~
 
 The budgets are derived as in `Timing budgets`_, with about 90 ps from clock to output and 40 ps setup for a scan flop.
-The SRAM read access is 227 ps in the typical view and carries the 10% derate that constraints give the macro, 250 ps.
+The read access budgeted there (227 ps, where the typical view gives 218 ps) carries the 10% derate that the
+constraints give the macro, 250 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1117,9 +1118,23 @@ The SRAM read access is 227 ps in the typical view and carries the 10% derate th
      - 800
      - 889
 
-The CXL pins lose the most, since the 440 ps outside the block stays fixed while the period shrinks, so the link ports
-keep 67% of their budget where the internal paths keep 88%. The crossing bound still keeps the skew between the bits of
-one Gray value below the shortest source period (800 ps), so the argument of `Crossings`_ holds unchanged.
+The CXL pins lose the most, since the 440 ps outside the block stays fixed while the period shrinks. The link inputs
+keep 77% of their budget and the outputs 73%, where the internal paths keep 88%.
+
+The bound of one link period does not by itself keep a Gray pointer that is written on clk_cxl safe, and this holds at
+888.9 ps as well. Two bits that change at successive link edges, the first on a path near the bound and the second on a
+short one (hold is not checked), reach the reading synchronisers only about the difference of the two paths apart, and
+launch and capture skew can close that gap, so one sample could read both changes at once. The changes stay apart when
+the bound is below 800 + 40 (fastest clock to output) - 80 - 80 (skew in each domain) - 50 (sampling window), about
+630 ps. The grade's constraints are therefore to bound the bits of ``cpl_wr_ptr_gray`` and ``q_free_ptr_gray`` to
+600 ps, inside the specification's 800 ps, before its closure (review row G1). On the trial's routed layout those bits arrive within 415 ps of their launch clock at the
+slow corner, and on release 1.0's, which ECO 1 leaves as they were, within 418 ps, so neither layout comes near the
+case. The fabric's ``q_wr_ptr_gray``
+changes at most once per 1,000 ps, and its bound of 800 ps leaves the gap wide enough.
+
+A synchroniser on clk_cxl has 645 ps to settle in place of 734 ps, so its mean time between failures falls by a
+factor of about e^(88.9/tau) x 1.11 for a settling constant tau. The kit gives no tau for its flops, so no figure is
+derived here, for 1.1 or for the grade.
 
 Clock trees and hold
 ~~~~~~~~~~~~~~~~~~~~
@@ -1156,8 +1171,9 @@ Test modes
 
 Shift runs on clk_scan at 100 MHz as before. In capture, controller A passes its launch and capture pulses at the PLL's
 800 ps, so capture paths have the functional budgets above, and both modes take the same clock cells. The
-capture-pulse simulation of the routed netlist must run at the grade's link period, and the capture power of the
-worst pulse pair is expected to rise with it, by about 11% over 1.1's 86.4 mW.
+capture-pulse simulation of the routed netlist has 1.1's link period built in, so it would pass pulses 888.9 ps apart.
+It must take the grade's period and be seen to fail with 1.1's. The capture power of the worst pulse pair is expected
+to rise by about 11% over 1.1's 86.4 mW, to about 96 mW, which moves the drop from 0.87% to about 1%.
 
 Trial and levers
 ~~~~~~~~~~~~~~~~
