@@ -220,10 +220,11 @@ GRADE_MAKE     = $(MAKE) BUILD=$(GRADE) RTL="$(GRADE_RTL)" SDC="$(GRADE_SDC)" FL
 grade-source: $(GRADE_SRC)/design.json
 
 $(GRADE)/source.sum: eco/eco1.patch eco/prepare_source.py $(RTL) $(sort $(wildcard tb/*.sv sim/*.v)) design.json \
-  scripts/xcheck.sh
+  scripts/xcheck.sh $(GRADE_SDC_DIR)/dcoh.sdc
 $(GRADE_SRC)/design.json $(GRADE_RTL) &: $(GRADE)/source.sum
 	@echo "grade: patched sources with clk_cxl at 0.8 ns"
-	@python3 eco/prepare_source.py --clock clk_cxl=0.8 eco/eco1.patch $(GRADE_SRC) > $(GRADE)/source.log 2>&1 || \
+	@python3 eco/prepare_source.py --clock clk_cxl=0.8 --constraints $(GRADE_SDC_DIR) eco/eco1.patch $(GRADE_SRC) \
+	  > $(GRADE)/source.log 2>&1 || \
 	  { cat $(GRADE)/source.log; exit 1; }
 
 # Any stage of the grade, by its target's name: grade-synth, grade-place, grade-cts and so on.

@@ -1234,5 +1234,7 @@ information, and every class still met on the router's extraction:
 
 No endpoint failed in any class, in functional or capture mode, so the total negative slack is zero. The thinnest
 class is the link ports, where each h2d_req_address pin feeds its bit in all four copies of the snoop address register,
-which the placer spread over about 43 um along the south of the link region. No class needs a change of the RTL, so the grade goes ahead on 1.1's RTL, and the next job runs the grade's layout to sign-off
+which the placer spread over about 43 um along the south of the link region. The sign-off command's timing groups,
+run once on that routed layout, passed with +20.9 ps on the same path and +11.7 ps of hold at the fast corner (the
+ring inputs in shift). No class needs a change of the RTL, so the grade goes ahead on 1.1's RTL, and the next job runs the grade's layout to sign-off
 with the levers above held for what sign-off finds.

@@ -10,6 +10,8 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
                     help="give a clock of the design description another period")
+parser.add_argument("--constraints", metavar="FOLDER",
+                    help="name the flow's constraints from this folder in place of constraints/")
 parser.add_argument("patch")
 parser.add_argument("folder")
 arguments = parser.parse_args()
@@ -59,5 +61,13 @@ for setting in arguments.clock:
         sys.exit(f"--clock {setting}: no single clock {port} with a period")
     clocks[0]["period_ns"] = float(value)
     clocks[0]["target_ns"] = float(value)
+
+# FLOW CONSTRAINTS
+if arguments.constraints:
+    folder_sdc = [arguments.constraints.rstrip("/") + "/" + pathlib.Path(path).name for path in design["flow"]["sdc"]]
+    missing = [path for path in folder_sdc if not pathlib.Path(path).is_file()]
+    if missing:
+        sys.exit(f"--constraints {arguments.constraints}: no " + " ".join(missing))
+    design["flow"]["sdc"] = folder_sdc
 (folder / "design.json").write_text(json.dumps(design, indent=2) + "\n")
 print(f"{patch.name} applied in {folder}")

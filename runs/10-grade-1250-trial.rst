@@ -83,10 +83,27 @@ Power and drop
 The grid-drop estimate at 0.1 toggles per clock on the clock-tree layout gave 90.0 mW for the grade and 84.2 mW for 1.0,
 and a drop of 0.79% on VDD and 0.94% on VSS (1.0: 0.67% and 0.85%) against the 3% limit.
 
+Sign-off timing
+---------------
+
+To see whether the router's extraction hid a failing class, the sign-off command's timing groups ran once on the
+trial's routed layout (``signoff run signoff/dcoh_1250.toml --only timing``, 50 minutes on eight jobs). They passed, 8
+groups of 8, with the verdict SIGNOFF PARTIAL, since every other group was left out::
+
+  PASS  slack        63 of 63 items passed, 695 s
+  PASS  clocks       27 of 27 items passed, 3003 s
+  PASS  sdc          35 of 35 items passed, 3006 s
+  figures: period_ns=0.8 setup_slack_ns=0.020892 hold_slack_ns=0.011672 timed_endpoints=70288 exceptions=10
+
+The worst setup path is a link port, h2d_req_address[44] to u_snoop.snoop_address[44] (+20.9 ps at SS, functional and
+capture), where the router's extraction gave +16.5 ps. The worst hold is +11.7 ps at FF in shift, on the ring inputs
+against clk_scan (release 1.0: +16.3 ps), and +15.2 ps at FF in functional mode. The sdc group noted that the grade's
+design description named release 1.0's flow constraints; ``make grade-source`` now names the grade's.
+
 What was not run
 ----------------
 
-The sign-off command was not run on the grade's layout, beyond the timing measurement below. Nothing of the grade was
+The sign-off command was not run on the grade's layout beyond its timing groups. Nothing of the grade was
 tuned: every setting is 1.1's. The capture-pulse simulation, scan shift, the four-state check, equivalence and the
 hand-off views were not run on the grade, and the capture-pulse simulation still has 1.1's link period built in. The
 bench at 800 ps is the testbench's own work, recorded with it.

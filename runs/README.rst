@@ -140,9 +140,9 @@ with ``--record``: dcoh's in run 07, against which every later whole run of rele
    * - 10 1.25 GHz grade trial
      - 48
      - placement with 1.1's settings, then the same flow to the ECO stage for information
-     - +50.9 placed, +16.5 routed (router's extraction, all clocks)
+     - +50.9 placed, +16.5 routed (router's extraction), +20.9 (sign-off timing, all clocks)
      - 0
-     - +17.0
+     - +11.7 (sign-off, shift)
      - 1 track
      - 0
      - 21,499

@@ -67,8 +67,9 @@ A faster grade runs clk_cxl at 800 ps with every other limit unchanged (`signoff
 `signoff/dcoh_1250.limits.toml`). It is built from 1.1's sources without change, in the same outline, pins and bumps,
 by the same stages with its own constraints (`constraints/grade_1250/`) in `build/g1250`. Its testbench runs at 800 ps
 in CI. The trial (run 10, runs/10-grade-1250-trial.rst) met 800 ps in every path class at placement with 1.1's
-settings, and the same flow, untuned, reached +16.5 ps on the router's extraction after routing. The plan and its
-budgets are in the specification (1.25 GHz grade). The grade is not closed or signed off.
+settings. The same flow, untuned, routed it, and the sign-off command's timing groups alone passed on that layout
+(+20.9 ps setup, +11.7 ps hold). The plan, its budgets and the review rows G1 to G3 are in the specification (1.25 GHz
+grade) and the design review. The grade is not closed or signed off.
 
 ## Status
 
