@@ -243,11 +243,14 @@ sees the reset only through one more register, so it asserts and releases at a c
 reset      what happens when it alone is applied
 =========  =====================================================================================================================
 fabric     The AXI logic resets. AWREADY, WREADY and BVALID are low from the second clk_fab edge after the pin falls, and
-           AWREADY and WREADY stay low until three clk_fab cycles after the reset ends.
+           AWREADY and WREADY stay low until three clk_fab cycles after the reset ends. A fall exactly on a clk_fab edge
+           counts as after that edge, and the fabric's valids sampled at that edge still count.
            The queue's write pointer, the completion buffer's read pointer and the per-stream counts of
            unanswered writes are kept. The link side finishes every write already in the queue, and the fabric side drops the
            responses of writes accepted before the reset. An access in the first cycle after the three cycles is accepted.
-link       Trackers, credits, counters and the link side of the queue clear. D2H outputs go low. The fabric side stops
+link       Trackers, credits, counters and the link side of the queue clear. D2H outputs go low from the second clk_cxl
+           edge after the pin falls, so the host samples them low from the third edge on. A fall exactly on a clk_cxl
+           edge counts as after that edge, so that edge is not counted. The fabric side stops
            accepting, answers every write accepted since the last fabric reset and not yet answered with SLVERR
            in stream order, and empties its crossing state. It sees the link reset by the eighth rising clk_fab
            edge after the pin's fall. Until then it keeps accepting writes (which are then answered with SLVERR)
