@@ -1,7 +1,7 @@
 Reset falls on clock edges
 ==========================
 
-Run 10 made the testbench right for the 1.25 GHz grade. The patched copy with clk_cxl at 0.8 ns passed 17 of 18 bench
+Run 11 made the testbench right for the 1.25 GHz grade. The patched copy with clk_cxl at 0.8 ns passed 17 of 18 bench
 runs. The link reset run failed with "a D2H channel is valid during the link reset" at 8955.6 ns. Release 1.0's
 testbench fails the same way at 0.8 ns, and the patched copy's also fails at 0.7 ns with seeds 3, 4 and 6.
 
