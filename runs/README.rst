@@ -146,3 +146,12 @@ with ``--record``: dcoh's in run 07, against which every later whole run of rele
      - 1 track
      - 0
      - 21,499
+   * - 11 testbench at 800 ps
+     - 48
+     - bench, coverage and mutants of dcoh and dcoh_eco1, bench of dcoh_1250 and of the patched copy at 0.75 and 0.7 ns
+     -
+     -
+     -
+     -
+     -
+     -

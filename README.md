@@ -71,6 +71,16 @@ settings. The same flow, untuned, routed it, and the sign-off command's timing g
 (+20.9 ps setup, +11.7 ps hold). The plan, its budgets and the review rows G1 to G3 are in the specification (1.25 GHz
 grade) and the design review. The grade is not closed or signed off.
 
+## Changes since 1.1
+
+- The testbench counts a reset pin that falls exactly on a clock edge after that edge, whatever the simulator's order
+  of events, and a new directed case (test=reset_on_edge, in the link reset run) drops rst_cxl_n and rst_fab_n on
+  clk_cxl and clk_fab edges in mid-traffic. The interface's reset table now gives the edges: D2H outputs are sampled
+  low from the third clk_cxl edge after the fall (run 11). The RTL is unchanged, and ECO 1's patch was rebased with
+  its RTL sections byte for byte.
+- The ECO stage times on the router's own extraction, so no stage reads what sign-off writes.
+- The 1.25 GHz grade's sources, constraints, configuration, trial and plan (above).
+
 ## Status
 
 - `signoff/pending` is empty: nothing is open. Release 1.0 stays buildable from commit 7061167, and `make` still
@@ -79,6 +89,8 @@ grade) and the design review. The grade is not closed or signed off.
   - Survivor 6 of the mutant draw still lives. The Gray pointer assertion catches its mutation on the RTL, but the
     design that the draw simulates carries no assertion. Survivor 93 is equivalent at the ports as in 1.0, and 1.0's
     survivor 99 is caught in 1.1 only by a testbench self-check.
+  - The testbench avoids a reset rise exactly on a clock edge, which the interface does not define, and its edge
+    check of the D2H outputs is shown failing only for a model that expects them low one edge early.
   - The counters are not held through a link reset, and after a ring reset alone reads in the first eight clk_ring
     cycles can return the snapshot from the start of that reset.
   - The test-mode power is an estimate from simulation activity, not from a pattern set.
