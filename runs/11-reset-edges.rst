@@ -63,7 +63,9 @@ Results
      - 375 of 384 (1.1), 237 of 240 with seeds 1 to 5 (1.0)
      - 384 of 384 (1.1), 384 of 384 (1.0)
 
-The bench figures of dcoh and dcoh_eco1 equal their records in ``signoff.csv``.
+The bench figures of dcoh and dcoh_eco1 equal their records in ``signoff.csv``. The gate simulation of both, on the
+synthesised and the final netlists of the layouts rebuilt in run 10, passed 24 of 24 each with the new testbench
+(``--only gatesim``), so the master's finer time precision changes nothing there.
 
 Not covered
 -----------
