@@ -106,10 +106,11 @@ grade) and the design review. The grade is not closed or signed off.
 
 - `make ci` is the test command; `.ci/run` calls it. It runs the sign-off command's lock, design, bench, coverage and
   mutant checks of release 1.0, the lock, design and bench checks of ECO 1 on the patched copy and of the 1.25 GHz
-  grade on the same copy at 800 ps, the flow through
-  placement, the floorplan and scan checks, equivalence of the placed netlist with the RTL, and the early sign-off on
-  the placed DEF, and ends with a line of passed and failed steps. ECO 1's coverage and mutants are left to
-  `make signoff`, to keep CI near 20 minutes.
+  grade on the same copy at 800 ps, the flow through placement, the floorplan and scan checks, equivalence of the
+  placed netlist with the RTL, and the early sign-off on the placed DEF, and ends with a line of passed and failed
+  steps. ECO 1's coverage and mutants are left to
+  `make signoff`, to keep CI near 20 minutes. On a clean clone with no home folder, CI passed its 7 steps in 16 min
+  50 s at commit 957b46f, the grade's step in 107 s.
 - `make signoff` rebuilds release 1.0 from a clean checkout to GDS, applies ECO 1 to its routed database, runs the
   project's own checks on both layouts (floorplan, density, SLVT, grid drop, clock check, capture pulses, scan shift,
   four-state reset) and then the sign-off command on each: `signoff/dcoh.toml`, held to its 1.0 record, and
