@@ -213,7 +213,8 @@ GRADE_SRC     := $(GRADE)/src
 GRADE_RTL     := $(addprefix $(GRADE_SRC)/,$(RTL))
 GRADE_SDC_DIR := constraints/grade_1250
 GRADE_SDC     := $(sort $(SDC) $(wildcard $(GRADE_SDC_DIR)/*.sdc))
-GRADE_MAKE     = $(MAKE) BUILD=$(GRADE) RTL="$(GRADE_RTL)" SDC="$(GRADE_SDC)" FLOW_CONSTRAINTS=$(GRADE_SDC_DIR)
+GRADE_MAKE     = $(MAKE) BUILD=$(GRADE) RTL="$(GRADE_RTL)" SDC="$(GRADE_SDC)" FLOW_CONSTRAINTS=$(GRADE_SDC_DIR) \
+  CAPTURE_DESIGN=$(GRADE_SRC)/design.json
 
 .PHONY: grade-source grade-trial
 
@@ -467,6 +468,7 @@ clean:
 # line from the tools' include, and the scripts fail without it.
 NETLIST      ?= $(BUILD)/place/placed.v
 CHAIN_RECORD ?= $(BUILD)/place/chains.txt
+CAPTURE_DESIGN ?= design.json
 DFT_SIM_DIR   = $(BUILD)/dftsim/$(basename $(notdir $(NETLIST)))
 
 .PHONY: dft-sims capture-pulses scan-shift
@@ -474,7 +476,8 @@ DFT_SIM_DIR   = $(BUILD)/dftsim/$(basename $(notdir $(NETLIST)))
 dft-sims: capture-pulses scan-shift
 
 capture-pulses: $(NETLIST)
-	NETLIST_SIM="$(NETLIST_SIM)" tclsh scripts/capture_pulses.tcl $(NETLIST) $(DFT_SIM_DIR)/capture
+	NETLIST_SIM="$(NETLIST_SIM)" CAPTURE_DESIGN=$(CAPTURE_DESIGN) tclsh scripts/capture_pulses.tcl $(NETLIST) \
+	  $(DFT_SIM_DIR)/capture
 
 scan-shift: $(NETLIST)
 	NETLIST_SIM="$(NETLIST_SIM)" tclsh scripts/scan_shift.tcl $(NETLIST) $(CHAIN_RECORD) $(DFT_SIM_DIR)/shift

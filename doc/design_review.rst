@@ -34,7 +34,7 @@ The 1.25 GHz grade was read by one reader with the requirements, the grade's lim
 the specification, hunting failing cases in the budgets at 800 ps across boundaries, corners and modes, scan shift and
 capture at the grade's PLL rate included. It worked the cases with the plan's and the trial's figures and ran no tool,
 and gave G1 and G2 and one weakness, G3. No budget fails on the plan's own figures. Both faults are in how the plan
-argues or checks, and the plan's text was corrected. The cases that did not fail are listed after the table.
+argues or checks. The plan's text was corrected, and the check of G2 was fixed. The cases that did not fail are listed after the table.
 
 The last column names what covers each row: a testbench run (``+test=NAME``), a protocol model with its fault run, a
 script of the flow or a sign-off check. Results are in the run records, not here. Where no test covers a case, the row
@@ -391,9 +391,13 @@ says so.
      - The acceptance check of the capture pulses has 1.1's link period built in. On the grade's routed netlist it
        would drive and expect pulses 888.9 ps apart and pass without showing two pulses at the grade's 800 ps.
      - serious
-     - The capture-pulse simulation is to take the link period of the configuration it checks, expect both link
-       pulses 800 ps apart and the fabric pulses 1.0 ns apart, and be seen to fail with 1.1's period on the grade.
-     - the capture-pulse simulation of the grade's routed netlist at 800 ps
+     - The simulation takes clk_cxl's period from the design description of the configuration it checks. At 800 ps
+       its scan clock then met link edges in the functional window, and a rise meeting both sources was taken as a
+       scan pulse, so a rule now takes it as the source that the mode selects. On the trial's routed netlist it
+       passes 86 of 86 windows at 800 ps, and it fails both bad netlists of tests/cases derived from that layout;
+       1.0's results are unchanged.
+     - ``make grade-capture-pulses`` on the grade's routed netlist; tests/cases/capture_*.sh with the grade's design
+       description
    * - G3
      - A synchroniser on clk_cxl has 645 ps to settle in place of 734 ps, so its mean time between failures falls by
        about e^(88.9/tau) x 1.11, 95 times at tau = 20 ps. The kit gives no settling constant, so neither 1.1 nor the

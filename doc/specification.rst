@@ -1171,9 +1171,11 @@ Test modes
 
 Shift runs on clk_scan at 100 MHz as before. In capture, controller A passes its launch and capture pulses at the PLL's
 800 ps, so capture paths have the functional budgets above, and both modes take the same clock cells. The
-capture-pulse simulation of the routed netlist has 1.1's link period built in, so it would pass pulses 888.9 ps apart.
-It must take the grade's period and be seen to fail with 1.1's. The capture power of the worst pulse pair is expected
-to rise by about 11% over 1.1's 86.4 mW, to about 96 mW, which moves the drop from 0.87% to about 1%.
+capture-pulse simulation takes the link period from the design description of the configuration it checks
+(``make grade-capture-pulses``). At 800 ps the free-running scan clock of its functional window meets link edges in the
+same time step, so a rise that meets both sources counts as the one the mode selects. The capture power of the worst
+pulse pair is expected to rise by about 11% over 1.1's 86.4 mW, to about 96 mW, which moves the drop from 0.87% to
+about 1%.
 
 Trial and levers
 ~~~~~~~~~~~~~~~~

@@ -104,6 +104,19 @@ What was not run
 ----------------
 
 The sign-off command was not run on the grade's layout beyond its timing groups. Nothing of the grade was
-tuned: every setting is 1.1's. The capture-pulse simulation, scan shift, the four-state check, equivalence and the
-hand-off views were not run on the grade, and the capture-pulse simulation still has 1.1's link period built in. The
-bench at 800 ps is the testbench's own work, recorded with it.
+tuned: every setting is 1.1's. Scan shift, the four-state check, equivalence and the hand-off views were not run on
+the grade. The bench at 800 ps is the testbench's own work, recorded in run 11.
+
+Capture pulses
+--------------
+
+After the review (row G2) the capture-pulse simulation takes clk_cxl's period from the design description. On the
+trial's routed netlist at 800 ps it first failed one window::
+
+  FAIL functional, clk_cxl: 3 pulses cut short, 82 PLL pulses where 85 were due, 3 scan pulses where 0 were due
+
+At 800 ps the scan clock, which runs through the functional window to show that it does not pass, rose in the same
+time step as three link edges, and the check took each such rise as a scan pulse. It now takes a rise that meets
+both sources as the one the mode selects. The grade then passed 86 of 86 windows, release 1.0's final netlist gave
+the same 86 lines as in its release run, and both bad netlists of tests/cases, derived from the grade's layout, failed
+as they should.

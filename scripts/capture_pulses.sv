@@ -2,9 +2,10 @@
 
 module capture_pulses;
 
-  // The link period is 0.8889 ns, split into phases that the time precision can hold.
-  localparam realtime CXL_LOW     = 0.4445;
-  localparam realtime CXL_HIGH    = 0.4444;
+  // The link period comes from the design description, split into phases that the time precision can hold.
+  localparam realtime CXL_PERIOD  = `LINK_PERIOD_NS;
+  localparam realtime CXL_HIGH    = $floor(CXL_PERIOD * 5000.0) / 10000.0;
+  localparam realtime CXL_LOW     = CXL_PERIOD - CXL_HIGH;
   localparam realtime FAB_HALF    = 0.5;
   localparam realtime RING_HALF   = 2.5;
   localparam realtime SCAN_PERIOD = 10.0;
@@ -160,12 +161,23 @@ module capture_pulses;
     return int'(($realtime - next_edge[domain]) / period[domain]) + 1;
   endfunction
 
+  // A rise in the same time step as both a scan rise and a PLL rise is taken as the source that the mode selects,
+  // scan in shift and the PLL otherwise. At 800 ps the free-running scan clock of the functional window meets link
+  // edges exactly, which the output alone cannot tell apart.
   task automatic rise(input int domain);
+    bit at_scan;
+    bit at_pll;
     if (!armed) return;
-    if (same_time($realtime, scan_rise)) begin
+    at_scan = same_time($realtime, scan_rise);
+    at_pll = same_time($realtime, pll_rise[domain]);
+    if (at_scan && at_pll) begin
+      at_scan = kind == SHIFT;
+      at_pll = kind != SHIFT;
+    end
+    if (at_scan) begin
       from_scan[domain]++;
       source[domain] = FROM_SCAN;
-    end else if (same_time($realtime, pll_rise[domain])) begin
+    end else if (at_pll) begin
       from_pll[domain]++;
       source[domain] = FROM_PLL;
       if (first_edge[domain] < 0) begin
@@ -284,7 +296,7 @@ module capture_pulses;
   endtask
 
   // SEQUENCE
-  realtime cxl_offsets [6] = '{0.0, 0.1, 0.3, 0.4445, 0.6, 0.85};
+  realtime cxl_offsets [6] = '{0.0, 0.1, 0.3, CXL_LOW, 0.6, CXL_PERIOD - 0.0389};
   realtime fab_offsets [4] = '{0.0, 0.25, 0.5, 0.75};
 
   initial begin
