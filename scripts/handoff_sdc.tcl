@@ -325,7 +325,7 @@ namespace eval recorder {
 
 # CONSTRAINTS OF THE MODE
 recorder::start
-source constraints/$mode.sdc
+source $constraint_dir/$mode.sdc
 recorder::stop
 
 # A constraint command that the recorder does not know would be applied and not written, so none may stand in the
@@ -341,7 +341,7 @@ dict for {file lines} $recorder::lines {
 # FILES
 # The hand-off file stands alone. The timing model's copy has no drivers or loads, which it would count into every
 # arc.
-set title "# Constraints of dcoh in $mode mode, written by scripts/handoff_sdc.tcl from constraints/$mode.sdc."
+set title "# Constraints of dcoh in $mode mode, written by scripts/handoff_sdc.tcl from $constraint_dir/$mode.sdc."
 set units "set_units -time ps -capacitance fF"
 set channel [open $handoff_dir/work/model_$mode.sdc w]
 puts $channel "$title\n$units\n\n$recorder::model"

@@ -18,11 +18,11 @@ require_files [list $drop_activity $drop_spef]
 # drop of the release layout.
 rename read_sdc read_sdc_file
 proc read_sdc {args} {
-  global drop_mode
+  global drop_mode constraint_dir
   set ::clock_tree_built 1
-  read_sdc_file constraints/$drop_mode.sdc
+  read_sdc_file $constraint_dir/$drop_mode.sdc
   set ::mode_sdc_read 1
-  puts "drop: constraints/$drop_mode.sdc read in place of $args"
+  puts "drop: $constraint_dir/$drop_mode.sdc read in place of $args"
 }
 
 rename set_power_activity {}

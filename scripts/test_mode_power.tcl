@@ -28,7 +28,8 @@ read_liberty $macro_lib
 read_verilog $netlist
 link_design dcoh
 set clock_tree_built 1
-read_sdc constraints/$mode.sdc
+set constraint_dir [expr {[info exists ::env(FLOW_CONSTRAINTS)] ? $::env(FLOW_CONSTRAINTS) : "constraints"}]
+read_sdc $constraint_dir/$mode.sdc
 read_spef $spef
 set scene [sta::cmd_scene]
 
