@@ -104,8 +104,13 @@ What was not run
 ----------------
 
 The sign-off command was not run on the grade's layout beyond its timing groups. Nothing of the grade was
-tuned: every setting is 1.1's. Scan shift, the four-state check, equivalence and the hand-off views were not run on
+tuned: every setting is 1.1's. Scan shift, the four-state check, equivalence and the test-mode power were not run on
 the grade. The bench at 800 ps is the testbench's own work, recorded in run 11.
+
+Once the hand-off constraints read the flow's constraint folder, ``make grade-handoff`` (12 minutes) wrote the grade's
+views from the trial's layout and read them back: the constraints carry clk_cxl at 800 ps, and every mode and corner
+passed (worst setup +17.8 ps at SS in func and capture, worst hold +10.8 ps at FF in shift, on the hand-off
+parasitics). The timing models were not compared with flat timing.
 
 Capture pulses
 --------------
