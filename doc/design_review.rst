@@ -383,8 +383,8 @@ says so.
      - serious
      - The plan's claim is corrected (1.25 GHz grade, Budgets at 800 ps). The grade's constraints are to bound the
        link-side Gray pointer bits to 600 ps, below the derived 630 ps, before closure. On the trial's routed layout
-       these bits arrive within 415 ps of their launch clock, and within 418 ps on 1.0's, so neither layout meets the
-       case.
+       the timer gives these bits' paths an arrival of at most 415 ps at the slow corner, and 418 ps on 1.0's, so
+       neither layout meets the case.
      - the grade's timing with the 600 ps bound, then sign-off timing at the grade; for 1.0 and 1.1 the measured
        arrivals in the specification
    * - G2

@@ -1127,10 +1127,10 @@ short one (hold is not checked), reach the reading synchronisers only about the 
 launch and capture skew can close that gap, so one sample could read both changes at once. The changes stay apart when
 the bound is below 800 + 40 (fastest clock to output) - 80 - 80 (skew in each domain) - 50 (sampling window), about
 630 ps. The grade's constraints are therefore to bound the bits of ``cpl_wr_ptr_gray`` and ``q_free_ptr_gray`` to
-600 ps, inside the specification's 800 ps, before its closure (review row G1). On the trial's routed layout those bits arrive within 415 ps of their launch clock at the
-slow corner, and on release 1.0's, which ECO 1 leaves as they were, within 418 ps, so neither layout comes near the
-case. The fabric's ``q_wr_ptr_gray``
-changes at most once per 1,000 ps, and its bound of 800 ps leaves the gap wide enough.
+600 ps, inside the specification's 800 ps, before its closure (review row G1). On the trial's routed layout the timer
+gives those bits' paths an arrival of at most 415 ps at the slow corner, and 418 ps on release 1.0's layout, which ECO
+1 leaves as it was there, so neither layout comes near the case. The fabric's ``q_wr_ptr_gray`` changes at most once
+per 1,000 ps, and its bound of 800 ps leaves the gap wide enough.
 
 A synchroniser on clk_cxl has 645 ps to settle in place of 734 ps, so its mean time between failures falls by a
 factor of about e^(88.9/tau) x 1.11 for a settling constant tau. The kit gives no tau for its flops, so no figure is
