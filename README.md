@@ -125,8 +125,9 @@ grade) and the design review. The grade is not closed or signed off.
   synthesis as the equivalence reference, the ECO stage, GDS and bumps). Each saves a database under `build/` and runs
   again only when the content of its inputs changes, and no stage reads what sign-off writes, so `make signoff` can be
   called again in the same folder. Pictures: `layout-picture`, `eco1-picture`, `ir-maps`.
-- The grade: `grade-source` (the patched copy with clk_cxl at 0.8 ns), then any stage as `grade-STAGE` (`grade-synth`,
-  `grade-place`, `grade-cts`, ...), and `grade-trial` for the slack by path class.
+- The grade: `grade-source` (the patched copy with clk_cxl at 0.8 ns), then any target as `grade-TARGET`
+  (`grade-synth`, `grade-place`, `grade-cts`, `grade-handoff`, `grade-capture-pulses NETLIST=build/g1250/eco/final.v`,
+  ...), and `grade-trial` for the slack by path class.
 
 The project needs the sign-off command `signoff` (configurations `signoff/dcoh.toml`, `signoff/dcoh_eco1.toml` and
 `signoff/dcoh_1250.toml`, each with the specification's limits in the `.limits.toml` of its name), the ASAP7 platform of
