@@ -35,7 +35,10 @@ Fix
 In every reset_on_edge run, at each of the four periods, a D2H output was sampled valid at the second clk_cxl edge after
 a fall on an edge and low from the third. AWREADY, WREADY or BVALID were seen high at the second clk_fab edge after a
 fabric reset fall on an edge. The interface's reset table states both counts. ``tests/cases/reset_edge_count_moved.sh``
-shows the D2H check failing when the model expects the outputs low one edge early.
+shows the D2H check failing when the model expects the outputs low one edge early, and
+``tests/cases/reset_edge_block_late.sh`` (added after this run) when the block clears them one edge late: with the
+bench unchanged and one more register on the link-side reset of a copy of the RTL, test=reset_on_edge failed at the
+third clk_cxl edge after each of its four link reset falls (BENCH FAIL, 4 errors, at 0.8889 ns).
 
 Results
 -------

@@ -89,8 +89,9 @@ grade) and the design review. The grade is not closed or signed off.
   - Survivor 6 of the mutant draw still lives. The Gray pointer assertion catches its mutation on the RTL, but the
     design that the draw simulates carries no assertion. Survivor 93 is equivalent at the ports as in 1.0, and 1.0's
     survivor 99 is caught in 1.1 only by a testbench self-check.
-  - The testbench avoids a reset rise exactly on a clock edge, which the interface does not define, and its edge
-    check of the D2H outputs is shown failing only for a model that expects them low one edge early.
+  - The testbench avoids a reset rise exactly on a clock edge, which the interface does not define. Its edge check
+    of the D2H outputs is shown failing for a model that expects them low one edge early and for a block that clears
+    them one edge late (`tests/cases/`). A block that clears them earlier is not looked for.
   - The counters are not held through a link reset, and after a ring reset alone reads in the first eight clk_ring
     cycles can return the snapshot from the start of that reset.
   - The test-mode power is an estimate from simulation activity, not from a pattern set.
