@@ -53,5 +53,8 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-layout.write(gds_file)
+# The library and cell records carry no date, so the same layout always gives the same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print(f"wrote {gds_file}: {len(used)} cells under {top.name}")
