@@ -78,13 +78,17 @@ grade) and the design review. The grade is not closed or signed off.
   clk_cxl and clk_fab edges in mid-traffic. The interface's reset table now gives the edges: D2H outputs are sampled
   low from the third clk_cxl edge after the fall (run 11). The RTL is unchanged, and ECO 1's patch was rebased with
   its RTL sections byte for byte.
-- The ECO stage times on the router's own extraction, so no stage reads what sign-off writes.
+- The ECO stage times on the router's own extraction, so no stage reads what sign-off writes, and the GDS merge
+  writes no dates, so the same layout gives the same file (run 12).
 - The 1.25 GHz grade's sources, constraints, configuration, trial and plan (above).
 
 ## Status
 
 - `signoff/pending` is empty: nothing is open. Release 1.0 stays buildable from commit 7061167, and `make` still
-  rebuilds its database exactly (the 1.0 final DEF of run 09 equals run 08's).
+  rebuilds its database exactly (the 1.0 final DEF of run 09 equals run 08's; run 12 gives the SHA-256 of 1.0's and
+  1.1's final DEFs for later rebuilds to compare with).
+- `make signoff` repeats in one build folder (run 12): called a second time it ran no stage, and both configurations
+  passed again.
 - Open weaknesses, each listed in the run records or the review table:
   - Survivor 6 of the mutant draw still lives. The Gray pointer assertion catches its mutation on the RTL, but the
     design that the draw simulates carries no assertion. Survivor 93 is equivalent at the ports as in 1.0, and 1.0's
