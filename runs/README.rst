@@ -157,7 +157,7 @@ with ``--record``: dcoh's in run 07, against which every later whole run of rele
      -
    * - 12 repeated sign-off
      - 48
-     - whole sign-off of 1.0 and 1.1 twice in one folder; a second clean rebuild to the final DEFs
+     - whole sign-off of 1.0 and 1.1 three times in one folder, the third with the release bars; a second clean rebuild to the final DEFs
      - +38.6 (sign-off, all clocks)
      - 0
      - +16.3 (1.0), +16.0 (1.1)

@@ -86,9 +86,10 @@ grade) and the design review. The grade is not closed or signed off.
 
 - `signoff/pending` is empty: nothing is open. Release 1.0 stays buildable from commit 7061167, and `make` still
   rebuilds its database exactly (the 1.0 final DEF of run 09 equals run 08's; run 12 gives the SHA-256 of 1.0's and
-  1.1's final DEFs for later rebuilds to compare with).
+  1.1's final DEFs and GDS for later rebuilds to compare with).
 - `make signoff` repeats in one build folder (run 12): called a second time it ran no stage, and both configurations
-  passed again.
+  passed again; a third call, after the GDS merge changed, remade only the two GDS files and passed both with the
+  release bars.
 - Open weaknesses, each listed in the run records or the review table:
   - Survivor 6 of the mutant draw still lives. The Gray pointer assertion catches its mutation on the RTL, but the
     design that the draw simulates carries no assertion. Survivor 93 is equivalent at the ports as in 1.0, and 1.0's
@@ -115,7 +116,7 @@ grade) and the design review. The grade is not closed or signed off.
   placed netlist with the RTL, and the early sign-off on the placed DEF, and ends with a line of passed and failed
   steps. ECO 1's coverage and mutants are left to
   `make signoff`, to keep CI near 20 minutes. On a clean clone with no home folder, CI passed its 7 steps in 16 min
-  50 s at commit 957b46f, the grade's step in 107 s.
+  50 s at commit 957b46f, the grade's step in 107 s, and in 17 min 50 s at commit 9a9a9a7 beside a sign-off run.
 - `make signoff` rebuilds release 1.0 from a clean checkout to GDS, applies ECO 1 to its routed database, runs the
   project's own checks on both layouts (floorplan, density, SLVT, grid drop, clock check, capture pulses, scan shift,
   four-state reset) and then the sign-off command on each: `signoff/dcoh.toml`, held to its 1.0 record, and
