@@ -47,7 +47,7 @@ Calls
 Files
 -----
 
-SHA-256 of the final layouts, from sign-off's report of call 1, for later rebuilds to compare with:
+SHA-256 of the final layouts, from sign-off's reports (the DEFs equal in calls 1 to 3), for later rebuilds to compare with:
 
 =========================  ================================================================
 file                       SHA-256
