@@ -32,7 +32,10 @@ if {$input_db eq ""} {
 }
 
 # CONSTRAINTS AND WIRES
-read_sdc $flow_sdc
+# A stage that times nothing may set flow_sdc empty and read no constraints.
+if {$flow_sdc ne ""} {
+  read_sdc $flow_sdc
+}
 source $platform_dir/setRC.tcl
 # The kit gives M8 and M9 no resistance, which stops any drop analysis of the grid.
 set_layer_rc -layer M8 {*}$layer_rc_m8

@@ -1,6 +1,9 @@
 source flow/settings.tcl
 source flow/procs.tcl
 set input_db $build_dir/floorplan/floorplan.odb
+# The swap makes each register anew, which would drop every constraint that names a register, such as the grade's
+# bounds on its Gray pointers. The stage times nothing, so it reads no constraints; the next stage reads them all.
+set flow_sdc ""
 source flow/load.tcl
 stage_hook scan_swap
 
