@@ -20,7 +20,12 @@ ifeq ($(strip $(RTL)),)
 RTL := $(sort $(wildcard rtl/*.sv))
 endif
 SDC    := $(sort $(wildcard constraints/*.sdc))
-COMMON := flow/settings.tcl flow/load.tcl flow/procs.tcl $(SDC) tools/tools.mk $(wildcard $(PNR_HOOKS)/*.tcl)
+# A speed grade's own settings, which flow/settings.tcl reads after its own; make names the file only for the grade.
+FLOW_GRADE_SETTINGS ?=
+export FLOW_GRADE_SETTINGS
+
+COMMON := flow/settings.tcl flow/load.tcl flow/procs.tcl $(SDC) tools/tools.mk $(wildcard $(PNR_HOOKS)/*.tcl) \
+  $(FLOW_GRADE_SETTINGS)
 
 .PHONY: all ci xcheck layout-picture synth floorplan place cts route eco gds bumps grid-drop clock-check checks handoff picture early equivalence model bench signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -213,8 +218,9 @@ GRADE_SRC     := $(GRADE)/src
 GRADE_RTL     := $(addprefix $(GRADE_SRC)/,$(RTL))
 GRADE_SDC_DIR := constraints/grade_1250
 GRADE_SDC     := $(sort $(SDC) $(wildcard $(GRADE_SDC_DIR)/*.sdc))
+GRADE_SETTINGS := flow/grade_1250.tcl
 GRADE_MAKE     = $(MAKE) BUILD=$(GRADE) RTL="$(GRADE_RTL)" SDC="$(GRADE_SDC)" FLOW_CONSTRAINTS=$(GRADE_SDC_DIR) \
-  CAPTURE_DESIGN=$(GRADE_SRC)/design.json
+  FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) CAPTURE_DESIGN=$(GRADE_SRC)/design.json
 
 .PHONY: grade-source grade-trial
 
@@ -250,6 +256,55 @@ grade-trial: grade-place grade-cts scripts/path_classes.tcl
 	  done; \
 	done
 
+# The project's own checks on the grade's routed layout, each at 800 ps where the period enters: floorplan and pin
+# sides, density and SLVT share, skew and insertion in every domain in both modes and corners, the bound of the
+# link-side Gray pointers, the grid-drop estimate, scan shift through every chain and capture pulses on the routed
+# netlist, the four-state reset check on the grade's sources, and power and drop in shift and capture. The hand-off
+# views come first, since the test-mode power reads their parasitics.
+.PHONY: grade-checks grade-views grade-gray-bound grade-bumps
+
+# The grade's feed points, found on its final layout; sign-off holds them equal to the committed ones.
+grade-bumps: grade-gds
+	$(GRADE_MAKE) $(GRADE)/signoff/bumps.toml
+
+grade-gray-bound: grade-gds
+	@echo "check: gray pointer bound, grade"
+	@CLOCK_MODE=func BOUND_DB=$(GRADE)/eco/final.odb BOUND_OUT=$(GRADE)/eco/gray_bound.rpt FLOW_BUILD=$(GRADE) \
+	  FLOW_CONSTRAINTS=$(GRADE_SDC_DIR) $(PNR_RUN) scripts/gray_bound.tcl > $(GRADE)/eco/gray_bound.log 2>&1 || \
+	  { tail -n 20 $(GRADE)/eco/gray_bound.log; cat $(GRADE)/eco/gray_bound.rpt; exit 1; }
+	@tail -n 4 $(GRADE)/eco/gray_bound.rpt
+
+grade-checks: grade-gds grade-bumps grade-views grade-gray-bound
+	@mkdir -p $(GRADE)/checks
+	@for check in check_floorplan report_density check_slvt; do \
+	  echo "check: $$check, grade"; \
+	  CHECK_DEF=$(GRADE)/eco/final.def FLOW_BUILD=$(GRADE) $(OPENROAD) -no_splash -exit scripts/$$check.tcl \
+	    > $(GRADE)/checks/$$check.log 2>&1 || { tail -n 40 $(GRADE)/checks/$$check.log; exit 1; }; \
+	  tail -n 1 $(GRADE)/checks/$$check.log; \
+	done
+	$(GRADE_MAKE) clock-check grid-drop
+	@for mode in func shift capture; do \
+	  echo "check: memory input hold, grade, $$mode, at least 10 ps at the fast corner"; \
+	  CLOCK_MODE=$$mode MACRO_HOLD_DB=$(GRADE)/eco/final.odb MACRO_HOLD_MIN=10 FLOW_BUILD=$(GRADE) \
+	    FLOW_CONSTRAINTS=$(GRADE_SDC_DIR) $(PNR_RUN) flow/macro_hold.tcl > $(GRADE)/eco/macro_hold_$$mode.log 2>&1 || \
+	    { tail -n 20 $(GRADE)/eco/macro_hold_$$mode.log; exit 1; }; \
+	  head -n 1 $(GRADE)/eco/macro_hold_$$mode.rpt; \
+	done
+	$(GRADE_MAKE) NETLIST=$(GRADE)/eco/final.v CHAIN_RECORD=$(GRADE)/place/chains.txt dft-sims
+	XCHECK_SIM="$(XCHECK_SIM)" XCHECK_DIR=$(realpath $(BUILD))/g1250/xcheck sh $(GRADE_SRC)/scripts/xcheck.sh
+	$(GRADE_MAKE) CHAIN_RECORD=$(GRADE)/place/chains.txt test-mode-power
+	@cat $(GRADE)/test_power/test_mode_power.rpt
+
+# The grade's hand-off views, written and read back as release 1.0's are, its timing models compared with flat
+# timing, and its LEF's outline, pins and obstructions held to release 1.0's, so that the grade drops into the
+# same slot.
+grade-views: grade-gds $(BUILD)/handoff/readback.rpt scripts/compare_lef.py
+	$(GRADE_MAKE) handoff
+	$(GRADE_MAKE) handoff-compare
+	@python3 scripts/compare_lef.py $(HANDOFF)/dcoh.lef $(GRADE)/handoff/dcoh.lef > $(GRADE)/handoff/lef_compare.rpt || \
+	  { cat $(GRADE)/handoff/lef_compare.rpt; exit 1; }
+	@cat $(GRADE)/handoff/lef_compare.rpt
+
 # PROJECT CHECKS
 checks: $(BUILD)/place/placed.def $(BUILD)/floorplan/floorplan.def
 	@mkdir -p $(BUILD)/checks
@@ -274,6 +329,20 @@ layout-picture: $(BUILD)/eco/final.def
 	  { tail -n 40 $(BUILD)/eco/picture.log; exit 1; }
 	convert $(BUILD)/eco/final.png -resize 300x600 -colors 64 doc/layout.png
 	convert $(BUILD)/eco/grid.png -resize 300x600 -colors 64 doc/grid.png
+
+# GRADE PICTURE
+# doc/layout_1250.png shows the 1.25 GHz grade's final layout as doc/layout.png shows release 1.0's, with the four
+# copies of the snoop address register in the link region and the memory clock trim buffers highlighted.
+.PHONY: grade-layout-picture
+
+grade-layout-picture: grade-gds scripts/picture.tcl
+	@echo "picture: grade layout"
+	@PICTURE_DEF=$(GRADE)/eco/final.def PICTURE_PNG=$(GRADE)/eco/final.png PICTURE_GRID_PNG=$(GRADE)/eco/grid.png \
+	  PICTURE_HIGHLIGHT="u_snoop.snoop_address* 2 *clk_trim* 3" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit scripts/picture.tcl > $(GRADE)/eco/picture.log 2>&1 || \
+	  { tail -n 40 $(GRADE)/eco/picture.log; exit 1; }
+	@grep "^picture:" $(GRADE)/eco/picture.log
+	convert $(GRADE)/eco/final.png -resize 300x600 -colors 64 doc/layout_1250.png
 
 # ECO PICTURE
 # doc/eco1.png shows ECO 1's cells on its final layout, highlighted with the signal nets that they touch, among the
@@ -423,19 +492,40 @@ early: $(BUILD)/place/placed.def
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
-# The whole run of each configuration, and the project's own checks on both final layouts. SIGNOFF_FLAGS can add
-# --record or --release to ECO 1's run, and SIGNOFF_FLAGS_DCOH to release 1.0's, which is held to its record. The
-# command takes one of the two at a time, so a first record and the release bars are two runs. A second call in the
-# same build folder rebuilds no stage, since no stage reads what sign-off writes.
-signoff: gds cts checks grid-drop clock-check $(BUILD)/signoff/bumps.toml eco1
+# The whole run of each configuration, and the project's own checks on each final layout: release 1.0, ECO 1 on
+# its routed database, and the 1.25 GHz grade. The flows run first, one stage at a time. Then the own checks run one
+# after another, beside the three sign-off runs, which read only the flows' files; SIGNOFF_PARALLEL of these four
+# lines run at once, each sign-off run with SIGNOFF_JOBS jobs. SIGNOFF_FLAGS can add --record or --release to the
+# runs of ECO 1 and the grade, and SIGNOFF_FLAGS_DCOH to release 1.0's, which is held to its record. The command
+# takes one of the two at a time, so a first record and the release bars are two runs. A second call in the same
+# build folder rebuilds no stage, since no stage reads what sign-off writes.
+GRADE_CONFIG     := signoff/dcoh_1250.toml
+SIGNOFF_PARALLEL ?= 4
+
+.PHONY: signoff-flows signoff-checks signoff-dcoh signoff-eco1 signoff-grade
+
+signoff: signoff-flows
+	$(MAKE) --output-sync=target -j $(SIGNOFF_PARALLEL) signoff-checks signoff-dcoh signoff-eco1 signoff-grade
+
+signoff-flows: gds cts checks grid-drop clock-check $(BUILD)/signoff/bumps.toml eco1 grade-bumps
+
+signoff-checks:
 	@CHECK_DEF=$(BUILD)/eco/final.def $(OPENROAD) -no_splash -exit scripts/check_slvt.tcl > $(BUILD)/checks/check_slvt_final.log 2>&1 || \
 	  { tail -n 40 $(BUILD)/checks/check_slvt_final.log; exit 1; }
 	@tail -n 1 $(BUILD)/checks/check_slvt_final.log
 	$(MAKE) NETLIST=$(BUILD)/eco/final.v CHAIN_RECORD=$(BUILD)/place/chains.txt dft-sims
 	$(MAKE) xcheck
 	$(MAKE) eco1-checks
+	$(MAKE) grade-checks
+
+signoff-dcoh:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS_DCOH)
+
+signoff-eco1:
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/eco1 $(SIGNOFF_FLAGS)
+
+signoff-grade:
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/g1250 $(SIGNOFF_FLAGS)
 
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the real build folder. EQUIV_NETLIST selects the netlist,

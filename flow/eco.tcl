@@ -29,6 +29,83 @@ proc cell_places {} {
 set before [cell_places]
 remove_fillers
 global_route -start_incremental
+
+# MEMORY CLOCK TRIM
+# Where memory_clock_trim is set, each memory clock pin that the routed layout clocks before every register of its
+# domain gets a buffer beside it, sized from memory_trim_cells so that its late arrival at the slow corner comes
+# nearest the registers' mean, where that is nearer than without it and no later than the latest register. The
+# clock-tree stage places each memory's repeater on the placement estimate, which prices a long repeater wire above
+# what the routed wire gives; this trims on the extracted layout. Arrivals are read in functional mode, as the
+# clock-tree stage reads them; clk_scan reaches the same pins through the muxes.
+if {$memory_clock_trim} {
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  foreach {clock root} $domain_roots {
+    set late {}
+    foreach pin [all_registers -rise_clock $clock -clock_pins] {
+      if {[string match */CLK [get_full_name $pin]]} {
+        lappend late [get_property $pin arrival_max_rise]
+      }
+    }
+    set window($clock) [list [tcl::mathfunc::min {*}$late] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] \
+      [tcl::mathfunc::max {*}$late]]
+  }
+  set trim_report [open $build_dir/eco/memory_trim.rpt w]
+  puts $trim_report [format "%-26s %-8s %9s %9s %9s %9s %9s  %s" pin clock first_ps mean_ps last_ps before_ps after_ps cell]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    foreach pin {rclk wclk} {
+      set iterm [$inst findITerm $pin]
+      set source [source_of [$iterm getNet]]
+      set clock ""
+      foreach {name root} $domain_roots {
+        if {$source ne "" && [string first $root. [$source getName]] == 0} {
+          set clock $name
+        }
+      }
+      if {$clock eq ""} {
+        error "[$inst getName]/$pin is on no clock controller's tree"
+      }
+      set sta_pin [get_pins [$inst getName]/$pin]
+      set arrival [get_property $sta_pin arrival_max_rise]
+      lassign $window($clock) first mean last
+      if {$arrival >= $first} continue
+      set box [$iterm getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set stem [string map {. _ [ _ ] _ \\ {}} [$inst getName]]_$pin
+      insert_buffer -buffer_cell [lindex $memory_trim_cells 0] -load_pins $sta_pin \
+        -location [list [expr {double($pin_x) / $dbu - $memory_trim_offset}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name ${stem}_trim -net_name ${stem}_trimmed
+      set buffer [driver_of [$iterm getNet]]
+      set best ""
+      foreach cell $memory_trim_cells {
+        replace_cell [$buffer getName] $cell
+        set trimmed [get_property $sta_pin arrival_max_rise]
+        if {$best eq "" || abs($trimmed - $mean) < abs([lindex $best 1] - $mean)} {
+          set best [list $cell $trimmed]
+        }
+      }
+      # A buffer that takes the pin past the registers' latest, or no nearer their mean, goes again.
+      lassign $best cell trimmed
+      if {$trimmed > $last || abs($trimmed - $mean) >= abs($arrival - $mean)} {
+        set tree_net [[$buffer findITerm A] getNet]
+        set trimmed_net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $tree_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $trimmed_net
+        set cell "none, [format %.1f $trimmed] ps with $cell"
+        set trimmed [get_property $sta_pin arrival_max_rise]
+      } else {
+        replace_cell [$buffer getName] $cell
+      }
+      puts $trim_report [format "%-26s %-8s %9.1f %9.1f %9.1f %9.1f %9.1f  %s" [$inst getName]/$pin $clock $first \
+        $mean $last $arrival $trimmed $cell]
+    }
+  }
+  close $trim_report
+  unset_case_analysis [get_ports {test_mode scan_en}]
+}
 puts "buffered [buffer_ports_at_logic $port_buffer] ports that meet logic"
 repair_timing -setup -setup_margin 0
 unset_dont_use $hold_cells

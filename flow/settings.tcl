@@ -98,6 +98,9 @@ set memory_repeater_delay 30         ;# repeater at the tree net with the memory
 set memory_wire_ps_per_um 0.7        ;# its wire to the memory, against 0.9 in run 04 after a BUFx8
 set memory_clock_reach 120           ;# farthest tree pin from a memory's clock pin, um
 set memory_clock_tolerance 6         ;# ps from the aim that changes a repeater
+set memory_clock_trim 0              ;# 1: the ECO stage trims memory clock pins ahead of every register
+set memory_trim_cells {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}   ;# the first is tried first
+set memory_trim_offset 3.0           ;# um west of the memory's clock pin, outside its halo
 set hold_margin 15                   ;# ps at every corner
 # The kit's delay cells, barred with the other narrow cells everywhere but in hold repair.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
@@ -109,6 +112,12 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 
 # ECO
 set signoff_corners {slow {SS WC} fast {FF BC}}   ;# names of sign-off's parasitics files by corner
+
+# SPEED GRADE
+# A speed grade's own settings, read after the values above, which they override.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}
 
 # HOOKS
 # The tools' own settings and checks for a stage, from FLOW_HOOKS/STAGE.tcl where that file exists.

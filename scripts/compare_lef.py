@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the outline and pins of two abstract views of one block: the released one and a later one."""
+"""Compare the outline, pins and obstructions of two abstract views of one block: the released one and a later one."""
 import re
 import sys
 
@@ -38,11 +38,29 @@ def read_view(path):
         pins[name] = (direction.group(1) if direction else "", use.group(1) if use else "", tuple(shapes))
     if len(pins) != len(re.findall(r"^\s*PIN \S+$", text, re.M)):
         sys.exit(f"FAIL {path}: a PIN block could not be read")
-    return macros[0], outline, pins
+
+    # OBSTRUCTIONS
+    # Every shape of the OBS block by layer, in order.
+    blocks = re.findall(r"^\s*OBS\s*\n(.*?)^\s*END\s*$", text, re.M | re.S)
+    if len(blocks) != 1:
+        sys.exit(f"FAIL {path} holds {len(blocks)} obstruction blocks, not one")
+    obstructions = []
+    layer = None
+    for line in blocks[0].splitlines():
+        line = line.strip()
+        if line.startswith("LAYER "):
+            layer = line.split()[1]
+        elif line.startswith(("RECT", "POLYGON")):
+            obstructions.append((layer, " ".join(line.rstrip(" ;").split())))
+        elif line:
+            sys.exit(f"FAIL {path}: obstruction line '{line}' could not be read")
+    if not obstructions:
+        sys.exit(f"FAIL {path}: the obstruction block has no shape")
+    return macros[0], outline, pins, tuple(obstructions)
 
 
-released_name, released_outline, released_pins = read_view(sys.argv[1])
-new_name, new_outline, new_pins = read_view(sys.argv[2])
+released_name, released_outline, released_pins, released_obs = read_view(sys.argv[1])
+new_name, new_outline, new_pins, new_obs = read_view(sys.argv[2])
 
 # COMPARISON
 faults = []
@@ -58,6 +76,10 @@ for name in sorted(set(released_pins) & set(new_pins)):
     if new_pins[name] != released_pins[name]:
         faults.append(f"pin {name} differs: {new_pins[name]} against {released_pins[name]}")
 
+if new_obs != released_obs:
+    faults.append(f"obstructions differ: {len(new_obs)} shapes against {len(released_obs)} released, "
+                  f"first difference {next((n, r) for n, r in zip(new_obs + ((None, None),) * len(released_obs), released_obs + ((None, None),) * len(new_obs)) if n != r)}")
+
 shapes = sum(len(pin[2]) for pin in released_pins.values())
 print(f"released view: {sys.argv[1]}, {len(released_pins)} pins with {shapes} shapes, outline "
       f"{released_outline[0]} x {released_outline[1]} um")
@@ -65,6 +87,7 @@ print(f"new view: {sys.argv[2]}, {len(new_pins)} pins")
 for fault in faults:
     print(f"FAULT {fault}")
 if faults:
-    print(f"FAIL {len(faults)} differences in outline and pins")
+    print(f"FAIL {len(faults)} differences in outline, pins and obstructions")
     sys.exit(1)
-print(f"PASS outline and all {len(released_pins)} pins equal, shapes, layers, directions and uses included")
+print(f"PASS outline, all {len(released_pins)} pins and {len(released_obs)} obstruction shapes equal, shapes, layers, "
+      "directions and uses included")

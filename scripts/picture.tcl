@@ -45,6 +45,23 @@ gui::show {
       gui::highlight_inst [$inst getName] [expr {($column + $row) % 2}]
     }
   }
+  # PICTURE_HIGHLIGHT: pairs of an instance name pattern and a highlight group (2 to 7), such as the snoop address
+  # registers of the link region.
+  if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+    foreach {pattern group} $::env(PICTURE_HIGHLIGHT) {
+      set found 0
+      foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+          gui::highlight_inst [$inst getName] $group
+          incr found
+        }
+      }
+      if {!$found} {
+        error "no instance matches $pattern"
+      }
+      puts "picture: $found instances match $pattern, highlight group $group"
+    }
+  }
   gui::add_ruler $keepout_x1 $keepout_y2 $keepout_x2 $keepout_y2
   gui::add_ruler $keepout_x2 $keepout_y1 $keepout_x2 $keepout_y2
   add_label -position [list [expr {($keepout_x1 + $keepout_x2) / 2}] [expr {($keepout_y1 + $keepout_y2) / 2}]] \

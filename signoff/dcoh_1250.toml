@@ -2,8 +2,7 @@ include = ["signoff/dcoh_1250.limits.toml", "signoff/dcoh.bumps.toml"]
 # Release 1.1's patched sources with clk_cxl at 0.8 ns, which make grade-source prepares.
 design = "$build/g1250/src/design.json"
 
-# The build folder, which make passes as -D build=FOLDER. The grade's stages run through placement so far, and
-# [files] names what its later stages will write.
+# The build folder, which make passes as -D build=FOLDER. make grade-gds builds the grade in its folder g1250.
 [vars]
 build = "build"
 
@@ -140,3 +139,10 @@ reason = "the link reset pin into the ring node's own two-flop synchroniser on c
 scheme = "reset"
 from = ["rst_cxl_n", "rst_fab_n", "rst_ring_n"]
 reason = "asynchronous resets, asserted at once and released through two-flop synchronisers of each domain that watches them"
+
+# LAYOUT CHECKS
+# The grade keeps release 1.0's grid and bumps, so the committed feed points stand; they are found again on the
+# grade's final layout.
+[[rebuilt]]
+committed = "signoff/dcoh.bumps.toml"
+built = "$build/g1250/signoff/bumps.toml"
