@@ -408,12 +408,20 @@ quiet "linking the model" {
 }
 
 # The same constraints, with each delay that counts from a register's clock pin counted from the clock's source
-# plus that register's arrival in the netlist.
+# plus that register's arrival in the netlist. An exception that names the block's own cells bounds paths inside the
+# block, which the model has no arcs for, so it is left out and counted.
 set model_sdc {}
+set inner_exceptions 0
 set command ""
 foreach line [split $sdc_text \n] {
   append command $line \n
   if {![info complete $command]} {
+    continue
+  }
+  if {[regexp {^\s*set_(max_delay|min_delay|false_path|multicycle_path)\M} $command] &&
+      [string first {[get_cells } $command] >= 0} {
+    incr inner_exceptions
+    set command ""
     continue
   }
   foreach reference $references {
@@ -571,4 +579,7 @@ foreach {shown label} {{setup} "setup" {hold} "hold" {output_max output_min} "cl
 }
 set bounds [expr {[dict exists $compared bound] ? [dict get $compared bound] : 0}]
 set summary "largest differences: [join $parts {, }]; $bounds bounds from the pin not judged"
+if {$inner_exceptions} {
+  append summary "; $inner_exceptions exceptions on the block's own cells left out of the model's constraints"
+}
 finish
