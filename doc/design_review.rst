@@ -381,12 +381,15 @@ says so.
        the gap, so one sample could read 0 and the fabric side would count 255 entries. q_free_ptr_gray has the same
        case. The plan claimed the bound kept the bits' skew below the source period.
      - serious
-     - The plan's claim is corrected (1.25 GHz grade, Budgets at 800 ps). The grade's constraints are to bound the
-       link-side Gray pointer bits to 600 ps, below the derived 630 ps, before closure. On the trial's routed layout
-       the timer gives these bits' paths an arrival of at most 415 ps at the slow corner, and 418 ps on 1.0's, so
-       neither layout meets the case.
-     - the grade's timing with the 600 ps bound, then sign-off timing at the grade; for 1.0 and 1.1 the measured
-       arrivals in the specification
+     - The plan's claim is corrected (1.25 GHz grade, Budgets at 800 ps). The grade's constraints bound each
+       link-side Gray pointer bit to 600 ps into clk_fab, below the derived 630 ps. Each bound matches its pointer's
+       eight paths; their data arrives by 179.7 and 183.3 ps at the slow corner on the grade (176.7 and 177.8 ps
+       under the 800 ps bound alone) and by 173.2 and 158.0 ps on 1.0's layout, so no layout meets the case. The
+       plan's first figures, 415 and 418 ps, were the registers' slowest paths of any kind (scan links within
+       clk_cxl, with latency), not the crossing.
+     - ``make grade-gray-bound`` (fails unless eight paths of each pointer reach clk_fab within 600 ps;
+       tests/cases/grade_gray_bound_missing.sh); sign-off sdc and exceptions of dcoh_1250; for 1.0 and 1.1 the
+       measured arrivals in the specification
    * - G2
      - The acceptance check of the capture pulses has 1.1's link period built in. On the grade's routed netlist it
        would drive and expect pulses 888.9 ps apart and pass without showing two pulses at the grade's 800 ps.
@@ -405,6 +408,16 @@ says so.
      - weakness
      - None, since the figure needs a settling constant that the kit does not give. The specification lists it.
      - none
+   * - G4
+     - Found in the grade's closure (run 13), not by the review. The plan kept 1.1's memory clock repeaters, placed on
+       the clock-tree stage's placement estimate, which prices a long repeater wire about 0.4 ps per um above its
+       routed delay. Read clocks whose repeaters stand 44 to 69 um away came out up to 26 ps ahead of every register
+       once routed, and clk_cxl spread over 74.9 ps of the 80 ps limit.
+     - serious
+     - The grade's ECO stage buffers each memory clock pin that arrives before every register of its domain, sized
+       on the extracted layout towards the registers' mean: clk_cxl 56.6 ps, memory input hold 24.5 ps or more at
+       the fast corner. 1.0 and 1.1 keep their layouts (75.3 ps in 1.1).
+     - ``make grade-checks`` (clock check in both modes and corners, memory input hold of at least 10 ps)
 
 Cases of the 1.25 GHz grade that did not fail
 ---------------------------------------------

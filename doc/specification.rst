@@ -1126,11 +1126,15 @@ The bound of one link period does not by itself keep a Gray pointer that is writ
 short one (hold is not checked), reach the reading synchronisers only about the difference of the two paths apart, and
 launch and capture skew can close that gap, so one sample could read both changes at once. The changes stay apart when
 the bound is below 800 + 40 (fastest clock to output) - 80 - 80 (skew in each domain) - 50 (sampling window), about
-630 ps. The grade's constraints are therefore to bound the bits of ``cpl_wr_ptr_gray`` and ``q_free_ptr_gray`` to
-600 ps, inside the specification's 800 ps, before its closure (review row G1). On the trial's routed layout the timer
-gives those bits' paths an arrival of at most 415 ps at the slow corner, and 418 ps on release 1.0's layout, which ECO
-1 leaves as it was there, so neither layout comes near the case. The fabric's ``q_wr_ptr_gray`` changes at most once
-per 1,000 ps, and its bound of 800 ps leaves the gap wide enough.
+630 ps. The grade's constraints therefore bound each bit of ``cpl_wr_ptr_gray`` and ``q_free_ptr_gray`` to 600 ps
+into clk_fab (``constraints/grade_1250/crossings.sdc``), inside the specification's 800 ps (review row G1). On the
+grade's routed layout each bound matches the eight paths of its pointer, and their data arrives by 179.7 and 183.3 ps
+at the slow corner, latency ignored (``make grade-gray-bound``, run 13); under the 800 ps bound alone the same paths
+arrived by 176.7 and 177.8 ps, and on release 1.0's layout by 173.2 and 158.0 ps, which ECO 1 leaves as they were.
+Neither release nor the grade comes near the case. The plan had first given 415 ps and 418 ps here; those were the
+pointer registers' slowest paths of any kind, which are scan links to other clk_cxl registers counted with their clock
+latency, not the crossing. The fabric's ``q_wr_ptr_gray`` changes at most once per 1,000 ps, and its bound of 800 ps
+leaves the gap wide enough (205.7 ps of arrival on the grade).
 
 A synchroniser on clk_cxl has 645 ps to settle in place of 734 ps, so its mean time between failures falls by a
 factor of about e^(88.9/tau) x 1.11 for a settling constant tau. The kit gives no tau for its flops, so no figure is
@@ -1140,11 +1144,20 @@ Clock trees and hold
 ~~~~~~~~~~~~~~~~~~~~
 
 The skew limit of 80 ps is a tenth of the grade's period, and the trees do not depend on the period. On 1.1's routed
-layout clk_cxl spread over 75.3 ps with the macro pins, 4.7 ps inside the limit, and the trial's routed layout gave
-74.4 ps. The tree is therefore planned as in 1.1. The earliest pin of that window is a memory read clock
-(u_cmd_ram[1]) and the latest a tracker register, so the lever held back is the macro clock lead: the read clocks'
-repeaters aim 5 ps ahead of the registers' mean, and an aim of 0 ps moves the early end of the window in by up to that
-lead, at the cost of macro hold, which had 19.5 ps left at the fast corner in the trial.
+layout clk_cxl spread over 75.3 ps with the macro pins, 4.7 ps inside the limit, and the grade's first routed layouts
+gave 74.4 and 74.9 ps (run 13). The early end of that window was memory read clocks, the latest pin a tracker
+register, and the registers alone spread over about 57 ps. Each early read clock hangs on a repeater 44 to 69 um away,
+and the placement estimate that places the repeaters prices such a wire about 0.4 ps per um above its routed delay:
+on the first layout the three such pins came out 19 to 29 ps earlier once routed than the clock-tree stage had them,
+and the seven within 15 um of their repeaters 1 to 6 ps earlier. The grade therefore trims on the routed layout: its ECO stage gives each memory clock pin that arrives
+before every register of its domain a buffer beside it, sized so that the pin comes nearest the registers' mean, and
+only where that is nearer and no later than the latest register (``memory_clock_trim`` in ``flow/grade_1250.tcl``).
+On the grade's layout five read clocks were 15 to 26 ps early and took a buffer; five write clocks were 1 to 4 ps
+early, and a buffer would have taken four of them past the latest register, so only one took one. clk_cxl then spreads
+over 56.6 ps at the slow corner (23.4 ps inside the limit) and clk_fab over 52.8 ps as before, and every memory input
+keeps at least 24.5 ps of hold at the fast corner (read addresses 56.0 ps and more), against the 10 ps asked. The lever
+that the plan held back, a memory clock lead of 0 ps in place of 5 ps, was tried first together with a correction of
+the estimate in the clock-tree stage, and moved other repeaters onto late tree nets (run 13).
 
 Insertion stays about 297 ps at the slow corner, 53 ps inside the 350 ps limit, since the controller and the tree are
 the same cells. Port budgets count from the mean arrival, so insertion does not come out of them.

@@ -20,6 +20,27 @@ dcoh,setup_slack_ns,0.038593
 dcoh,synth_cells,48384
 dcoh,timed_endpoints,70267
 dcoh,wire_length_um,391455
+dcoh_1250,bench_cycles,4542
+dcoh_1250,bench_lines_per_cycle_L128,0.346
+dcoh_1250,bench_lines_per_cycle_L72,0.627
+dcoh_1250,bench_lines_per_cycle_L96,0.482
+dcoh_1250,bench_one_line_interval,21
+dcoh_1250,bench_window_end_ns,2595.7
+dcoh_1250,bench_window_start_ns,817.7
+dcoh_1250,bench_write_gbps,64
+dcoh_1250,cell_area_um2,8455.93
+dcoh_1250,core_area_um2,20831.9
+dcoh_1250,die_area_um2,21499.1
+dcoh_1250,excepted_endpoints,1196
+dcoh_1250,exceptions,12
+dcoh_1250,hold_slack_ns,0.008083
+dcoh_1250,max_delays_ns,1.4
+dcoh_1250,period_ns,0.8
+dcoh_1250,power_mw,91.0603
+dcoh_1250,setup_slack_ns,0.012384
+dcoh_1250,synth_cells,49029
+dcoh_1250,timed_endpoints,70288
+dcoh_1250,wire_length_um,390617
 dcoh_eco1,bench_cycles,4099
 dcoh_eco1,bench_lines_per_cycle_L128,0.361
 dcoh_eco1,bench_lines_per_cycle_L72,0.634
