@@ -342,7 +342,7 @@ grade-layout-picture: grade-gds scripts/picture.tcl
 	  $(OPENROAD) -no_splash -exit scripts/picture.tcl > $(GRADE)/eco/picture.log 2>&1 || \
 	  { tail -n 40 $(GRADE)/eco/picture.log; exit 1; }
 	@grep "^picture:" $(GRADE)/eco/picture.log
-	convert $(GRADE)/eco/final.png -resize 300x600 -colors 64 doc/layout_1250.png
+	convert $(GRADE)/eco/final.png -resize 525x1045 -colors 128 doc/layout_1250.png
 
 # ECO PICTURE
 # doc/eco1.png shows ECO 1's cells on its final layout, highlighted with the signal nets that they touch, among the
