@@ -40,6 +40,7 @@ def read_netlist(path):
         fail(f"{path} holds comments, which this reader does not take")
     instances = []
     ports = []
+    aliases = []
     module = None
     for statement in text.split(";"):
         statement = statement.strip()
@@ -71,7 +72,13 @@ def read_netlist(path):
                 ports.extend(f"{plain(name)}[{bit}]" for bit in range(int(msb), int(lsb) + step, step))
             continue
         if keyword == "assign":
-            fail(f"{path}: assignments are not taken: {statement[:80]}")
+            # A port on a net of another name is written as an assignment of one name to the other. Both carry the
+            # same activity, which the simulator gives under each name, so the port keeps its own figures.
+            match = re.fullmatch(r"assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]]+)", statement)
+            if not match:
+                fail(f"{path}: only the assignment of one net to another is taken: {statement[:80]}")
+            aliases.append((plain(match.group(1)), plain(match.group(2))))
+            continue
         match = STATEMENT.match(statement)
         if not match:
             fail(f"{path}: cannot parse the statement {statement[:80]}")
@@ -94,7 +101,7 @@ def read_netlist(path):
         instances.append((plain(name), cell, connections))
     if module is None or not instances:
         fail(f"{path} holds no module with instances")
-    return module, ports, instances
+    return module, ports, instances, aliases
 
 
 # SAIF
@@ -202,14 +209,15 @@ def main():
     parser.add_argument("--scope", required=True, help="the design's instance in the SAIF, as a/b/c")
     args = parser.parse_args()
 
-    module, ports, instances = read_netlist(args.netlist)
+    module, ports, instances, aliases = read_netlist(args.netlist)
     header, nets = read_saif(args.activity, args.scope)
     duration = int(header["DURATION"])
     if duration <= 0:
         fail(f"{args.activity}: duration {duration}")
 
     missing = sorted({net for _, _, pins in instances for _, net in pins if net not in nets} |
-                     {port for port in ports if port not in nets})
+                     {port for port in ports if port not in nets} |
+                     {name for pair in aliases for name in pair if name not in nets})
     if missing:
         fail(f"{len(missing)} nets have no activity in {args.activity}, such as {', '.join(missing[:5])}")
 
@@ -230,6 +238,9 @@ def main():
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
+    for left, right in aliases:
+        if nets[left] != nets[right]:
+            fail(f"{args.activity}: {left} and {right} are one net in the netlist but differ in activity")
     used = {net for _, _, pins_of in instances for _, net in pins_of} | set(ports)
     unknown = sum(nets[net][2] for net in used) / (len(used) * duration)
     mostly_unknown = sum(1 for net in used if nets[net][2] > duration / 2)
