@@ -556,7 +556,8 @@ clean:
 
 # SCAN SHIFT AND CAPTURE SIMULATIONS
 # NETLIST selects the netlist, the placed one until the routed one exists. NETLIST_SIM is the simulator's command
-# line from the tools' include, and the scripts fail without it.
+# line from the tools' include, and the scripts fail without it. Both run the link PLL at clk_cxl's period in
+# CAPTURE_DESIGN, the design description of the configuration that is checked.
 NETLIST      ?= $(BUILD)/place/placed.v
 CHAIN_RECORD ?= $(BUILD)/place/chains.txt
 CAPTURE_DESIGN ?= design.json
@@ -571,7 +572,8 @@ capture-pulses: $(NETLIST)
 	  $(DFT_SIM_DIR)/capture
 
 scan-shift: $(NETLIST)
-	NETLIST_SIM="$(NETLIST_SIM)" tclsh scripts/scan_shift.tcl $(NETLIST) $(CHAIN_RECORD) $(DFT_SIM_DIR)/shift
+	NETLIST_SIM="$(NETLIST_SIM)" CAPTURE_DESIGN=$(CAPTURE_DESIGN) tclsh scripts/scan_shift.tcl $(NETLIST) $(CHAIN_RECORD) \
+	  $(DFT_SIM_DIR)/shift
 
 # CHECKS ON BAD INPUTS
 # Each case feeds one of the project's checks a bad input made from the layout in CASE_LAYOUT, and exits 0 only when
@@ -660,11 +662,11 @@ TEST_DROPS          := $(TEST_SHIFT)/drop/grid_drop.rpt $(TEST_CAPTURE)/drop_tes
 test-mode-power: $(TEST_POWER_DIR)/test_mode_power.rpt
 
 $(TEST_SHIFT)/activity.saif: $(TEST_POWER_NETLIST) $(CHAIN_RECORD) scripts/scan_shift.tcl scripts/scan_shift.sv \
-  scripts/netlist_sim.tcl
+  scripts/netlist_sim.tcl $(CAPTURE_DESIGN)
 	@echo "test-mode power: scan-shift simulation"
 	@mkdir -p $(@D)
 	@NETLIST_SIM="$(NETLIST_SIM) $(SIM_KNOWN_START) \
-	  $(call SIM_ACTIVITY,$@,scan_shift.pins.dut,$(TEST_POWER_START_NS))" \
+	  $(call SIM_ACTIVITY,$@,scan_shift.pins.dut,$(TEST_POWER_START_NS))" CAPTURE_DESIGN=$(CAPTURE_DESIGN) \
 	  tclsh scripts/scan_shift.tcl $(TEST_POWER_NETLIST) $(CHAIN_RECORD) $(@D) > $(@D)/simulation.log 2>&1 || \
 	  { tail -n 20 $(@D)/simulation.log; exit 1; }
 	@tail -n 1 $(@D)/simulation.log
@@ -677,10 +679,10 @@ $(TEST_SHIFT)/pins/shift.saif: $(TEST_SHIFT)/activity.saif scripts/pin_activity.
 	@cat $(TEST_SHIFT)/activity.log
 
 $(TEST_CAPTURE)/dump.vcd: $(TEST_POWER_NETLIST) scripts/capture_pulses.tcl scripts/capture_pulses.sv \
-  scripts/netlist_sim.tcl
+  scripts/netlist_sim.tcl $(CAPTURE_DESIGN)
 	@echo "test-mode power: capture-pulse simulation"
 	@mkdir -p $(@D)
-	@NETLIST_SIM="$(NETLIST_SIM) $(SIM_KNOWN_START) $(call SIM_DUMP,$@)" \
+	@NETLIST_SIM="$(NETLIST_SIM) $(SIM_KNOWN_START) $(call SIM_DUMP,$@)" CAPTURE_DESIGN=$(CAPTURE_DESIGN) \
 	  tclsh scripts/capture_pulses.tcl $(TEST_POWER_NETLIST) $(@D) > $(@D)/simulation.log 2>&1 || \
 	  { tail -n 20 $(@D)/simulation.log; exit 1; }
 	@tail -n 1 $(@D)/simulation.log

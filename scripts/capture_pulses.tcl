@@ -26,18 +26,12 @@ append probes "endmodule\n"
 write_file $dir/controller_clocks.sv $probes
 
 # LINK PERIOD
-# The link PLL runs at clk_cxl's period in the design description of the configuration that is checked.
-set design [expr {[info exists ::env(CAPTURE_DESIGN)] ? $::env(CAPTURE_DESIGN) : "design.json"}]
-if {![regexp {"port":\s*"clk_cxl",\s*"period_ns":\s*([0-9.]+)} [read_file $design] -> link_period]} {
-  fail "no period of clk_cxl in $design"
-}
-puts "clock: clk_cxl at $link_period ns from $design"
-write_file $dir/link_period.sv "`define LINK_PERIOD_NS $link_period\n"
+set link_period_file [write_link_period $dir]
 
 # SIMULATION
 write_cell_models $dir/cells.v
 run_simulation $dir capture_pulses [list $dir/cells.v $macro_model $netlist scripts/dcoh_test_pins.sv \
-  $dir/controller_clocks.sv $dir/link_period.sv scripts/capture_pulses.sv]
+  $dir/controller_clocks.sv $link_period_file scripts/capture_pulses.sv]
 
 # Seen to fail on the netlists that tests/cases/capture_*.sh derive from the routed one: with the link gate's enable
 # tied high every capture gave 11 or more clk_cxl pulses, and with the fabric gate's test enable on scan_en a fall of

@@ -27,6 +27,22 @@ proc write_file {path text} {
   close $channel
 }
 
+# LINK PERIOD
+# The link PLL runs at clk_cxl's period in the design description of the configuration that is checked
+# (CAPTURE_DESIGN, design.json by default). Writes the period as a define to FOLDER/link_period.sv and returns its path.
+proc write_link_period {dir} {
+  set design [expr {[info exists ::env(CAPTURE_DESIGN)] ? $::env(CAPTURE_DESIGN) : "design.json"}]
+  if {![regexp {"port":\s*"clk_cxl",\s*"period_ns":\s*([0-9.]+)} [read_file $design] -> link_period]} {
+    fail "no period of clk_cxl in $design"
+  }
+  if {!($link_period > 0)} {
+    fail "the period of clk_cxl in $design is $link_period ns"
+  }
+  puts "clock: clk_cxl at $link_period ns from $design"
+  write_file $dir/link_period.sv "`define LINK_PERIOD_NS $link_period\n"
+  return $dir/link_period.sv
+}
+
 # An escaped Verilog name loses its backslash and closing space, so that names from the netlist, the
 # layout database and the chain record compare as plain strings.
 proc plain_name {name} {

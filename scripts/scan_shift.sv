@@ -4,7 +4,7 @@ module scan_shift;
 
   import scan_chains::*;
 
-  localparam realtime CXL_HALF  = 0.4445;
+  localparam realtime CXL_HALF  = `LINK_PERIOD_NS / 2.0;
   localparam realtime FAB_HALF  = 0.5;
   localparam realtime RING_HALF = 2.5;
   localparam int      EXTRA     = 160;   // bits checked beyond the longest chain

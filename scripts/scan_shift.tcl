@@ -131,10 +131,14 @@ append table "  localparam bit INVERTED \[CHAINS\] = '{[join $inversions {, }]};
 append table "endpackage\n"
 write_file $dir/scan_chains.sv $table
 
+# LINK PERIOD
+# The PLL clocks run through the shift, the link's at the period of the configuration that is checked.
+set link_period_file [write_link_period $dir]
+
 # SIMULATION
 write_cell_models $dir/cells.v
 run_simulation $dir scan_shift [list $dir/cells.v $macro_model $netlist $dir/scan_chains.sv scripts/dcoh_test_pins.sv \
-  scripts/scan_shift.sv]
+  $link_period_file scripts/scan_shift.sv]
 
 # Seen to fail on the bad inputs that tests/cases/scan_*.sh derive from the routed layout: the SI pin of one
 # register of chain 5 tied low (the chain breaks after 900 registers), the SE pin of one register of chain 3 tied low
