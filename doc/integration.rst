@@ -800,5 +800,81 @@ The comparison was seen to fail on a model whose delay tables into axi_awready w
 Not run or not checked: output slews, minimum pulse widths and periods, and the pins' capacitances on their own were
 not compared. The exceptions that the model leaves out were not looked at port by port. A model error below the
 tolerance goes unseen, which is 7.07 ps on an output at slow and up to 41.71 ps at the input with the most capacitance,
-and only the one bad model above was tried. No top level has been timed with the models, and no other layout's views
-have been compared.
+and only the one bad model above was tried. No top level has been timed with the models. Besides 1.0's and 1.1's,
+only the 1.25 GHz grade's views have been compared (below).
+
+1.25 GHz grade
+--------------
+
+The grade (``signoff/dcoh_1250.toml``, built by ``make grade-gds`` in ``build/g1250``) runs clk_cxl at 800 ps and
+is release 1.1's logic. It drops into the same slot: ``make grade-views`` holds its LEF's outline, all 1,508 pins and
+the 14 obstruction shapes equal to release 1.0's, and its GDS passes the same reading (outline, keep-out, ten empty
+memory cells at the same places). What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 1.1, 1.125 GHz
+     - grade, 1.25 GHz
+   * - clk_cxl at the pin
+     - 888.9 ps, 25 ps setup uncertainty
+     - 800 ps, 25 ps setup uncertainty; clk_fab, clk_ring and clk_scan as in 1.1
+   * - port budgets outside the block
+     - 440 ps on the CXL pins, 400 ps on AXI, 2.0 ns on the ring and scan pins
+     - the same; the block's share of each CXL period falls from 449 to 360 ps
+   * - reset pins and crossings
+     - bounded to 888.9 ps from the pin
+     - bounded to 800 ps from the pin; the chip must keep that bound itself, as in 1.1
+   * - timing models and constraints
+     - six models, three SDC files at 888.9 ps
+     - six models, three SDC files at 800 ps, written and read back the same way (``make grade-views``); the SDC
+       also bounds the link-side Gray pointers to 600 ps inside the block, which the models leave out
+   * - insertion, clk_cxl at SS
+     - 297 ps from the pin to the latest register
+     - 297 ps; skew 56.6 ps with the memory pins, where 1.1 has 75.3 ps
+   * - power on the workload, TT
+     - 85.3 mW (sign-off)
+     - 91.1 mW (sign-off); static drop 0.92% on VDD, 0.93% on VSS on the same grid and bumps
+   * - netlist
+     - 57,256 cells
+     - 57,634 cells, of them six memory clock trim buffers beside the memory clock pins
+
+Test-mode power of the grade, estimated as for 1.1 above with ``make grade-checks`` on the grade's routed layout
+(run 14, second call), with the link PLL at 800 ps in both simulations. It is not a sign-off result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 22 22
+
+   * - window
+     - release 1.1
+     - grade
+     - drop VDD / VSS, grade
+     - largest share, grade
+   * - shift, whole run
+     - 11.33 mW
+     - 11.42 mW
+     - 0.27% / 0.29%
+     - SRAMs 6.68 mW
+   * - capture, test-mode average
+     - 12.64 mW
+     - 12.63 mW
+     - 0.28% / 0.30%
+     - SRAMs 7.12 mW
+   * - capture, peak pulse pair
+     - 86.41 mW over 2.05 ns
+     - 89.44 mW over 2.0 ns (pair 10)
+     - 0.92% / 0.91%
+     - SRAMs 55.17 mW, registers 18.29 mW
+
+Shift and the test-mode average hardly move: clk_scan clocks the registers and SRAMs in both grades, and the faster
+link PLL reaches only the clock controllers. A pulse pair is shorter at 800 ps, so the same edges fall in less time and
+the peak rises by 3.5%; its drop (0.92% and 0.91%) is no higher than the grade's functional drop (0.92% and 0.93%,
+sign-off). The 20 pairs range from 55.9 to 89.4 mW. The same limits of the estimate apply as above.
+
+The grade's timing models differ from flat timing by about as much as 1.1's do: over every mode and corner the largest
+differences are setup -7.30 ps, hold -9.31 ps (both at h2d_rsp0_opcode[3], shift, slow), clock to output -2.93 ps
+and insertion -1.22 ps, all within the comparison's tolerance (runs 13 and 14, the same figures). The same allowances as for 1.1 apply: hold
+margin at inputs behind long wires, a reset bound of the chip's own, and the block's derates on the model's delay arcs.

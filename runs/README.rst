@@ -164,3 +164,23 @@ with ``--record``: dcoh's in run 07, against which every later whole run of rele
      -
      - 0
      - 21,499
+   * - 13 1.25 GHz grade closure
+     - 48
+     - GDS of the grade in four builds (G1 bound; two clock-tree corrections rejected; memory clock trim), whole
+       sign-off with its record
+     - +12.4 (sign-off, all clocks, 800 ps)
+     - 0
+     - +8.1 (sign-off, shift)
+     - 1 track
+     - 0
+     - 21,499
+   * - 14 release 1.2
+     - 48
+     - ``make signoff`` from a clean checkout, twice in one folder: all three configurations to GDS, own checks,
+       SIGNOFF PASS dcoh, dcoh_eco1 and dcoh_1250 with ``--release``; the second call ran no stage
+     - +12.4 (grade, sign-off, 800 ps); +38.6 (1.0 and 1.1)
+     - 0
+     - +8.1 (grade, shift); +16.3 / +16.0 (1.0 / 1.1)
+     - the layouts of runs 12 and 13, byte for byte
+     - 0
+     - 21,499

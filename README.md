@@ -2,138 +2,104 @@
 
 Beaver-DCOH is the CXL.cache write-request agent of one x16 port of a coherent accelerator. It takes full-line AXI4 writes
 from the accelerator fabric (16 streams, 512-bit data) on clk_fab, holds them in ten two-clock SRAMs, and sends each line to
-the host as ItoMWr or WrCur on clk_cxl (1.125 GHz), out of order, with per-stream commit order for D2H Data and the AXI
+the host as ItoMWr or WrCur on clk_cxl (1.125 GHz, or 1.25 GHz in its faster grade), out of order, with per-stream commit order for D2H Data and the AXI
 responses, snoop replay, and two GO_WritePull slots per cycle. It is one flat hard block, `dcoh`, in ASAP7: 48 trackers,
 about 48,400 cells and ten `fakeregfile_128x64` macros, with functional, scan shift and at-speed capture modes and four
 clocks.
 
-![Routed layout: the two SRAM columns, the keep-out at the south-west corner and the M8/M9 supply straps](doc/layout.png)
+## Release 1.2
 
-## Targets and results
+Release 1.2 is commit e1541ff (tag v1.2). It holds two grades of the same block, both signed off:
 
-Version 1.1 is commit 733ac36 (tag v1.1): release 1.0, commit 7061167 (tag v1.0), with one functional ECO, after
-which STATUS bit 0 reads 0 through a link reset. Tags do not travel with a clone of the main branch, so the commits
-name the releases.
-Its release run (run 09, runs/09-release-1.1.rst) rebuilt release 1.0 from a clean checkout, applied the ECO to the
-routed database and ran the project's own checks on both layouts and the sign-off command on both: **SIGNOFF PASS**
-for dcoh with the release bars, held to its 1.0 record, and **SIGNOFF PASS** for dcoh_eco1, recorded and then run
-again with the release bars. Nothing is open.
-The design is signed off at its targets. The figures below are 1.1's, from that run and its own checks.
+- **1.125 GHz**, release 1.1 unchanged: commit 733ac36 (tag v1.1), which is release 1.0 (commit 7061167, tag v1.0)
+  with one functional ECO, after which STATUS bit 0 reads 0 through a link reset.
+- **1.25 GHz**, new: release 1.1's RTL with clk_cxl at 800 ps and every other limit unchanged, in the same outline,
+  pins, macros, grid and bumps, so that it drops into the same slot (`signoff/dcoh_1250.toml`).
 
-| target | required | measured | by |
-|---|---|---|---|
-| clk_cxl, 1.125 GHz, 25 ps setup uncertainty | slack >= 0 | met in func, shift and capture at SS, TT and FF: worst setup +38.6 ps (63 of 63 slack items) | sign-off |
-| clk_fab 1.0 GHz, clk_ring 200 MHz, clk_scan 100 MHz | slack >= 0 | met | sign-off |
-| hold, 8 ps uncertainty, FF | slack >= 0 | met, worst +16.0 ps (1.0: +16.3 ps); SRAM inputs +20.1 ps at FF in every mode | sign-off; `make cts` |
-| port delays 400 / 440 / 2000 ps | as locked | met, counted from the mean clock arrival | sign-off sdc, clocks |
-| skew within each domain, SRAM clock pins included | <= 80 ps | clk_cxl 75.3 ps, clk_fab 47.9 ps, clk_ring 25.4 ps at SS (46.7, 33.0, 15.3 at FF), func and capture | `make eco1-checks` |
-| insertion from the pin, controller included | <= 350 ps | clk_cxl 297 ps, clk_fab 241 ps, clk_ring 135 ps at SS | `make eco1-checks` |
-| starting utilisation | 52% | 51.9% at the floorplan, the die fixed at freeze (103.68 x 207.36 um, 21,499 um2 against the 21,500 goal) | `make checks`, sign-off goals |
-| SLVT cells | <= 32% | 3.96% of 57,256 cells | `make eco1-checks` |
-| static IR drop per rail | <= 3% | VDD 0.75%, VSS 0.88% at 85.3 mW (SRAMs at their view's 5.9 mW each, not 3 mW) | sign-off ir, power |
-| throughput at GO latency = 48 | 64 GB/s | 64.0 GB/s | bench, test=workload |
-| snoop to D2H Rsp | <= 4 cycles | 3 | bench |
-| GO_WritePull to D2H Data | <= 5 cycles | 3 (direct) or 4 | bench |
-| STATUS bit 0 through a link reset (ECO 1) | 0 from a stated edge until the first snapshot after the reset | 0 from the second clk_ring edge after the fall at ten phases; the first snapshot by edge 7 after the rise | bench, test=reset_link |
-| ECO 1 frozen | goals of the plan | 8 cells added, 0 removed, 0 resized, 0 moved, 15 nets rerouted (at most 16); ports, pins, pin order, outline, placement and M8, M9 unchanged | sign-off frozen, goals |
-| capture pulses on the routed netlist | 2 per capture at the PLL period, none in shift | 86 of 86 windows, both controllers, shortest and longer gaps | `make eco1-checks` |
-| scan shift through every chain | all chains | 8 of 8 chains (1,528 x 5, 1,502 x 2, 334) | `make eco1-checks` |
-| control outputs after reset, four states | none unknown | none unknown in 420 samples | `make eco1-checks` |
-| DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | sign-off |
-| bench, coverage, mutants, gate simulation | pass | 18 of 18; coverage 3 of 3; 29 of 30 and 19 of 20 caught (survivors 6 and 93); 24 of 24 | sign-off |
-| cells | about 48,000 | 48,384 after synthesis of 1.0; 57,256 placed with buffers, hold cells and taps, 8 of them from ECO 1 | sign-off size, placement |
+Its release run (run 14, runs/14-release-1.2.rst) built all three configurations from a clean checkout with `make
+signoff`: release 1.0 to GDS, ECO 1 on its routed database, and the grade to GDS, then ran the project's own checks on
+each layout and the sign-off command on each. It gave **SIGNOFF PASS** for dcoh, held to its 1.0 record, and for
+dcoh_eco1 and dcoh_1250, each held to its record, all three with the release bars: first at commit ac72957, then at
+e1541ff in the same folder, where no stage ran (e1541ff changes only the scan-shift simulation, which now runs the
+link clock at the configuration's period, 800 ps in the grade). Tags do not travel with a clone of the main branch, so the commits name the releases.
 
-The SRAMs have a typical-only timing view and no layout in the kit, so every figure that passes through them (timing,
-power, IR drop) is an estimate. The run records in `runs/` give the paths, causes and fixes behind these figures.
+![The 1.25 GHz grade's routed layout: two SRAM columns, the fabric strip west of them, the link region east with the four snoop address copies (cyan) in its south, the keep-out at the south-west corner](doc/layout_1250.png)
 
-## Changes since 1.0
+| target | required | 1.125 GHz (release 1.1) | 1.25 GHz grade | by |
+|---|---|---|---|---|
+| clk_cxl with 25 ps setup uncertainty | slack >= 0 | 888.9 ps: +38.6 ps (run 09) | 800 ps: +12.4 ps, h2d_req_address into a snoop address copy (run 14) | sign-off slack |
+| clk_fab 1.0 GHz, clk_ring 200 MHz, clk_scan 100 MHz | slack >= 0 | met (run 09) | met (run 14) | sign-off |
+| hold, 8 ps uncertainty, FF | slack >= 0 | +16.0 ps (run 09) | +8.1 ps, a ring input in shift; +15.0 ps in func (run 14) | sign-off |
+| SRAM input hold, FF | >= 10 ps (grade) | +20.1 ps at the clock-tree stage (run 09) | +24.5 ps on the routed layout, every mode (run 14) | `make cts`; `make grade-checks` |
+| port delays 400 / 440 / 2000 ps | as locked | met (run 09) | met (run 14) | sign-off sdc, clocks |
+| link-side Gray pointer bits | < 630 ps (specification) | 173.2 / 158.0 ps, bound 888.9 ps (run 13) | 179.7 / 183.1 ps, bound 600 ps (run 14) | `make grade-gray-bound` |
+| skew in each domain, SRAM clock pins included, SS | <= 80 ps | clk_cxl 75.3, clk_fab 47.9, clk_ring 25.4 ps (run 09) | 56.6, 52.8, 25.8 ps (run 14) | own clock check |
+| insertion from the pin, SS | <= 350 ps | 297, 241, 135 ps (run 09) | 297, 256, 130 ps (run 14) | own clock check |
+| die, starting utilisation | 21,500 um2, 52% | 21,499 um2, 51.9% (run 09) | 21,499 um2, 52.3% (run 14) | sign-off goals, `make checks` |
+| SLVT cells | <= 32% | 3.96% of 57,256 (run 09) | 2.04% of 57,634 (run 14) | own SLVT check |
+| static IR drop per rail | <= 3% | 0.75% / 0.88% at 85.3 mW (run 09) | 0.92% / 0.93% at 91.1 mW (run 14) | sign-off ir, power |
+| throughput at GO latency = 48 | 64 GB/s | 64.0 GB/s (run 09) | 64.0 GB/s (run 14) | bench |
+| snoop to D2H Rsp; GO_WritePull to D2H Data | <= 4; <= 5 cycles | 3; 3 or 4 (run 09) | the same RTL and bench (run 14) | bench |
+| capture pulses, scan shift, four-state reset | all | 86 of 86 windows, 8 of 8 chains, 420 samples known (run 09) | the same (run 14) | own checks |
+| DRC, LVS, routing | clean | clean (run 09) | clean (run 14) | sign-off |
+| bench, coverage, mutants, gate simulation | pass | 18/18; 99.2% lines; 29/30, 19/20; 24/24 (run 09) | the same figures (run 14) | sign-off |
+| hand-off views | written, read back | every mode and corner (run 12) | every mode and corner; LEF equal to 1.0's (run 14) | `make handoff`, `make grade-views` |
+| cells | about 48,000 | 48,384 after synthesis of 1.0 (run 09) | 49,029 (run 14) | sign-off size |
 
-- ECO 1: a synchroniser of rst_cxl_n on clk_ring and a flag set at the ring node's first snapshot after the reset hold
-  STATUS bit 0 at 0 through a link reset (interface, Register ring; review rows H3 and E1 to E6). The RTL and
-  testbench change is a patch (`eco/eco1.patch`) that make applies to a copy of the sources; the layout change is one
-  stage on the released routed database (`eco/eco1.tcl`): 8 cells added in free sites, none moved, 15 nets rerouted.
-  `signoff/dcoh_eco1.toml` is its configuration, with a `[frozen]` table against the released layout and the plan's
-  goals.
-- An assertion in the patched RTL holds each crossing Gray pointer to one bit per edge while its reader is out of
-  reset. The testbench checks STATUS in every run, and its credit model and the interface now agree with the block
-  on the first cycle after a link reset (one cycle that the interface had wrong since 1.0).
-- The hand-off timing models are compared with flat timing in every mode and corner (`make handoff-compare`), and
-  power and static drop in shift and capture are estimated (`make test-mode-power`); both are in the integration
-  notes.
+The SRAMs have a typical-only timing view and no layout in the kit, so every figure that passes through them is an
+estimate. The run records in `runs/` give the paths, causes and fixes.
 
-## Speed grade 1.25 GHz
+## What changed for 1.2
 
-A faster grade runs clk_cxl at 800 ps with every other limit unchanged (`signoff/dcoh_1250.toml`, with the locked
-`signoff/dcoh_1250.limits.toml`). It is built from 1.1's sources without change, in the same outline, pins and bumps,
-by the same stages with its own constraints (`constraints/grade_1250/`) in `build/g1250`. Its testbench runs at 800 ps
-in CI. The trial (run 10, runs/10-grade-1250-trial.rst) met 800 ps in every path class at placement with 1.1's
-settings. The same flow, untuned, routed it, and the sign-off command's timing groups alone passed on that layout
-(+20.9 ps setup, +11.7 ps hold). The plan, its budgets and the review rows G1 to G3 are in the specification (1.25 GHz
-grade) and the design review. The grade is not closed or signed off.
-
-## Changes since 1.1
-
-- The testbench counts a reset pin that falls exactly on a clock edge after that edge, whatever the simulator's order
-  of events, and a new directed case (test=reset_on_edge, in the link reset run) drops rst_cxl_n and rst_fab_n on
-  clk_cxl and clk_fab edges in mid-traffic. The interface's reset table now gives the edges: D2H outputs are sampled
-  low from the third clk_cxl edge after the fall (run 11). The RTL is unchanged, and ECO 1's patch was rebased with
-  its RTL sections byte for byte.
-- The ECO stage times on the router's own extraction, so no stage reads what sign-off writes, and the GDS merge
-  writes no dates, so the same layout gives the same file (run 12).
-- The 1.25 GHz grade's sources, constraints, configuration, trial and plan (above).
+- The grade's constraints bound each link-side Gray pointer bit to 600 ps (review row G1), and its ECO stage buffers
+  memory clock pins that the routed layout clocks before every register, which took clk_cxl's skew from 74.9 to
+  56.6 ps (review row G4, `flow/grade_1250.tcl`). Both are the grade's own; 1.0 and 1.1 rebuild byte for byte
+  (run 13, runs/13-grade-1250-closure.rst).
+- `make signoff` builds and signs off all three configurations, and `make grade-checks`, `grade-views` and
+  `grade-layout-picture` give the grade the project's own checks, hand-off views and picture. The differences between
+  the grades for a chip are in the integration notes (1.25 GHz grade).
 
 ## Status
 
-- `signoff/pending` is empty: nothing is open. Release 1.0 stays buildable from commit 7061167, and `make` still
-  rebuilds its database exactly (the 1.0 final DEF of run 09 equals run 08's; run 12 gives the SHA-256 of 1.0's and
-  1.1's final DEFs and GDS for later rebuilds to compare with).
-- `make signoff` repeats in one build folder (run 12): called a second time it ran no stage, and both configurations
-  passed again; a third call, after the GDS merge changed, remade only the two GDS files and passed both with the
-  release bars.
+- Closed: every target of both grades, with the figures above. No item is pending: the project keeps no
+  `signoff/pending` list.
 - Open weaknesses, each listed in the run records or the review table:
-  - Survivor 6 of the mutant draw still lives. The Gray pointer assertion catches its mutation on the RTL, but the
-    design that the draw simulates carries no assertion. Survivor 93 is equivalent at the ports as in 1.0, and 1.0's
-    survivor 99 is caught in 1.1 only by a testbench self-check.
-  - The testbench avoids a reset rise exactly on a clock edge, which the interface does not define. Its edge check
-    of the D2H outputs is shown failing for a model that expects them low one edge early and for a block that clears
-    them one edge late (`tests/cases/`). A block that clears them earlier is not looked for.
-  - The counters are not held through a link reset, and after a ring reset alone reads in the first eight clk_ring
+  - Survivors 6 and 93 of the mutant draw live in both grades (6: the design that the draw simulates carries no
+    assertion; 93 is equivalent at the ports).
+  - The testbench avoids a reset rise exactly on a clock edge, which the interface does not define, and does not look
+    for a block that clears the D2H outputs early.
+  - The counters are not held through a link reset; after a ring reset alone, reads in the first eight clk_ring
     cycles can return the snapshot from the start of that reset.
-  - The test-mode power is an estimate from simulation activity, not from a pattern set.
-  - The hand-off models are up to 10 ps optimistic for hold at inputs behind long wires and cannot hold the reset
-    pins' bound. No top level has been built with the views.
-  - The SRAM figures are estimates, and clk_cxl's skew of 75.3 ps leaves 4.7 ps to the 80 ps target.
-  - In the four-state simulator of `tools/tools.mk`, test=scan fails on 1.0 and 1.1 alike: each clock controller's
-    pulse counter has no reset and starts unknown, and a four-state count-down never leaves the unknown value. In
-    silicon, and in Verilator where sign-off runs the testbench, the counter reaches zero within three PLL edges of
-    functional mode. The testbench has no run that shows this in four states.
+  - Test-mode power is an estimate from simulation activity. The hand-off models are up to 10 ps optimistic for hold
+    at inputs behind long wires and cannot hold the reset pins' bound; no top level has been built with the views.
+  - The SRAM figures are estimates. 1.1 keeps 4.7 ps of clk_cxl skew margin (the grade 23.4 ps), and the grade's
+    hold margin is 8.1 ps at the ring inputs in shift.
+  - The settling time of a synchroniser falls from 734 to 645 ps in the grade; the kit gives no settling constant,
+    so no failure rate is derived (review row G3).
+  - In the four-state simulator, test=scan fails on every grade: each clock controller's pulse counter has no reset
+    and starts unknown. In Verilator, where sign-off runs the testbench, it passes.
 
 ## Using it
 
 - `make ci` is the test command; `.ci/run` calls it. It runs the sign-off command's lock, design, bench, coverage and
-  mutant checks of release 1.0, the lock, design and bench checks of ECO 1 on the patched copy and of the 1.25 GHz
-  grade on the same copy at 800 ps, the flow through placement, the floorplan and scan checks, equivalence of the
-  placed netlist with the RTL, and the early sign-off on the placed DEF, and ends with a line of passed and failed
-  steps. ECO 1's coverage and mutants are left to
-  `make signoff`, to keep CI near 20 minutes. On a clean clone with no home folder, CI passed its 7 steps in 16 min
-  50 s at commit 957b46f, the grade's step in 107 s, and in 17 min 50 s at commit 9a9a9a7 beside a sign-off run.
-- `make signoff` rebuilds release 1.0 from a clean checkout to GDS, applies ECO 1 to its routed database, runs the
-  project's own checks on both layouts (floorplan, density, SLVT, grid drop, clock check, capture pulses, scan shift,
-  four-state reset) and then the sign-off command on each: `signoff/dcoh.toml`, held to its 1.0 record, and
-  `signoff/dcoh_eco1.toml`. `SIGNOFF_FLAGS` goes to the second (`--record`, `--release`) and `SIGNOFF_FLAGS_DCOH`
-  to the first.
-- `make handoff` and `make eco1-handoff` write and read back the hand-off views of 1.0 and 1.1; the second also holds
-  1.1's abstract to 1.0's pins and outline. `make handoff-compare` (with `HANDOFF=build/eco1/views/handoff` for 1.1)
-  compares the timing models with flat timing, and `make test-mode-power` estimates power and drop in shift and
-  capture. `make check-cases` shows each own check failing on its bad input (`tests/cases/`). `make model` runs the
-  protocol models (outside CI; needs Debian's `rumur`).
-- Stages: `synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds`, `handoff`, then `eco1` (the patched copy, its
-  synthesis as the equivalence reference, the ECO stage, GDS and bumps). Each saves a database under `build/` and runs
-  again only when the content of its inputs changes, and no stage reads what sign-off writes, so `make signoff` can be
-  called again in the same folder. Pictures: `layout-picture`, `eco1-picture`, `ir-maps`.
-- The grade: `grade-source` (the patched copy with clk_cxl at 0.8 ns), then any target as `grade-TARGET`
-  (`grade-synth`, `grade-place`, `grade-cts`, `grade-handoff`, `grade-capture-pulses NETLIST=build/g1250/eco/final.v`,
-  ...), and `grade-trial` for the slack by path class.
+  mutant checks of release 1.0, the lock, design and bench checks of ECO 1 and of the 1.25 GHz grade at 800 ps, the
+  flow through placement, the floorplan and scan checks, equivalence of the placed netlist with the RTL, and the early
+  sign-off on the placed DEF, and ends with a line of passed and failed steps. On a clean clone of e1541ff with no home
+  folder it passed 7 of 7 in 19 min 47 s (run 14).
+- `make signoff` builds release 1.0 to GDS, ECO 1 on its routed database and the grade to GDS, then runs the
+  project's own checks on each layout one after another, beside the sign-off command on each (`signoff/dcoh.toml`,
+  held to its 1.0 record, `signoff/dcoh_eco1.toml` and `signoff/dcoh_1250.toml`), three lines at once
+  (`SIGNOFF_PARALLEL`, `SIGNOFF_JOBS` jobs each). `SIGNOFF_FLAGS` goes to the runs of ECO 1 and the grade
+  (`--record`, `--release`), `SIGNOFF_FLAGS_DCOH` to 1.0's. A second call in the same folder runs no stage.
+- `make handoff`, `make eco1-handoff` and `make grade-views` write and read back the hand-off views of 1.0, 1.1 and the
+  grade; the last two hold the abstract to 1.0's outline, pins and obstructions. `make handoff-compare` compares the
+  timing models with flat timing, and `make test-mode-power` estimates power and drop in shift and capture. `make
+  check-cases` shows each own check failing on its bad input (`tests/cases/`). `make model` runs the protocol models
+  (outside CI; needs Debian's `rumur`).
+- Stages: `synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds`, `handoff`, then `eco1`. The grade: any stage
+  or target as `grade-TARGET` in `build/g1250` (`grade-gds`, `grade-checks`, `grade-views`, `grade-gray-bound`,
+  `grade-layout-picture`, `grade-trial`). Each stage saves a database under `build/` and runs again only when the
+  content of its inputs changes. Pictures: `layout-picture`, `eco1-picture`, `grade-layout-picture`, `ir-maps`.
 
 The project needs the sign-off command `signoff` (configurations `signoff/dcoh.toml`, `signoff/dcoh_eco1.toml` and
 `signoff/dcoh_1250.toml`, each with the specification's limits in the `.limits.toml` of its name), the ASAP7 platform of
@@ -153,5 +119,5 @@ place-and-route, simulation and equivalence tools, and everything that names the
 | `flow/` | one script per stage, in OpenROAD commands; `scripts/` the project's own checks, hand-off readings and pictures |
 | `signoff/` | sign-off configurations of 1.0, ECO 1 and the 1.25 GHz grade, the locked limits and the bumps |
 | `tests/cases/` | bad inputs that make each of the project's own checks fail |
-| `doc/` | specification, interface, design review, integration notes; `grid.png`, `ir_vdd.png`, `ir_vss.png` and `eco1.png` |
+| `doc/` | specification, interface, design review, integration notes; `grid.png`, `ir_vdd.png`, `ir_vss.png`, `eco1.png` and `layout_1250.png` |
 | `runs/` | the run table, the records of runs that decided something, and `signoff.csv`, the recorded sign-off figures |
