@@ -383,7 +383,7 @@ says so.
      - serious
      - The plan's claim is corrected (1.25 GHz grade, Budgets at 800 ps). The grade's constraints bound each
        link-side Gray pointer bit to 600 ps into clk_fab, below the derived 630 ps. Each bound matches its pointer's
-       eight paths; their data arrives by 179.7 and 183.3 ps at the slow corner on the grade (176.7 and 177.8 ps
+       eight paths; their data arrives by 179.7 and 183.1 ps at the slow corner on the grade (176.7 and 177.8 ps
        under the 800 ps bound alone) and by 173.2 and 158.0 ps on 1.0's layout, so no layout meets the case. The
        plan's first figures, 415 and 418 ps, were the registers' slowest paths of any kind (scan links within
        clk_cxl, with latency), not the crossing.
@@ -400,7 +400,9 @@ says so.
        passes 86 of 86 windows at 800 ps, and it fails both bad netlists of tests/cases derived from that layout;
        1.0's results are unchanged.
      - ``make grade-capture-pulses`` on the grade's routed netlist; tests/cases/capture_*.sh with the grade's design
-       description
+       description. The scan-shift simulation kept its own 888.9 ps link clock until run 14 found it in the grade's
+       shift power window (clk_cxl at 1124.88 MHz); it now takes the same period (commit e1541ff,
+       tests/cases/scan_shift_no_period.sh)
    * - G3
      - A synchroniser on clk_cxl has 645 ps to settle in place of 734 ps, so its mean time between failures falls by
        about e^(88.9/tau) x 1.11, 95 times at tau = 20 ps. The kit gives no settling constant, so neither 1.1 nor the

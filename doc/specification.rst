@@ -1128,7 +1128,7 @@ launch and capture skew can close that gap, so one sample could read both change
 the bound is below 800 + 40 (fastest clock to output) - 80 - 80 (skew in each domain) - 50 (sampling window), about
 630 ps. The grade's constraints therefore bound each bit of ``cpl_wr_ptr_gray`` and ``q_free_ptr_gray`` to 600 ps
 into clk_fab (``constraints/grade_1250/crossings.sdc``), inside the specification's 800 ps (review row G1). On the
-grade's routed layout each bound matches the eight paths of its pointer, and their data arrives by 179.7 and 183.3 ps
+grade's routed layout each bound matches the eight paths of its pointer, and their data arrives by 179.7 and 183.1 ps
 at the slow corner, latency ignored (``make grade-gray-bound``, run 13); under the 800 ps bound alone the same paths
 arrived by 176.7 and 177.8 ps, and on release 1.0's layout by 173.2 and 158.0 ps, which ECO 1 leaves as they were.
 Neither release nor the grade comes near the case. The plan had first given 415 ps and 418 ps here; those were the
