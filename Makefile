@@ -20,14 +20,15 @@ ifeq ($(strip $(RTL)),)
 RTL := $(sort $(wildcard rtl/*.sv))
 endif
 SDC    := $(sort $(wildcard constraints/*.sdc))
-# A speed grade's own settings, which flow/settings.tcl reads after its own; make names the file only for the grade.
-FLOW_GRADE_SETTINGS ?=
-export FLOW_GRADE_SETTINGS
+# A speed grade's or a derivative's own settings, which flow/settings.tcl reads after its own; make names the file
+# only for that variant.
+FLOW_VARIANT_SETTINGS ?=
+export FLOW_VARIANT_SETTINGS
 
 COMMON := flow/settings.tcl flow/load.tcl flow/procs.tcl $(SDC) tools/tools.mk $(wildcard $(PNR_HOOKS)/*.tcl) \
-  $(FLOW_GRADE_SETTINGS)
+  $(FLOW_VARIANT_SETTINGS)
 
-.PHONY: all ci xcheck layout-picture synth floorplan place cts route eco gds bumps grid-drop clock-check checks handoff picture early equivalence model bench signoff clean FORCE
+.PHONY: all ci xcheck layout-picture synth floorplan place cts route global-route eco gds bumps grid-drop clock-check checks handoff picture early equivalence model bench signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place checks
@@ -83,7 +84,7 @@ $(BUILD)/place/scan_stitch.sum: $(BUILD)/place/global.odb flow/scan_stitch.tcl $
 $(BUILD)/place/stitched.odb: $(BUILD)/place/scan_stitch.sum
 	$(call layout_stage,scan_stitch)
 
-$(BUILD)/place/place_detail.sum: $(BUILD)/place/stitched.odb flow/place_detail.tcl $(COMMON)
+$(BUILD)/place/place_detail.sum: $(BUILD)/place/stitched.odb flow/place_detail.tcl flow/spares.tcl $(COMMON)
 $(BUILD)/place/placed.odb $(BUILD)/place/placed.def $(BUILD)/place/placed.v &: $(BUILD)/place/place_detail.sum
 	$(call layout_stage,place_detail)
 
@@ -111,7 +112,10 @@ $(BUILD)/cts/macro_hold_%.rpt: $(BUILD)/cts/macro_hold.sum
 	@head -n 1 $@
 
 # ROUTING
+# global-route stops before detailed routing, so that overflow and timing can be judged first.
 route: $(BUILD)/route/routed.def
+
+global-route: $(BUILD)/route/global.odb
 
 $(BUILD)/route/route_global.sum: $(BUILD)/cts/cts.odb flow/route_global.tcl $(COMMON)
 $(BUILD)/route/global.odb: $(BUILD)/route/route_global.sum
@@ -220,7 +224,7 @@ GRADE_SDC_DIR := constraints/grade_1250
 GRADE_SDC     := $(sort $(SDC) $(wildcard $(GRADE_SDC_DIR)/*.sdc))
 GRADE_SETTINGS := flow/grade_1250.tcl
 GRADE_MAKE     = $(MAKE) BUILD=$(GRADE) RTL="$(GRADE_RTL)" SDC="$(GRADE_SDC)" FLOW_CONSTRAINTS=$(GRADE_SDC_DIR) \
-  FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) CAPTURE_DESIGN=$(GRADE_SRC)/design.json
+  FLOW_VARIANT_SETTINGS=$(GRADE_SETTINGS) CAPTURE_DESIGN=$(GRADE_SRC)/design.json
 
 .PHONY: grade-source grade-trial
 
@@ -343,6 +347,90 @@ grade-layout-picture: grade-gds scripts/picture.tcl
 	  { tail -n 40 $(GRADE)/eco/picture.log; exit 1; }
 	@grep "^picture:" $(GRADE)/eco/picture.log
 	convert $(GRADE)/eco/final.png -resize 525x1045 -colors 128 doc/layout_1250.png
+
+# COMPACT DERIVATIVE
+# Release 1.1 in an outline of 18,000 um2 at most, with spare cells, built from release 1.1's patched sources in a
+# build folder of its own by the same stages as release 1.0, with 1.0's constraints and the derivative's settings.
+COMPACT          := $(BUILD)/compact
+COMPACT_SRC      := $(COMPACT)/src
+COMPACT_RTL      := $(addprefix $(COMPACT_SRC)/,$(RTL))
+COMPACT_SETTINGS := flow/compact.tcl
+COMPACT_SDC_DIR  := constraints/compact
+COMPACT_SDC      := $(sort $(SDC) $(wildcard $(COMPACT_SDC_DIR)/*.sdc))
+COMPACT_MAKE      = $(MAKE) BUILD=$(COMPACT) RTL="$(COMPACT_RTL)" SDC="$(COMPACT_SDC)" FLOW_CONSTRAINTS=$(COMPACT_SDC_DIR) \
+  FLOW_VARIANT_SETTINGS=$(COMPACT_SETTINGS) CAPTURE_DESIGN=$(COMPACT_SRC)/design.json
+
+.PHONY: compact-source
+
+compact-source: $(COMPACT_SRC)/design.json
+
+$(COMPACT)/source.sum: eco/eco1.patch eco/prepare_source.py $(RTL) $(sort $(wildcard tb/*.sv sim/*.v)) design.json \
+  scripts/xcheck.sh
+$(COMPACT_SRC)/design.json $(COMPACT_RTL) &: $(COMPACT)/source.sum
+	@echo "compact: patched sources"
+	@python3 eco/prepare_source.py eco/eco1.patch $(COMPACT_SRC) > $(COMPACT)/source.log 2>&1 || \
+	  { cat $(COMPACT)/source.log; exit 1; }
+
+# Any stage or target of the derivative, by its name: compact-synth, compact-place, compact-gds and so on.
+compact-%: compact-source
+	$(COMPACT_MAKE) $*
+
+# The project's own checks on the derivative's routed layout: floorplan and pin sides with its outline goal, density
+# and SLVT share, the spare cells, skew and insertion in every domain in both modes and corners, the grid-drop
+# estimate, memory input hold, scan shift through every chain and capture pulses on the routed netlist, the
+# four-state reset check on its sources, and power and drop in shift and capture. The hand-off views come first,
+# since the test-mode power reads their parasitics.
+.PHONY: compact-checks compact-views compact-bumps compact-bumps-file compact-layout-picture
+
+# The derivative's feed points, found on its final layout; sign-off holds them equal to the committed ones, which
+# compact-bumps-file renews.
+compact-bumps: compact-gds
+	$(COMPACT_MAKE) $(COMPACT)/signoff/bumps.toml
+
+compact-bumps-file: compact-bumps
+	cp $(COMPACT)/signoff/bumps.toml signoff/dcoh_compact.bumps.toml
+
+compact-checks: compact-gds compact-bumps compact-views
+	@mkdir -p $(COMPACT)/checks
+	@for check in check_floorplan report_density check_slvt check_spares; do \
+	  echo "check: $$check, compact"; \
+	  CHECK_DEF=$(COMPACT)/eco/final.def FLOW_BUILD=$(COMPACT) FLOW_VARIANT_SETTINGS=$(COMPACT_SETTINGS) \
+	    $(OPENROAD) -no_splash -exit scripts/$$check.tcl > $(COMPACT)/checks/$$check.log 2>&1 || \
+	    { tail -n 40 $(COMPACT)/checks/$$check.log; exit 1; }; \
+	  tail -n 1 $(COMPACT)/checks/$$check.log; \
+	done
+	$(COMPACT_MAKE) clock-check grid-drop
+	@for mode in func shift capture; do \
+	  echo "check: memory input hold, compact, $$mode, at least 10 ps at the fast corner"; \
+	  CLOCK_MODE=$$mode MACRO_HOLD_DB=$(COMPACT)/eco/final.odb MACRO_HOLD_MIN=10 FLOW_BUILD=$(COMPACT) \
+	    FLOW_CONSTRAINTS=$(COMPACT_SDC_DIR) FLOW_VARIANT_SETTINGS=$(COMPACT_SETTINGS) $(PNR_RUN) flow/macro_hold.tcl \
+	    > $(COMPACT)/eco/macro_hold_$$mode.log 2>&1 || { tail -n 20 $(COMPACT)/eco/macro_hold_$$mode.log; exit 1; }; \
+	  head -n 1 $(COMPACT)/eco/macro_hold_$$mode.rpt; \
+	done
+	$(COMPACT_MAKE) NETLIST=$(COMPACT)/eco/final.v CHAIN_RECORD=$(COMPACT)/place/chains.txt dft-sims
+	XCHECK_SIM="$(XCHECK_SIM)" XCHECK_DIR=$(realpath $(BUILD))/compact/xcheck sh $(COMPACT_SRC)/scripts/xcheck.sh
+	$(COMPACT_MAKE) CHAIN_RECORD=$(COMPACT)/place/chains.txt test-mode-power
+	@cat $(COMPACT)/test_power/test_mode_power.rpt
+
+# The derivative's hand-off views, written and read back as release 1.0's are, its timing models compared with flat
+# timing, and its LEF's pins held to release 1.0's edges and order along each edge.
+compact-views: compact-gds $(BUILD)/handoff/readback.rpt scripts/compare_lef.py
+	$(COMPACT_MAKE) handoff
+	$(COMPACT_MAKE) handoff-compare
+	@python3 scripts/compare_lef.py --order $(HANDOFF)/dcoh.lef $(COMPACT)/handoff/dcoh.lef \
+	  > $(COMPACT)/handoff/lef_compare.rpt || { cat $(COMPACT)/handoff/lef_compare.rpt; exit 1; }
+	@cat $(COMPACT)/handoff/lef_compare.rpt
+
+# doc/layout_compact.png shows the derivative's final layout as doc/layout.png shows release 1.0's, with the four
+# copies of the snoop address register and the spare groups highlighted.
+compact-layout-picture: compact-gds scripts/picture.tcl
+	@echo "picture: compact layout"
+	@PICTURE_DEF=$(COMPACT)/eco/final.def PICTURE_PNG=$(COMPACT)/eco/final.png PICTURE_GRID_PNG=$(COMPACT)/eco/grid.png \
+	  PICTURE_HIGHLIGHT="u_snoop.snoop_address* 2 spare_* 3" QT_QPA_PLATFORM=offscreen FLOW_VARIANT_SETTINGS=$(COMPACT_SETTINGS) \
+	  $(OPENROAD) -no_splash -exit scripts/picture.tcl > $(COMPACT)/eco/picture.log 2>&1 || \
+	  { tail -n 40 $(COMPACT)/eco/picture.log; exit 1; }
+	@grep "^picture:" $(COMPACT)/eco/picture.log
+	convert $(COMPACT)/eco/final.png -resize 480x960 -colors 128 doc/layout_compact.png
 
 # ECO PICTURE
 # doc/eco1.png shows ECO 1's cells on its final layout, highlighted with the signal nets that they touch, among the
@@ -501,14 +589,16 @@ bench:
 # takes one of the two at a time, so a first record and the release bars are two runs. A second call in the same
 # build folder rebuilds no stage, since no stage reads what sign-off writes.
 GRADE_CONFIG     := signoff/dcoh_1250.toml
+COMPACT_CONFIG   := signoff/dcoh_compact.toml
 SIGNOFF_PARALLEL ?= 3
 
-.PHONY: signoff-flows signoff-checks signoff-dcoh signoff-eco1 signoff-grade
+.PHONY: signoff-flows signoff-checks signoff-dcoh signoff-eco1 signoff-grade signoff-compact
 
 signoff: signoff-flows
-	$(MAKE) --output-sync=target -j $(SIGNOFF_PARALLEL) signoff-checks signoff-grade signoff-dcoh signoff-eco1
+	$(MAKE) --output-sync=target -j $(SIGNOFF_PARALLEL) signoff-checks signoff-grade signoff-compact signoff-dcoh \
+	  signoff-eco1
 
-signoff-flows: gds cts checks grid-drop clock-check $(BUILD)/signoff/bumps.toml eco1 grade-bumps
+signoff-flows: gds cts checks grid-drop clock-check $(BUILD)/signoff/bumps.toml eco1 grade-bumps compact-bumps
 
 signoff-checks:
 	@CHECK_DEF=$(BUILD)/eco/final.def $(OPENROAD) -no_splash -exit scripts/check_slvt.tcl > $(BUILD)/checks/check_slvt_final.log 2>&1 || \
@@ -518,6 +608,7 @@ signoff-checks:
 	$(MAKE) xcheck
 	$(MAKE) eco1-checks
 	$(MAKE) grade-checks
+	$(MAKE) compact-checks
 
 signoff-dcoh:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS_DCOH)
@@ -527,6 +618,9 @@ signoff-eco1:
 
 signoff-grade:
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/g1250 $(SIGNOFF_FLAGS)
+
+signoff-compact:
+	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/compact $(SIGNOFF_FLAGS)
 
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the real build folder. EQUIV_NETLIST selects the netlist,

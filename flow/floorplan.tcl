@@ -85,11 +85,21 @@ lassign $core core_x1 core_y1 core_x2 core_y2
 
 # Both columns stand on the keep-out's top edge, so no row beside them is cut short by it. They stand keepout_gap
 # above it, because the memories' lowest pins lie 48 nm above their edge, too near the keep-out's wide M4 blockage
-# for the router to reach them.
-set column_bottom [snap_up [expr {$keepout_y2 + $keepout_gap}] $macro_pitch_y]
-set column_top [expr {$column_bottom + 5 * $macro_height}]
-if {$column_top > $core_y2} {
-  error "a column of five macros needs the core up to $column_top um; it ends at $core_y2"
+# for the router to reach them. A die too short for that splits the columns instead: the four data rows hang from
+# the core's top edge, the command row stands on its bottom edge, and the rows between carry wires and cells across
+# the columns.
+if {$column_anchor eq "keepout"} {
+  set column_bottom [snap_up [expr {$keepout_y2 + $keepout_gap}] $macro_pitch_y]
+  set command_y $column_bottom
+  set data_bottom [expr {$column_bottom + $macro_height}]
+} else {
+  set column_bottom [snap_up $core_y1 $macro_pitch_y]
+  set command_y $column_bottom
+  set data_bottom [expr {floor(($core_y2 - 4 * $macro_height) / $macro_pitch_y + 1e-9) * $macro_pitch_y}]
+}
+set column_top [expr {$data_bottom + 4 * $macro_height}]
+if {$column_top > $core_y2 || $data_bottom < $command_y + $macro_height} {
+  error "five macro rows from $command_y um do not fit below the core's top at $core_y2 um"
 }
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site $site
@@ -122,6 +132,10 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 # western column. Rows from the top: data 0 and 4, 1 and 5, 2 and 6, 3 and 7, then the command memories.
 set fabric_width [expr {$fabric_area / $fabric_density / ($core_y2 - $column_bottom)}]
 set west_x [expr {$core_x1 + max($fabric_width + $pin_channel, $row_min_width + $site_width)}]
+# Columns that reach below the keep-out's top keep the western pin channel clear of it.
+if {$column_bottom < $keepout_y2} {
+  set west_x [expr {max($west_x, $keepout_x2 + $pin_channel)}]
+}
 # The columns keep one place on the step common to the sites and the M5 tracks. Three other places on that step
 # left hundreds of router markers among the densest memory pins, and this one routed clean at both die sizes tried.
 set west_x [expr {[snap_up [expr {$west_x - $macro_offset_x}] $macro_pitch_x] + $macro_offset_x}]
@@ -139,7 +153,7 @@ foreach inst $macros {
     set row 4
     set column $index
   }
-  set y [expr {$column_bottom + (4 - $row) * $macro_height}]
+  set y [expr {$row == 4 ? $command_y : $data_bottom + (3 - $row) * $macro_height}]
   dict set macro_rows $kind$index [list $y [expr {$y + $macro_height}]]
   if {$column == 0} {
     place_macro -macro_name $name -location [list $west_x $y] -orientation R0 -exact
@@ -249,6 +263,7 @@ set west_controls [list clk_fab rst_fab_n axi_awvalid axi_awready {*}[bits axi_a
   {*}[bits axi_awlen 8] {*}[bits axi_awsize 3] {*}[bits axi_awburst 2] axi_awuser axi_wvalid axi_wready axi_wlast \
   axi_wuser {*}[bits axi_wstrb 64] axi_bvalid axi_bready {*}[bits axi_bid 4] {*}[bits axi_bresp 2]]
 lassign [dict get $macro_rows cmd0] low high
+set low [expr {max($low, [snap_up [expr {$keepout_y2 + $keepout_gap}] $macro_pitch_y])}]
 place_edge_pins west $edge_pin_layer [list {*}[spread $west_controls $low $high] {*}[line_aims axi_wdata]]
 
 # East: the line data beside the data memories, clk_cxl and rst_cxl_n at mid height, the other channels below the
@@ -323,6 +338,7 @@ puts $report [format "fabric_area_um2 %.1f" $fabric_area]
 puts $report [format "fabric_width_um %.2f" $fabric_width]
 puts $report [format "columns_x_um %.3f %.3f %.3f" $west_x $east_x $east_face]
 puts $report [format "columns_y_um %.3f %.3f" $column_bottom $column_top]
+puts $report [format "data_rows_y_um %.3f" $data_bottom]
 puts $report [format "utilisation %.4f" [expr {($cell_area + $macro_area) / (($core_x2 - $core_x1) * ($core_y2 - $core_y1) - $keepout_in_core)}]]
 close $report
 

@@ -3,6 +3,9 @@ set input_db $build_dir/place/stitched.odb
 source flow/load.tcl
 source flow/procs.tcl
 stage_hook place_detail
+if {$spare_pitch ne ""} {
+  source flow/spares.tcl
+}
 
 # REPAIR AND LEGALISATION
 # The nets of the new chains get their buffers here. scan_en got its tree during global placement.
@@ -17,10 +20,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # CHECKS
-check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $build_dir/place/check_setup.rpt
-if {[file size $build_dir/place/check_setup.rpt] > 0} {
-  error "timing setup is incomplete: see $build_dir/place/check_setup.rpt"
-}
+check_constraints $build_dir/place/check_setup.rpt
 foreach net {VDD VSS} {
   if {![check_power_grid -net $net]} {
     error "$net does not reach every placed cell"

@@ -79,14 +79,18 @@ proc report_slack {channel clocks} {
 
 # Runs check_setup into a file and stops at what it finds. An input port that drives nothing is left out, because
 # behind the clock trees its delay counts from a register's clock pin and the timer lists it as an unconstrained
-# endpoint.
+# endpoint. So is a spare flip-flop's clock pin on its group's low tie.
 proc check_constraints {file} {
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $file
   set findings {}
   set channel [open $file]
   foreach line [split [read $channel] \n] {
     set name [string trim $line]
-    if {$name eq "" || [regexp {(There are|check_setup:) \d+ unconstrained endpoint} $line]} continue
+    if {$name eq "" || [regexp {(There are|check_setup:) \d+ (unconstrained endpoint|unclocked register)} $line]} continue
+    if {[regexp {^(spare_\w+)_dff/CLK$} $name -> group]} {
+      set spare [[ord::get_db_block] findInst ${group}_dff]
+      if {$spare ne "NULL" && [[[$spare findITerm CLK] getNet] getName] eq "${group}_lo"} continue
+    }
     set port [[ord::get_db_block] findBTerm $name]
     if {[string match "  *" $line] && $port ne "NULL" && [$port getIoType] eq "INPUT" &&
         [llength [[$port getNet] getITerms]] == 0} continue

@@ -49,6 +49,7 @@ set die_step 1.08                    ;# W snaps to whole rows and sites
 set keepout {0 0 24 24}              ;# fabric PLL, south-west corner of the die
 set keepout_rows 0.54                ;# rows west of the keep-out start this far above it
 set keepout_gap 0.192                ;# macro columns stand this far above the keep-out, four M4 tracks
+set column_anchor keepout            ;# or split: data rows hang from the core's top, commands on its bottom
 set macro_pitch_y 0.048              ;# M4 pitch, so every macro pin sits on a track
 set macro_pitch_x 0.432              ;# eight sites and nine M5 pitches
 set macro_offset_x 0.162             ;# three sites on that step
@@ -113,10 +114,14 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 # ECO
 set signoff_corners {slow {SS WC} fast {FF BC}}   ;# names of sign-off's parasitics files by corner
 
-# SPEED GRADE
-# A speed grade's own settings, read after the values above, which they override.
-if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
-  source $::env(FLOW_GRADE_SETTINGS)
+# SPARE CELLS
+# None in the releases built so far. A derivative that sets spare_pitch gets groups of spare_cells on that lattice.
+set spare_pitch {}
+
+# VARIANTS
+# A speed grade's or a derivative's own settings, read after the values above, which they override.
+if {[info exists ::env(FLOW_VARIANT_SETTINGS)] && $::env(FLOW_VARIANT_SETTINGS) ne ""} {
+  source $::env(FLOW_VARIANT_SETTINGS)
 }
 
 # HOOKS

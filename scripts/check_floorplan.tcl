@@ -21,7 +21,10 @@ set ring_chains {7}
 if {$keepout ne $target_keepout} {
   fault "settings: keep-out $keepout, the specification has $target_keepout"
 }
-if {$utilisation != $target_utilisation} {
+# A derivative whose outline is its goal gives that bound and the starting utilisation that its plan derives.
+if {[info exists die_area_max]} {
+  set target_utilisation $plan_utilisation
+} elseif {$utilisation != $target_utilisation} {
   fault "settings: utilisation $utilisation, the specification has $target_utilisation"
 }
 foreach range [list $signal_layers $clock_layers] {
@@ -50,6 +53,9 @@ set width [um [$die dx]]
 set height [um [$die dy]]
 if {abs($height - 2 * $width) > 0.001} {
   fault [format "outline %.3f by %.3f is not W by 2W" $width $height]
+}
+if {[info exists die_area_max] && $width * $height > $die_area_max} {
+  fault [format "outline of %.1f um2 is over the goal of %.1f um2" [expr {$width * $height}] $die_area_max]
 }
 
 # STARTING UTILISATION

@@ -49,10 +49,16 @@ eco1_function_checks() {
   verdict build/ci/eco1.out
 }
 
-grade_function_checks() {
+g1250_function_checks() {
   make grade-source || return 1
   signoff run signoff/dcoh_1250.toml --only "$CI_GRADE_CHECKS" --out build/signoff/ci-g1250 -j 12 | tee build/ci/g1250.out
   verdict build/ci/g1250.out
+}
+
+compact_function_checks() {
+  make compact-source || return 1
+  signoff run signoff/dcoh_compact.toml --only "$CI_COMPACT_CHECKS" --out build/signoff/ci-compact -j 12 | tee build/ci/compact.out
+  verdict build/ci/compact.out
 }
 
 early_checks() {
@@ -63,10 +69,30 @@ early_checks() {
 CI_FUNCTION_CHECKS="${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 CI_ECO1_CHECKS="${CI_ECO1_CHECKS:-lock,design,bench}"
 CI_GRADE_CHECKS="${CI_GRADE_CHECKS:-lock,design,bench}"
+CI_COMPACT_CHECKS="${CI_COMPACT_CHECKS:-lock,design,bench}"
+
+# The three benches of release 1.1's sources run side by side, each into its own log, and count as three steps.
+parallel_steps() {
+  local pids=""
+  local name
+  for name in "$@"; do
+    ( step "$name" "${name}_function_checks" > "build/ci/$name.step" 2>&1; ) &
+    pids="$pids $!"
+  done
+  wait $pids
+  for name in "$@"; do
+    cat "build/ci/$name.step"
+    if grep -q "^ci: $name passed" "build/ci/$name.step"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures="$failures $name"
+    fi
+  done
+}
 
 step function function_checks
-step eco1 eco1_function_checks
-step g1250 grade_function_checks
+parallel_steps eco1 g1250 compact
 step place make place
 step checks make checks
 step equivalence make equivalence

@@ -3,8 +3,12 @@
 import re
 import sys
 
-if len(sys.argv) != 3:
-    sys.exit("usage: compare_lef.py RELEASED_LEF NEW_LEF")
+# With --order the new view may have another outline and other pin places, as a derivative's does, and each pin must
+# stand on the same edge as in the released view and in the same order along it.
+order_only = "--order" in sys.argv[1:]
+arguments = [argument for argument in sys.argv[1:] if argument != "--order"]
+if len(arguments) != 2:
+    sys.exit("usage: compare_lef.py [--order] RELEASED_LEF NEW_LEF")
 
 
 def read_view(path):
@@ -59,8 +63,61 @@ def read_view(path):
     return macros[0], outline, pins, tuple(obstructions)
 
 
-released_name, released_outline, released_pins, released_obs = read_view(sys.argv[1])
-new_name, new_outline, new_pins, new_obs = read_view(sys.argv[2])
+
+
+def edges(outline, pins):
+    """Each edge's pins, in order along it (west and east from south, north and south from west)."""
+    width, height = float(outline[0]), float(outline[1])
+    placed = {"west": [], "east": [], "north": [], "south": []}
+    for name, (_, use, shapes) in pins.items():
+        if use in ("POWER", "GROUND"):
+            continue
+        box = [float(value) for value in shapes[0][1].split()[1:5]]
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        if x < 0.5:
+            placed["west"].append((y, name))
+        elif x > width - 0.5:
+            placed["east"].append((y, name))
+        elif y > height - 0.5:
+            placed["north"].append((x, name))
+        elif y < 0.5:
+            placed["south"].append((x, name))
+        else:
+            sys.exit(f"FAIL pin {name} at {x:.3f}, {y:.3f} lies on no edge")
+    return {edge: [name for _, name in sorted(places)] for edge, places in placed.items()}
+
+
+released_name, released_outline, released_pins, released_obs = read_view(arguments[0])
+new_name, new_outline, new_pins, new_obs = read_view(arguments[1])
+
+if order_only:
+    faults = []
+    if new_name != released_name:
+        faults.append(f"macro {new_name}, released {released_name}")
+    released_edges = edges(released_outline, released_pins)
+    new_edges = edges(new_outline, new_pins)
+    for edge, names in released_edges.items():
+        if new_edges[edge] != names:
+            moved = sorted(set(names) ^ set(new_edges[edge]))
+            first = next((index for index, (a, b) in enumerate(zip(names, new_edges[edge])) if a != b), None)
+            faults.append(f"{edge} edge: {len(new_edges[edge])} pins against {len(names)} released, "
+                          f"{len(moved)} on another edge, first out of order at place {first}")
+    for name in sorted(set(released_pins) & set(new_pins)):
+        if new_pins[name][:2] != released_pins[name][:2] or \
+                [shape[0] for shape in new_pins[name][2]] != [shape[0] for shape in released_pins[name][2]]:
+            faults.append(f"pin {name} differs in direction, use or layer")
+    counts = ", ".join(f"{edge} {len(names)}" for edge, names in released_edges.items() if names)
+    print(f"released view: {arguments[0]}, outline {released_outline[0]} x {released_outline[1]} um, {counts}")
+    print(f"new view: {arguments[1]}, outline {new_outline[0]} x {new_outline[1]} um, {len(new_pins)} pins")
+    for fault in faults:
+        print(f"FAULT {fault}")
+    if faults:
+        print(f"FAIL {len(faults)} differences in pin edges and order")
+        sys.exit(1)
+    signals = sum(len(names) for names in released_edges.values())
+    print(f"PASS all {signals} signal pins on the released edges in the released order, layers, directions and uses "
+          "included")
+    sys.exit(0)
 
 # COMPARISON
 faults = []
@@ -81,9 +138,9 @@ if new_obs != released_obs:
                   f"first difference {next((n, r) for n, r in zip(new_obs + ((None, None),) * len(released_obs), released_obs + ((None, None),) * len(new_obs)) if n != r)}")
 
 shapes = sum(len(pin[2]) for pin in released_pins.values())
-print(f"released view: {sys.argv[1]}, {len(released_pins)} pins with {shapes} shapes, outline "
+print(f"released view: {arguments[0]}, {len(released_pins)} pins with {shapes} shapes, outline "
       f"{released_outline[0]} x {released_outline[1]} um")
-print(f"new view: {sys.argv[2]}, {len(new_pins)} pins")
+print(f"new view: {arguments[1]}, {len(new_pins)} pins")
 for fault in faults:
     print(f"FAULT {fault}")
 if faults:

@@ -20,23 +20,40 @@ lassign [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core y
 set west 1e9
 set east -1e9
 set bottom 1e9
+set spans {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} continue
   set box [$inst getBBox]
   set west [expr {min($west, [um [$box xMin]])}]
   set east [expr {max($east, [um [$box xMax]])}]
   set bottom [expr {min($bottom, [um [$box yMin]])}]
+  lappend spans [list [um [$box yMin]] [um [$box yMax]]]
 }
 if {$west > $east} {
   puts "FAULT no macros in $placed"
   exit 1
 }
+# Split columns leave rows between the command row and the data rows.
+set gap {}
+set reach $bottom
+foreach span [lsort -real -index 0 $spans] {
+  lassign $span low high
+  if {$low > $reach + 1.0} {
+    set gap [list $reach $low]
+  }
+  set reach [expr {max($reach, $high)}]
+}
 set regions [list \
-  fabric [list $core_x1 $bottom [expr {$west - $pin_channel}] $core_y2] \
+  fabric [list $core_x1 [expr {max($bottom, [lindex $keepout 3])}] [expr {$west - $pin_channel}] $core_y2] \
   west_channel [list [expr {$west - $pin_channel}] $bottom $west $core_y2] \
   east_channel [list $east $core_y1 [expr {$east + $pin_channel}] $core_y2] \
-  under_columns [list [lindex $keepout 2] $core_y1 $east $bottom] \
   link [list [expr {$east + $pin_channel}] $core_y1 $core_x2 $core_y2]]
+if {$bottom > $core_y1 + 1.0} {
+  lappend regions under_columns [list [lindex $keepout 2] $core_y1 $east $bottom]
+}
+if {[llength $gap]} {
+  lappend regions between_rows [list $west [lindex $gap 0] $east [lindex $gap 1]]
+}
 
 proc overlap {a b} {
   lassign $a ax1 ay1 ax2 ay2

@@ -1,0 +1,2 @@
+source constraints/capture.sdc
+source constraints/compact/spares.sdc

@@ -1,0 +1,2 @@
+source constraints/dcoh.sdc
+source constraints/compact/spares.sdc
