@@ -11,23 +11,32 @@ set plan_utilisation 0.627
 # A column of five memories is 168 um tall. Above the keep-out it would reach 192.2 um, past the core's top at
 # 188.46 um. Hung from the core's top edge as one stack, it left every wire between the fabric strip and the link
 # region to M6 over the macros, and global routing overflowed on 184 edges, most of them at the western pin channel
-# between 20 and 70 um (run 15, first floorplan). The data rows therefore hang from the top edge and the command row
-# stands on the bottom edge, which opens 19.4 um of rows across the columns at 34.7 to 54.1 um. The western column
-# moves east of the keep-out, so that its pin channel stays clear of it.
+# between 20 and 70 um (run 15, floorplan A). The data rows therefore hang from the top edge and the command row
+# stands on the bottom edge, which opens 19.4 um of rows across the columns at 34.7 to 54.1 um, and only the command
+# row moves east of the keep-out to keep its pin channel clear of it. With all rows moved east (floorplan B) the strip
+# west of the data rows held about 1,000 link registers and both clock controllers.
 set column_anchor split
-# Release 1.1's pin channels held cells at 0.136 and 0.169 of their rows' area (its density report), so 5 um
-# serves where 7 um stood, and the 4 um saved goes to the link region.
-set pin_channel 5.0
+# Release 1.1's pin channels held cells at 0.136 and 0.169 of their rows' area (its density report), and floorplan B's
+# 5 um channels 0.117 and 0.096 once routed, so 4 um serves where 7 um stood. The rows go to the regions beside them,
+# which floorplan B filled to 0.705 against the density check's 0.70.
+set pin_channel 4.0
+
+# CLOCK TREE
+# Floorplan B's clock-tree stage spread clk_cxl over 64.7 ps with two read clocks on 55 and 60 um repeater wires,
+# which the 1.25 GHz grade found about 0.4 ps per um earlier once routed. The grade's trim of memory clock pins on the
+# routed layout serves here too.
+set memory_clock_trim 1
 
 # PLACEMENT
 # The cells take 63% of the rows that global placement may use, so its target density must stand above that.
 set place_density 0.70
 
 # SPARE CELLS
-# Groups on a 16 um lattice reach every point of a free square within 11.3 um. The cells of a group sit in one
-# row, and a register that the lattice leaves more than 11 um away gets a group beside it.
-set spare_pitch 16.0
-set spare_reach_plan 11.0
+# Groups on a 17 um lattice reach every point of a free square within 12.0 um. The cells of a group sit in one row,
+# and a register that the lattice leaves more than 12 um away gets a group beside it. Floorplan B's 16 um lattice
+# gave 87 groups, 2.07% of the cells at placement.
+set spare_pitch 17.0
+set spare_reach_plan 12.0
 set spare_reach 15.0
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_tie_high TIEHIx1_ASAP7_75t_R

@@ -129,18 +129,29 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 
 # MACRO COLUMNS
 # The fabric logic takes the strip west of the columns at fabric_density, and a pin channel separates it from the
-# western column. Rows from the top: data 0 and 4, 1 and 5, 2 and 6, 3 and 7, then the command memories.
-set fabric_width [expr {$fabric_area / $fabric_density / ($core_y2 - $column_bottom)}]
-set west_x [expr {$core_x1 + max($fabric_width + $pin_channel, $row_min_width + $site_width)}]
-# Columns that reach below the keep-out's top keep the western pin channel clear of it.
-if {$column_bottom < $keepout_y2} {
-  set west_x [expr {max($west_x, $keepout_x2 + $pin_channel)}]
+# western column. Rows from the top: data 0 and 4, 1 and 5, 2 and 6, 3 and 7, then the command memories. In a split
+# floorplan the strip runs from the keep-out's top to the core's top.
+if {$column_anchor eq "keepout"} {
+  set fabric_height [expr {$core_y2 - $column_bottom}]
+} else {
+  set fabric_height [expr {$core_y2 - $keepout_y2}]
 }
+set fabric_width [expr {$fabric_area / $fabric_density / $fabric_height}]
+set west_x [expr {$core_x1 + max($fabric_width + $pin_channel, $row_min_width + $site_width)}]
 # The columns keep one place on the step common to the sites and the M5 tracks. Three other places on that step
 # left hundreds of router markers among the densest memory pins, and this one routed clean at both die sizes tried.
-set west_x [expr {[snap_up [expr {$west_x - $macro_offset_x}] $macro_pitch_x] + $macro_offset_x}]
+proc column_place {x} {
+  expr {[snap_up [expr {$x - $::macro_offset_x}] $::macro_pitch_x] + $::macro_offset_x}
+}
+set west_x [column_place $west_x]
 set east_x [expr {$west_x + $macro_width}]
 set east_face [expr {$east_x + $macro_width}]
+# A command row that reaches below the keep-out's top moves east, so that its western pin channel stays clear of it.
+set command_west_x $west_x
+if {$command_y < $keepout_y2} {
+  set command_west_x [column_place [expr {max($west_x, $keepout_x2 + $pin_channel)}]]
+}
+set command_face [expr {$command_west_x + 2 * $macro_width}]
 foreach inst $macros {
   set name [$inst getName]
   if {![regexp {(data|cmd)_ram} $name -> kind] || ![regexp {\[(\d+)} $name -> index]} {
@@ -154,11 +165,12 @@ foreach inst $macros {
     set column $index
   }
   set y [expr {$row == 4 ? $command_y : $data_bottom + (3 - $row) * $macro_height}]
+  set x [expr {$row == 4 ? $command_west_x : $west_x}]
   dict set macro_rows $kind$index [list $y [expr {$y + $macro_height}]]
   if {$column == 0} {
-    place_macro -macro_name $name -location [list $west_x $y] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
   } else {
-    place_macro -macro_name $name -location [list $east_x $y] -orientation MY -exact
+    place_macro -macro_name $name -location [list [expr {$x + $macro_width}] $y] -orientation MY -exact
   }
   $inst setPlacementStatus FIRM
 }
@@ -189,9 +201,17 @@ foreach inst $macros {
 }
 
 # Pin channels stay free for the global placer. Legalisation may still put hold and escape buffers there.
-foreach {x1 x2} [list [expr {$west_x - $pin_channel}] $west_x $east_face [expr {$east_face + $pin_channel}]] {
-  set channel [odb::dbBlockage_create $block [um $x1] [um $column_bottom] [um $x2] [um $column_top]]
-  $channel setSoft
+if {$command_west_x == $west_x} {
+  set blocks [list $west_x $east_face $column_bottom $column_top]
+} else {
+  set blocks [list $west_x $east_face $data_bottom $column_top \
+    $command_west_x $command_face $command_y [expr {$command_y + $macro_height}]]
+}
+foreach {west east low high} $blocks {
+  foreach {x1 x2} [list [expr {$west - $pin_channel}] $west $east [expr {$east + $pin_channel}]] {
+    set channel [odb::dbBlockage_create $block [um $x1] [um $low] [um $x2] [um $high]]
+    $channel setSoft
+  }
 }
 
 # ROWS AND TAPS
@@ -339,6 +359,7 @@ puts $report [format "fabric_width_um %.2f" $fabric_width]
 puts $report [format "columns_x_um %.3f %.3f %.3f" $west_x $east_x $east_face]
 puts $report [format "columns_y_um %.3f %.3f" $column_bottom $column_top]
 puts $report [format "data_rows_y_um %.3f" $data_bottom]
+puts $report [format "command_row_x_um %.3f %.3f" $command_west_x $command_face]
 puts $report [format "utilisation %.4f" [expr {($cell_area + $macro_area) / (($core_x2 - $core_x1) * ($core_y2 - $core_y1) - $keepout_in_core)}]]
 close $report
 

@@ -60,13 +60,18 @@ proc on_free_row {x y} {
       return 0
     }
   }
+  # The rows between split macro rows are the narrowest region, so the lattice leaves them to the cover below.
+  set west 1e12
+  set east -1e12
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    set halo [expr {round(($::pin_channel + $::macro_halo) * $::dbu)}]
-    if {$px >= [$box xMin] - $halo && $px < [$box xMax] + $halo && $py >= [$box yMin] && $py < [$box yMax]} {
-      return 0
-    }
+    set west [expr {min($west, [$box xMin])}]
+    set east [expr {max($east, [$box xMax])}]
+  }
+  set halo [expr {round(($::pin_channel + $::macro_halo) * $::dbu)}]
+  if {$px >= $west - $halo && $px < $east + $halo} {
+    return 0
   }
   foreach row [$block getRows] {
     set box [$row getBBox]

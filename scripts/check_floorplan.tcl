@@ -176,30 +176,40 @@ foreach port [$block getBTerms] {
 }
 
 # MACROS
-set columns {}
+# Five macros face west (R0) and five face east (MY), each eastern one back to back with the western one of its row.
+# A split floorplan may move its command row east of the data rows.
+set facing {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $macro_master} {
-    dict lappend columns [[$inst getBBox] xMin] $inst
+    dict lappend facing [$inst getOrient] $inst
   }
 }
-set lefts [lsort -integer [dict keys $columns]]
-if {[llength $lefts] != 2} {
-  fault "macros stand in [llength $lefts] columns, not two"
-} else {
-  lassign $lefts west east
-  foreach x $lefts orient {R0 MY} {
-    set insts [dict get $columns $x]
-    if {[llength $insts] != 5} {
-      fault "a column holds [llength $insts] macros"
-    }
-    foreach inst $insts {
-      if {[$inst getOrient] ne $orient} {
-        fault "[$inst getName] is [$inst getOrient], not $orient"
-      }
+foreach orient [dict keys $facing] {
+  if {$orient ni {R0 MY}} {
+    foreach inst [dict get $facing $orient] {
+      fault "[$inst getName] is $orient, not R0 or MY"
     }
   }
-  if {[[[lindex [dict get $columns $west] 0] getBBox] xMax] != $east} {
-    fault "the two columns are not back to back"
+}
+foreach orient {R0 MY} {
+  set count [expr {[dict exists $facing $orient] ? [llength [dict get $facing $orient]] : 0}]
+  if {$count != 5} {
+    fault "$count macros are $orient, not five"
+  }
+}
+if {[dict exists $facing R0] && [dict exists $facing MY]} {
+  foreach west_inst [dict get $facing R0] {
+    set west_box [$west_inst getBBox]
+    set partner ""
+    foreach east_inst [dict get $facing MY] {
+      set east_box [$east_inst getBBox]
+      if {[$east_box yMin] == [$west_box yMin] && [$east_box xMin] == [$west_box xMax]} {
+        set partner $east_inst
+      }
+    }
+    if {$partner eq ""} {
+      fault "[$west_inst getName] has no macro back to back with it"
+    }
   }
 }
 

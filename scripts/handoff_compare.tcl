@@ -424,6 +424,12 @@ foreach line [split $sdc_text \n] {
     set command ""
     continue
   }
+  # So is a case analysis on the block's own pins, such as the spare flip-flops' clock pins.
+  if {[regexp {^\s*set_case_analysis\M} $command] && [string first {[get_pins } $command] >= 0} {
+    incr inner_exceptions
+    set command ""
+    continue
+  }
   foreach reference $references {
     if {[string first $reference $command] < 0} {
       continue
@@ -580,6 +586,6 @@ foreach {shown label} {{setup} "setup" {hold} "hold" {output_max output_min} "cl
 set bounds [expr {[dict exists $compared bound] ? [dict get $compared bound] : 0}]
 set summary "largest differences: [join $parts {, }]; $bounds bounds from the pin not judged"
 if {$inner_exceptions} {
-  append summary "; $inner_exceptions exceptions on the block's own cells left out of the model's constraints"
+  append summary "; $inner_exceptions constraints on the block's own cells left out of the model's constraints"
 }
 finish

@@ -62,10 +62,15 @@ foreach line [split $sdc \n] {
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set setup_report [sta::redirect_string_end]
+# A spare flip-flop's clock pin on its group's low tie is listed as unclocked, and is left out.
 foreach line [split $setup_report \n] {
-  if {[string trim $line] ne ""} {
-    lappend faults "check_setup: $line"
+  set name [string trim $line]
+  if {$name eq "" || [regexp {There are \d+ unclocked register} $line]} continue
+  if {[regexp {^(spare_\w+)_dff/CLK$} $name -> group]} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {[llength $net] == 1 && [get_full_name $net] eq "${group}_lo"} continue
   }
+  lappend faults "check_setup: $line"
 }
 
 sta::redirect_string_begin

@@ -17,21 +17,31 @@ proc um {value} { expr {double($value) / $::dbu} }
 # Fabric strip west of the columns, the two pin channels, the strip under the columns, and the link region.
 set core [$block getCoreArea]
 lassign [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] core_x1 core_y1 core_x2 core_y2
-set west 1e9
-set east -1e9
+# The regions follow the top row of macros. A split floorplan's command row may stand further east.
+set top -1e9
 set bottom 1e9
 set spans {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} continue
   set box [$inst getBBox]
-  set west [expr {min($west, [um [$box xMin]])}]
-  set east [expr {max($east, [um [$box xMax]])}]
+  if {[um [$box yMin]] > $top} {
+    set top [um [$box yMin]]
+  }
   set bottom [expr {min($bottom, [um [$box yMin]])}]
-  lappend spans [list [um [$box yMin]] [um [$box yMax]]]
+  lappend spans [list [um [$box yMin]] [um [$box yMax]] [um [$box xMin]] [um [$box xMax]]]
 }
-if {$west > $east} {
+if {![llength $spans]} {
   puts "FAULT no macros in $placed"
   exit 1
+}
+set west 1e9
+set east -1e9
+foreach span $spans {
+  lassign $span low high x1 x2
+  if {$low == $top} {
+    set west [expr {min($west, $x1)}]
+    set east [expr {max($east, $x2)}]
+  }
 }
 # Split columns leave rows between the command row and the data rows.
 set gap {}
@@ -43,6 +53,13 @@ foreach span [lsort -real -index 0 $spans] {
   }
   set reach [expr {max($reach, $high)}]
 }
+set command_east $east
+foreach span $spans {
+  lassign $span low high x1 x2
+  if {$low == $bottom} {
+    set command_east [expr {max($command_east, $x2)}]
+  }
+}
 set regions [list \
   fabric [list $core_x1 [expr {max($bottom, [lindex $keepout 3])}] [expr {$west - $pin_channel}] $core_y2] \
   west_channel [list [expr {$west - $pin_channel}] $bottom $west $core_y2] \
@@ -53,6 +70,7 @@ if {$bottom > $core_y1 + 1.0} {
 }
 if {[llength $gap]} {
   lappend regions between_rows [list $west [lindex $gap 0] $east [lindex $gap 1]]
+  lappend regions beside_commands [list [lindex $keepout 2] $core_y1 [expr {$command_east + $pin_channel}] [lindex $gap 0]]
 }
 
 proc overlap {a b} {
