@@ -21,6 +21,11 @@ set column_anchor split
 # which floorplan B filled to 0.705 against the density check's 0.70.
 set pin_channel 4.0
 
+# PINS
+# The derivative's pins keep release 1.0's order along each edge. On 1.0's east edge 175 line pins (row 3 and 47 of
+# row 2) lie below clk_cxl at mid height, where the lower data rows would put only 155.
+set line_pins_below_clock 175
+
 # CLOCK TREE
 # Floorplan B's clock-tree stage spread clk_cxl over 64.7 ps with two read clocks on 55 and 60 um repeater wires,
 # which the 1.25 GHz grade found about 0.4 ps per um earlier once routed. The grade's trim of memory clock pins on the
@@ -28,8 +33,11 @@ set pin_channel 4.0
 set memory_clock_trim 1
 
 # PLACEMENT
-# The cells take 63% of the rows that global placement may use, so its target density must stand above that.
-set place_density 0.70
+# The cells take about 61% of the rows that global placement may use. At a target of 0.70 the placer filled the
+# 19.4 um of rows between the split columns to their target, and with the clock tree, repair and hold cells they
+# reached 0.706 on the final layout, against the density check's 0.70 (run 15, floorplan C). A target of 0.66 keeps
+# every region four points lower at placement.
+set place_density 0.66
 
 # SPARE CELLS
 # Groups on a 17 um lattice reach every point of a free square within 12.0 um. The cells of a group sit in one row,

@@ -300,7 +300,34 @@ lassign [dict get $macro_rows data3] low
 set middle [expr {$height / 2}]
 set east_aims [list [list clk_cxl $middle] [list rst_cxl_n [expr {$middle + $pin_pitch}]]]
 lappend east_aims {*}[spread $east_controls $core_y1 $low]
-foreach aim [line_aims d2h_data_data] {
+set line [line_aims d2h_data_data]
+# A derivative keeps the release's order along the edge: the data row at mid height spreads its first pins below
+# clk_cxl and the rest above rst_cxl_n, so that line_pins_below_clock of the line pins lie below the clock.
+if {$line_pins_below_clock ne ""} {
+  set line [lsort -real -index 1 $line]
+  for {set row 0} {$row < 4} {incr row} {
+    lassign [dict get $macro_rows data$row] row_low row_high
+    if {$row_low <= $middle && $middle < $row_high} break
+  }
+  set lower {}
+  set upper {}
+  set ranked 0
+  set respread {}
+  foreach aim $line {
+    lassign $aim port y
+    if {$y >= $row_low && $y < $row_high} {
+      lappend [expr {$ranked < $line_pins_below_clock ? "lower" : "upper"}] $port
+    } else {
+      lappend respread $aim
+    }
+    if {$y < $row_high} {
+      incr ranked
+    }
+  }
+  set line [list {*}$respread {*}[spread $lower $row_low [expr {$middle - 2 * $pin_pitch}]] \
+    {*}[spread $upper [expr {$middle + 3 * $pin_pitch}] $row_high]]
+}
+foreach aim $line {
   lassign $aim port y
   if {abs($y - $middle) < 2 * $pin_pitch} {
     set y [expr {$y < $middle ? $middle - 2 * $pin_pitch : $middle + 3 * $pin_pitch}]

@@ -61,6 +61,7 @@ set tap_distance 25
 set edge_pin_layer M4
 set north_pin_layer M5
 set pin_pitch 0.096                  ;# two M4 tracks between edge pins
+set line_pins_below_clock {}         ;# a derivative's count of east line pins below clk_cxl, from the release
 
 # SCAN
 # Chains 0 to 4 take clk_cxl, 5 and 6 clk_fab, 7 clk_ring. The controllers' own registers stay out of the chains.

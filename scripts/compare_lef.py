@@ -102,10 +102,16 @@ if order_only:
             first = next((index for index, (a, b) in enumerate(zip(names, new_edges[edge])) if a != b), None)
             faults.append(f"{edge} edge: {len(new_edges[edge])} pins against {len(names)} released, "
                           f"{len(moved)} on another edge, first out of order at place {first}")
+    # A supply pin's straps follow the outline, so only its layers are compared, not its shapes.
     for name in sorted(set(released_pins) & set(new_pins)):
-        if new_pins[name][:2] != released_pins[name][:2] or \
-                [shape[0] for shape in new_pins[name][2]] != [shape[0] for shape in released_pins[name][2]]:
+        if released_pins[name][1] in ("POWER", "GROUND"):
+            layers = [sorted({shape[0] for shape in pins[name][2]}) for pins in (new_pins, released_pins)]
+        else:
+            layers = [[shape[0] for shape in pins[name][2]] for pins in (new_pins, released_pins)]
+        if new_pins[name][:2] != released_pins[name][:2] or layers[0] != layers[1]:
             faults.append(f"pin {name} differs in direction, use or layer")
+    for name in sorted(set(released_pins) ^ set(new_pins)):
+        faults.append(f"pin {name} is in only one view")
     counts = ", ".join(f"{edge} {len(names)}" for edge, names in released_edges.items() if names)
     print(f"released view: {arguments[0]}, outline {released_outline[0]} x {released_outline[1]} um, {counts}")
     print(f"new view: {arguments[1]}, outline {new_outline[0]} x {new_outline[1]} um, {len(new_pins)} pins")
