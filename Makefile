@@ -581,13 +581,13 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
 # The whole run of each configuration, and the project's own checks on each final layout: release 1.0, ECO 1 on
-# its routed database, and the 1.25 GHz grade. The flows run first, one stage at a time. Then the own checks run one
-# after another, beside the three sign-off runs, which read only the flows' files; SIGNOFF_PARALLEL of these four
-# lines run at once, each sign-off run with SIGNOFF_JOBS jobs. One sign-off run of the grade beside its own checks
-# held 25 GB at most (run 13), so on 48 GB three lines run at once: the checks and two sign-off runs. SIGNOFF_FLAGS can add --record or --release to the
-# runs of ECO 1 and the grade, and SIGNOFF_FLAGS_DCOH to release 1.0's, which is held to its record. The command
-# takes one of the two at a time, so a first record and the release bars are two runs. A second call in the same
-# build folder rebuilds no stage, since no stage reads what sign-off writes.
+# its routed database, the 1.25 GHz grade and the compact derivative. The flows run first, one stage at a time. Then
+# the own checks run one after another, beside the four sign-off runs, which read only the flows' files;
+# SIGNOFF_PARALLEL of these five lines run at once, each sign-off run with SIGNOFF_JOBS jobs. One sign-off run of the
+# grade beside its own checks held 25 GB at most (run 13). SIGNOFF_FLAGS can add --record or --release to the runs of
+# ECO 1, the grade and the derivative, and SIGNOFF_FLAGS_DCOH to release 1.0's, which is held to its record. The
+# command takes one of the two at a time, so a first record and the release bars are two runs. A second call in the
+# same build folder rebuilds no stage, since no stage reads what sign-off writes.
 GRADE_CONFIG     := signoff/dcoh_1250.toml
 COMPACT_CONFIG   := signoff/dcoh_compact.toml
 SIGNOFF_PARALLEL ?= 3
