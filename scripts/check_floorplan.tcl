@@ -176,40 +176,30 @@ foreach port [$block getBTerms] {
 }
 
 # MACROS
-# Five macros face west (R0) and five face east (MY), each eastern one back to back with the western one of its row.
-# A split floorplan may move its command row east of the data rows.
-set facing {}
+# Five rows of two macros, back to back, the western one facing west (R0) and the eastern one east (MY). A split
+# floorplan may move its command row east of the data rows.
+set rows {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $macro_master} {
-    dict lappend facing [$inst getOrient] $inst
+    dict lappend rows [[$inst getBBox] yMin] $inst
   }
 }
-foreach orient [dict keys $facing] {
-  if {$orient ni {R0 MY}} {
-    foreach inst [dict get $facing $orient] {
-      fault "[$inst getName] is $orient, not R0 or MY"
+if {[dict size $rows] != 5} {
+  fault "macros stand in [dict size $rows] rows, not five"
+}
+dict for {y insts} $rows {
+  if {[llength $insts] != 2} {
+    fault "a row holds [llength $insts] macros"
+    continue
+  }
+  lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $insts] west_inst east_inst
+  foreach inst [list $west_inst $east_inst] orient {R0 MY} {
+    if {[$inst getOrient] ne $orient} {
+      fault "[$inst getName] is [$inst getOrient], not $orient"
     }
   }
-}
-foreach orient {R0 MY} {
-  set count [expr {[dict exists $facing $orient] ? [llength [dict get $facing $orient]] : 0}]
-  if {$count != 5} {
-    fault "$count macros are $orient, not five"
-  }
-}
-if {[dict exists $facing R0] && [dict exists $facing MY]} {
-  foreach west_inst [dict get $facing R0] {
-    set west_box [$west_inst getBBox]
-    set partner ""
-    foreach east_inst [dict get $facing MY] {
-      set east_box [$east_inst getBBox]
-      if {[$east_box yMin] == [$west_box yMin] && [$east_box xMin] == [$west_box xMax]} {
-        set partner $east_inst
-      }
-    }
-    if {$partner eq ""} {
-      fault "[$west_inst getName] has no macro back to back with it"
-    }
+  if {[[$west_inst getBBox] xMax] != [[$east_inst getBBox] xMin]} {
+    fault "[$west_inst getName] and [$east_inst getName] are not back to back"
   }
 }
 
