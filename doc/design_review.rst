@@ -461,3 +461,126 @@ Cases of ECO 1 that did not fail
 * Scan shift and capture: the two new scan registers belong to chain 7 with the rest of clk_ring, and the handshake
   recovers from any loaded state, so bit 0 cannot stay 0 for good.
 
+
+Compact derivative
+------------------
+
+The plan of the compact derivative (specification, Compact derivative) was read by one reader who had no part in it,
+with the requirements and the plan. The reader worked the cases that the plan's risks name with the plan's figures
+and with floorplan B's layouts in the build folder, recomputed with python3, and ran no layout tool. It gave C1 to C9.
+Floorplan C answers C1 to C3, and the plan's text was corrected for the rest. C10 was found by global routing before
+the review. The cases that did not fail are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - Global placement aims at a density of 0.70, the density check's own limit, and spares, clock buffers, hold
+       cells and the ECO's cells all come later. On floorplan B's final layout the fabric strip reached 0.705 and
+       the rows between the split columns 0.702, so the project's density check would fail. The spares alone held
+       27.8 um2 of the strip.
+     - serious
+     - The pin channels narrow from 5 to 4 um, since floorplan B's held cells at 0.117 and 0.096 of their rows. The
+       spare lattice leaves out the macro columns' span and the rows between the split columns, where only the
+       cover adds a group, and its pitch grows from 16 to 17 um (87 groups became 75). With C3 the regions' highest
+       density on floorplan C's final layout is 0.686, in the fabric strip, with a placement target of 0.66 in place of 0.70 (at 0.70 the rows between the split columns reached 0.706).
+     - ``make compact-checks`` (report_density on the final DEF)
+   * - C2
+     - clk_cxl spread over 64.7 ps with the memory pins at floorplan B's clock-tree stage, with two read clocks on
+       55 and 60 um repeater wires. The grade's layouts grew 15 to 16 ps from that stage to routing, which would
+       leave 80 to 81 ps against the 80 ps limit.
+     - serious (estimate)
+     - The derivative takes the grade's trim of memory clock pins on the routed layout (``memory_clock_trim``). On
+       floorplan C it buffered one write clock; clk_cxl spreads over 61.4 ps at the slow corner on the final layout.
+     - clock check of ``make compact-checks``, both modes and corners
+   * - C3
+     - The keep-out, not the fabric logic, set floorplan B's column position, so the strip west of the columns held
+       1,164 um2 more than its logic needed, and placement filled it with about 1,000 link registers, 199 D2H Data
+       bits, two snoop address copies and both clock controllers.
+     - medium
+     - Floorplan C keeps only the command row east of the keep-out (x = 28.24 um) and puts the data rows where the
+       fabric logic sets them (x = 23.49 um), which gives the link region 9,227 um2 of rows above the command row
+       in place of 8,032. Setup on the router's extraction rose from +11.8 to +54.2 ps (+35.5 ps in the final
+       build, +50.8 ps at sign-off). The placer still puts both clock controllers in the fabric strip, at about
+       (18, 121) um, and the insertion of 292 ps on clk_cxl meets its limit with them there.
+     - sign-off slack; the layout picture
+   * - C4
+     - The 87 spare flip-flops' clock pins are unclocked, and only the flow's own check allowed for them. Sign-off's
+       configuration had no entry for them, and the specification let only synchronisers and controller flops stay
+       out of the chains.
+     - medium (not run when found)
+     - The derivative's constraints hold the spare clock pins at the tie's value by case analysis, with the reason in
+       ``constraints/compact/spares.sdc``. Sign-off's structure, equivalence, crossings, clocks and constrained
+       checks then passed the final layout with no entry for the spares (run 15). The specification now names the spare
+       flip-flops with the unscanned cells, and the hand-off readback and the timing model comparison leave the
+       spares' clock pins out, each for that stated reason.
+     - sign-off of dcoh_compact; ``make compact-views``
+   * - C5
+     - The requirements' starting utilisation of 52% cannot be met within 18,000 um2: at 52% the core needs
+       20,827 um2, and the outline gives 17,353 um2. The floorplan check held the derivative to its own 62.7%
+       without recording the miss.
+     - medium
+     - None in the layout, since the outline is the derivative's goal and its limits hold no utilisation. The
+       specification and the README state that the derivative does not keep 52% and give its 62.7%. It is not a row
+       of ``signoff/pending``, because the derivative's release run passes every configuration with the release
+       bars, and no check of the project or of sign-off judges 52% for the derivative. The floorplan check holds the
+       derivative to its plan's 62.7% and its outline to the goal.
+     - ``make compact-checks`` (check_floorplan, tests/cases/compact_outline_over_goal.sh)
+   * - C6
+     - The plan put the eight VSS bumps' cost at 1.3 mV. A resistor mesh of M8 and M9 gives 10.7 mV at the top of
+       the command and data rows, against 5.3 mV in 1.0, because the VSS straps' last bump row is 27 um below the
+       core's top.
+     - low (estimate)
+     - The plan's figure is corrected. The total stays about 1.7% of 3%, and sign-off measured 0.93% on VDD and 1.54% (10.8 mV) on VSS.
+     - sign-off ir; ``make compact-checks`` (grid drop)
+   * - C7
+     - The read path's budget was given as 597 ps, without the memory's 10% derate (574 ps), and one read clock
+       arrives 31 ps after the registers' mean, not 5 ps before it.
+     - low
+     - The plan's text is corrected. The path met on floorplan B and C at sign-off and on the router's extraction.
+     - sign-off slack
+   * - C8
+     - The plan's area leaves out the spares (floorplan B: 87 groups, 1,131 cells, 120.5 um2), so its 67% final
+       utilisation was 68.0% on the layout.
+     - low
+     - The plan now counts the spares and gives the measured figure.
+     - ``make compact-checks`` (spare check, density)
+   * - C9
+     - The plan gave the hold cells' share of the channels as 15% (it is 7.7%), the memory clock pins' span as the
+       rows' (the pins lie at 32.8 to 186.7 um), and did not say that only 109 of the 150 AXI control pins fit beside
+       the command row above the keep-out.
+     - low
+     - Corrected in the plan.
+     - none needed
+   * - C10
+     - Found by global routing of floorplan A, before the review. One stack of five rows hung from the core's top
+       edge left no rows above it, and the keep-out closed the way round below it, so every wire between the fabric
+       strip and the link region crossed on M6 over the macros. About 1,260 nets cross, 150 to 200 for every 20 um
+       of height against about 210 free M6 tracks, and global routing overflowed on 184 gcell edges, most at the
+       western pin channel between 20 and 70 um.
+     - serious
+     - The columns are split: the data rows hang from the core's top edge and the command row stands on its bottom
+       edge, with 19.4 um of rows between at the height of the fabric's controls. Floorplan B then overflowed on 2
+       edges after repair and C on 9, one track each, and both routed with no violation.
+     - global route of ``make compact-global-route``; sign-off routing and drc
+
+Cases of the compact derivative that did not fail
+---------------------------------------------------
+
+* Pins: 662, 735 and 109 pins at 0.096 um take 38%, 37% and 11% of the west edge above the keep-out, the east edge
+  and the north edge. The AXI controls run from 24.20 to 38.51 um, clk_fab at 24.20 um, clk_cxl at mid height.
+* The outline: 351 x 0.27 = 94.77 um, 17,962.7 um2, 16,827.9 um2 of core less the keep-out, 62.74% at the start.
+* The 5 um channels against the memories' pins and hold cells (hold 18.3 ps at the fast corner, of 10 ps asked), and
+  the command memory's 142 signal pins below y = 24.6 um, beside the keep-out, with about 220 vertical tracks.
+* M6 over the columns: 870 nets with pins on both sides, at most 172 in one band of 20 um, 84% of the free tracks.
+* The snoop compare (+30.2 ps at the clock-tree stage) and the h2d_req_address inputs (+248 ps at placement).
+* Insertion: 296.5 ps on clk_cxl and 248.4 ps on clk_fab at floorplan B's clock-tree stage, of 350 ps.
+* The spares: every register within 12.1 um of a group on floorplan B (15 um allowed), the controller groups 1.3
+  and 2.1 um from their counters (10 um allowed), no spare on a chain or clock net, and 24 pins on each low tie, the
+  flow's fanout limit.

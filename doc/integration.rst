@@ -9,7 +9,8 @@ seen at the ports and registers, and these notes cover what the chip needs to pl
 Release 1.1 is release 1.0 with one functional ECO: STATUS bit 0 reads 0 through a link reset (Register ring below).
 The ECO added eight cells in free sites of the released layout and moved none, so the outline, the pins, the keep-out,
 the grid and the bumps are those of 1.0, and the 1.1 abstract's outline and every pin shape equal 1.0's
-(``make eco1-handoff`` compares them). The views below are 1.1's unless a figure says otherwise.
+(``make eco1-handoff`` compares them). The views below are 1.1's unless a figure says otherwise. The compact derivative,
+a smaller outline of 1.1 with spare cells, has a section of its own at the end.
 
 The outline was derived from the synthesised netlist at 48 trackers and 52% starting utilisation (Beaver-DCOH
 specification, Floorplan) and is fixed at RTL freeze. Two instances, one for each port, may be placed mirrored about the
@@ -801,7 +802,7 @@ Not run or not checked: output slews, minimum pulse widths and periods, and the 
 not compared. The exceptions that the model leaves out were not looked at port by port. A model error below the
 tolerance goes unseen, which is 7.07 ps on an output at slow and up to 41.71 ps at the input with the most capacitance,
 and only the one bad model above was tried. No top level has been timed with the models. Besides 1.0's and 1.1's,
-only the 1.25 GHz grade's views have been compared (below).
+only the 1.25 GHz grade's and the compact derivative's views have been compared (below).
 
 1.25 GHz grade
 --------------
@@ -878,3 +879,88 @@ The grade's timing models differ from flat timing by about as much as 1.1's do: 
 differences are setup -7.30 ps, hold -9.31 ps (both at h2d_rsp0_opcode[3], shift, slow), clock to output -2.93 ps
 and insertion -1.22 ps, all within the comparison's tolerance (runs 13 and 14, the same figures). The same allowances as for 1.1 apply: hold
 margin at inputs behind long wires, a reset bound of the chip's own, and the block's derates on the model's delay arcs.
+
+Compact derivative
+------------------
+
+The derivative (``signoff/dcoh_compact.toml``, built by ``make compact-gds`` in ``build/compact``) is release 1.1's
+logic at 1.125 GHz in a smaller outline, with spare cells for later metal-only changes. Its signals, modes, clocks,
+port budgets and pin edges are 1.1's, and ``make compact-views`` holds every signal pin of its LEF to the edge and the
+place in the order along that edge that release 1.0's LEF gives it. What a chip must change for the derivative:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - release 1.1
+     - compact derivative
+   * - outline
+     - 103.68 x 207.36 um, 21,499 um2
+     - 94.77 x 189.54 um, 17,962.7 um2, the same W by 2W
+   * - keep-out for the fabric PLL
+     - 24 x 24 um at the south-west corner
+     - the same
+   * - pin places
+     - as the 1.0 LEF gives them
+     - every pin on the same edge and in the same order, at new places (``build/compact/handoff/dcoh.lef``): AXI
+       controls from 24.20 to 38.51 um on the west edge, write data beside the data rows above 54.05 um, clk_cxl and
+       rst_cxl_n at 94.76 and 94.86 um on the east edge, line data beside the data rows, CXL controls below 54 um
+   * - bumps
+     - VDD 10 and VSS 10 on the 40 um array from (31.5, 14) and (34, 34) um
+     - the same arrays cut by the smaller die: VDD 10, VSS 8 (``signoff/dcoh_compact.bumps.toml``); the chip must
+       bring its feed to these points
+   * - power on the workload, TT
+     - 85.3 mW (sign-off)
+     - 85.06 mW (sign-off); static drop 0.93% on VDD, 1.54% on VSS
+   * - netlist
+     - 57,256 cells
+     - 57,305 cells, of them 949 spare cells in groups named ``spare_<group>_<role>``
+   * - timing models and constraints
+     - six models, three SDC files
+     - the same, written and read back the same way; the SDC also holds the spare flip-flops' clock pins at 0, which
+       the models leave out
+
+Spare groups for a metal-only change. Each group holds two-input NAND, NOR, OR and two AND gates, an inverter, an
+AOI21, an OAI21, an AO22 (with the inverter, the kit's stand-in for a multiplexer), a buffer and a flip-flop with
+asynchronous set and reset, with every input on the group's tie cells and every output open. Every register has a
+group within 15 um, and the groups ``spare_occ_cxl`` and ``spare_occ_fab`` stand beside the clock controllers' pulse
+counters, whose two AND gates can clear a counter outside test mode. A change that uses a spare must take its inputs
+off the tie nets, and a spare flip-flop that is used must join a clock tree and drop the case analysis that holds
+its clock pin.
+
+Test-mode power of the derivative, estimated as for 1.1 above with ``make compact-checks`` on its routed layout (run
+15). It is not a sign-off result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 22 22
+
+   * - window
+     - release 1.1
+     - derivative
+     - drop VDD / VSS, derivative
+     - largest share, derivative
+   * - shift, whole run
+     - 11.33 mW
+     - 11.34 mW
+     - 0.28% / 0.33%
+     - SRAMs 6.68 mW
+   * - capture, test-mode average
+     - 12.64 mW
+     - 12.70 mW
+     - 0.29% / 0.34%
+     - SRAMs 7.13 mW
+   * - capture, peak pulse pair
+     - 86.41 mW over 2.05 ns
+     - 88.74 mW over 2.16 ns (pair 4)
+     - 0.93% / 1.46%
+     - SRAMs 51.09 mW, registers 18.55 mW
+
+The power hardly moves, since the logic and its activity are 1.1's. The VSS drop rises with the two VSS bumps that
+the shorter die loses, in capture as on the workload (1.54% at sign-off). The derivative's timing models differ from
+flat timing by at most setup -12.08 ps (axi_bready) and hold -12.96 ps (h2d_rsp0_cqid[8]), both in shift at the slow
+corner, within the comparison's tolerance (run 15). Its hold margin at the fast corner is 5.6 ps at scan_in[0] in
+shift and 6.4 ps in functional mode, where 1.1 has 16.0 ps, so a chip must leave the scan inputs at least the
+input delay that the block was signed off with.
+

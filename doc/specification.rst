@@ -1253,3 +1253,193 @@ which the placer spread over about 43 um along the south of the link region. The
 run once on that routed layout, passed with +20.9 ps on the same path and +11.7 ps of hold at the fast corner (the
 ring inputs in shift). No class needs a change of the RTL, so the grade goes ahead on 1.1's RTL, and the next job runs the grade's layout to sign-off
 with the levers above held for what sign-off finds.
+
+
+Compact derivative
+------------------
+
+The derivative is release 1.1 (1.0's RTL with ECO 1, clk_cxl at 888.9 ps) in an outline of at most 18,000 um2, 16%
+below 1.0's 21,499 um2, with the same keep-out, pin edges and pin order along each edge, modes, clocks and limits. It is
+also the production base for later metal-only changes, so it carries spare cells. It is built from 1.1's patched
+sources in ``build/compact`` by the stages of 1.0, with 1.0's constraints and the spare flip-flops' clock pins held by
+``constraints/compact/spares.sdc``. Every setting that differs from 1.1's stands in ``flow/compact.tcl`` with its cause,
+and its sign-off configuration is ``signoff/dcoh_compact.toml``. The figures below are from run 15, whose record gives
+the floorplans tried, unless another run is named.
+
+Outline
+~~~~~~~
+
+The die stays W by 2W with the core 1.08 um inside it. Rows and sites stay whole when W is a multiple of 0.27 um (five
+sites, and 2W a whole number of rows). The largest such W within 18,000 um2 is 351 x 0.27 = 94.77 um, so the die is
+94.77 x 189.54 um (17,962.7 um2) and the core 92.61 x 187.38 um. The core less the keep-out's share (22.92\ :sup:`2` =
+525.3 um2) is 16,828 um2. The synthesised netlist after scan has 7,748 um2 of cells, and the ten macros 2,809 um2, so
+
+   starting utilisation = (7,748 + 2,809) / 16,828 = 62.7%.
+
+The requirements' 52% would need 20,827 um2 of core against the 17,353 um2 that the outline gives, so the derivative
+does not keep it. Its goal is the outline, and the floorplan check holds it to 62.7%. Release 1.1's routed layout held
+8,540 um2 of cells and taps, and the spares add about 105 um2, so the derivative is expected near (8,645 + 2,809) /
+16,828 = 68% once routed. It measures 67.3% (8,508 um2 of cells and taps).
+
+Macros and regions
+~~~~~~~~~~~~~~~~~~
+
+A column of five macros is 168 um tall. Standing 0.19 um above the keep-out as in 1.0, it would end at 192.2 um, past
+the core's top at 188.46 um, so some macro must stand beside the keep-out, and its pin channel must then stay east of
+x = 24 um, since no wire may cross the keep-out. The macros keep 1.0's rows and orientations: the western column faces
+west (R0) with data 0 to 3 and command 0, the eastern one faces east (MY) with data 4 to 7 and command 1.
+
+The macros block M1 to M4, so over them only M6 runs east to west. About 1,260 nets cross the columns, 150 to 200 for
+every 20 um of height, against about 210 free M6 tracks once the router's reserve and the grid's straps are taken. In
+1.0 the 14 um of rows above the columns, and the rows below them east of the keep-out, took part of that traffic.
+Three floorplans were tried:
+
+* A: one stack of five rows hung from the core's top edge, east of the keep-out. It left no rows above the columns,
+  and below them the keep-out closes the fabric strip's way round. Global routing overflowed on 184 gcell edges, most
+  at the western pin channel between y = 20 and 70 um.
+* B: the data rows hang from the core's top edge (y = 54.05 to 188.45 um) and the command row stands on its bottom
+  edge (1.10 to 34.70 um), which opens 19.4 um of rows across the columns at the height of the fabric's controls and
+  the command memories' ports. Global routing left 2 edges of one track, and detailed routing none. All rows stood
+  east of the keep-out (x = 29.11 um), so the strip west of them held about 1,000 link registers and both clock
+  controllers, and the fabric strip reached 0.705 against the density check's 0.70.
+* C: B's rows, with only the command row east of the keep-out (x = 28.24 um, the first place on 1.0's step of
+  0.432 um that leaves its channel clear) and the data rows where the fabric logic sets them (x = 23.49 um, for a
+  fabric strip at 55% from y = 24 um to the top), with 4 um pin channels.
+
+C is taken. Release 1.1's density report found its pin channels at 0.136 and 0.169 of their rows' area, and B's 5 um
+channels held 0.117 and 0.096 once routed, so 4 um serves. The memories' hold cells, which run 04 sized at about 130 um2
+for both channels, take 7.7% of C's 1,680 um2 of channel. Global placement aims at a density of 0.66, because the cells
+take about 61% of the rows that it may use (the channels' soft blockages aside). At 0.70 the rows between the split
+columns reached 0.706 on the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 14 14
+
+   * - region
+     - extent (x, y in um)
+     - rows um2
+     - density, final layout
+   * - fabric strip
+     - 1.08 to 19.49, 24.54 to 188.46
+     - 3,017
+     - 0.686
+   * - data rows' pin channels
+     - 19.49 to 23.49 and 40.21 to 44.21, 54.05 to 188.45
+     - 583, 537
+     - 0.226, 0.190
+   * - data rows
+     - 23.49 to 40.21, 54.05 to 188.45
+     - 2,247 (macros)
+     -
+   * - rows between the blocks
+     - 23.49 to 40.21, 34.70 to 54.05
+     - 305
+     - 0.678
+   * - command row and its channels
+     - 24.24 to 48.96, 1.10 to 34.70
+     - 153 (channels), 562 (macros)
+     - 0.183 (channels)
+   * - link region
+     - 44.21 to 93.69, full height
+     - 9,227
+     - 0.648
+
+Pins
+~~~~
+
+Each edge keeps 1.0's signals in 1.0's order, at the same 0.096 um minimum pitch on M4 (west, east) and M5 (north), and
+the LEF comparison holds every signal pin to its released edge and place in the order. The pins follow the new macro
+rows by the same rules: AXI controls beside the command row but never below 24.19 um, where the keep-out ends, so
+that they run up to 38.51 um (109 of the 150 fit beside the command row), write data beside the data rows, line data on
+the east edge beside the data rows that hold their bits, CXL controls below the data rows, clk_cxl and rst_cxl_n at mid
+height, and on the north edge the fabric chains over the fabric strip, the test controls over the columns and the ring
+at the west end of the link region. The lower data rows would put 155 line pins below clk_cxl, where 1.0 has 175, so
+the data row at mid height spreads its first 47 pins below the clock and the other 81 above it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 34 22 22
+
+   * - edge
+     - pins
+     - usable length
+     - length at 0.096 um
+     - share
+   * - west
+     - 662
+     - 165.5 um above the keep-out
+     - 63.6 um
+     - 38%
+   * - east
+     - 735
+     - 189.5 um
+     - 70.6 um
+     - 37%
+   * - north
+     - 109
+     - 94.8 um
+     - 10.5 um
+     - 11%
+
+Timing paths
+~~~~~~~~~~~~
+
+The budgets of `Timing budgets`_ hold at 888.9 ps, and with the memory's 10% derate the read data to the D2H Data
+register has 889 - 25 - 250 - 40 = 574 ps plus the lead. The floorplan shortens the long paths:
+
+* The 512-bit line runs from the western data column's pin face (x = 23.5 um) about 71 um to the east edge, and from
+  the eastern one's (x = 40.2 um) about 55 um, against 79 and 62 um in 1.0.
+* Each snoop address bit feeds the four copies of the snoop address register, which the placer spreads over the link
+  region, 49.5 um wide in place of 54.1 um.
+* The command row stands at the bottom, 20 um below its place in 1.0, beside the keep-out on the west and the CXL
+  control pins on the east.
+
+Placement with ideal clocks met clk_cxl with +39.6 ps, and the ECO stage, on the router's extraction, with setup
++35.5 ps and hold +17.3 ps at the fast corner. Sign-off figures are in run 15's record.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built as in 1.0, from clk_cxl's pin at mid height on the east edge and clk_fab's just above the keep-out
+on the west edge. The memory clock pins lie at 32.8 to 186.7 um. Floorplan B's clock-tree stage spread clk_cxl over
+64.7 ps with two read clocks on 55 and 60 um repeater wires, which the 1.25 GHz grade found about 0.4 ps per um earlier
+once routed, so the derivative takes the grade's trim of memory clock pins on the routed layout. On the final layout
+clk_cxl spreads over 61.4 ps, clk_fab over 47.5 ps and clk_ring over 25.2 ps at the slow corner, with
+insertion 292.0, 229.9 and 139.7 ps, memory clock pins included, and every memory input keeps 21.1 ps of hold at the fast corner.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is 1.0's, laid over the smaller core, and the bump arrays keep their origins and 40 um pitch, so each rail
+still has one bump column over the macro pair. In the shorter die the VDD array keeps five rows (y = 14 to 174 um)
+and the VSS array four (y = 34 to 154 um; a fifth row at 194 um would leave the die), so VDD has 10 bumps and VSS 8,
+against 10 and 10. The VSS array's top row then stands 27 um below the core's top, and a resistor model of the M8 and
+M9 mesh gives about 10.7 mV there against 5.3 mV in 1.0, so the drop of VSS is expected near 1.7% of the 3% limit.
+Sign-off measured 0.93% on VDD and 1.54% (10.8 mV) on VSS at 85.06 mW.
+
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells are made after the chains are stitched and before detailed placement, so none joins a chain or
+the clock tree, and detailed placement legalises them with the rest. A group holds one each of NAND2x1, NOR2x1, OR2x2,
+INVx1, AOI21x1, OAI21x1, AO22x1, BUFx2 and DFFASRHQNx1 (a flip-flop with asynchronous set and reset), two AND2x2, and
+a TIELO and a TIEHI cell. The kit has no multiplexer cell, so the AO22 with the group's inverter serves as one. Every
+input is on the group's low tie but the flip-flop's set and reset, which are on its high tie, and every output is open.
+The cells are named ``spare_<group>_<role>``, and the combinational ones and the tie nets are kept from repair. The
+flip-flops are not, because the clock tree builder stops at a register it may not touch. The spare flip-flops are the
+only unscanned flops besides the reset synchronisers and the controllers' flops, and they hold no state.
+
+The groups stand on a 17 um lattice over the rows, clear of the macro columns' span, their pin channels and the
+keep-out, which reaches every point of a free square within 12.0 um. A register left more than 12 um from every group
+at global placement gets a group beside it. One more group stands beside each clock controller's two-bit pulse counter
+(``pulses_left``), whose two AND gates can clear it while ``test_mode`` is low. The counter has no reset, so it starts
+unknown in a four-state simulation of test mode. On the final layout there are 73 groups of 13 cells, 949 cells or 1.66% of 57,305, every register within 12.8 um of a group, and the controllers' groups 1.4 and 1.3 um from their counters. The spare check (``make
+compact-checks``) lists the groups and fails when one lacks a cell, when a spare is moved into a chain or onto a clock
+or signal net, when a register is farther than 15 um from every group, or when a controller's group is farther than
+10 um from its counter.
+
+Each spare flip-flop's clock pin is on its tie, so the timer lists it as unclocked. The derivative's constraints hold
+those pins at the tie's value by case analysis, with the reason beside it, and the flow's own constraint check, the
+hand-off readback and the timing model comparison leave them out for that reason. Sign-off's structure, equivalence,
+crossings, clocks and constrained checks need no entry for the spares.

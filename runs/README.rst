@@ -4,8 +4,8 @@ Runs
 One row for each run that decided something. Slacks are at the slow corner with 5% derates and the locked uncertainty;
 "hold" is the worst hold slack at the fast corner. Placement figures use ideal clocks. Area is the die's. The records
 beside this table give the paths, causes and fixes. ``signoff.csv`` holds the figures that the sign-off command wrote
-with ``--record``: dcoh's in run 07, against which every later whole run of release 1.0 is held, and dcoh_eco1's in run
-09.
+with ``--record``: dcoh's in run 07, against which every later whole run of release 1.0 is held, dcoh_eco1's in run
+09, dcoh_1250's in run 13 and dcoh_compact's in run 15.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +184,13 @@ with ``--record``: dcoh's in run 07, against which every later whole run of rele
      - the layouts of runs 12 and 13, byte for byte
      - 0
      - 21,499
+   * - 15 compact derivative
+     - 48
+     - three floorplans (A overflowed at global route; B and C to GDS), the derivative at 17,962.7 um2 with 73 spare
+       groups, whole sign-off with its record
+     - +50.8 (sign-off)
+     - 0
+     - +5.6 (sign-off, shift, scan_in[0])
+     - A 184 edges; final 5 edges of one track after repair, routed clean
+     - 0
+     - 17,963

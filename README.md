@@ -7,6 +7,19 @@ responses, snoop replay, and two GO_WritePull slots per cycle. It is one flat ha
 about 48,400 cells and ten `fakeregfile_128x64` macros, with functional, scan shift and at-speed capture modes and four
 clocks.
 
+## Compact derivative
+
+The compact derivative is release 1.1 in an outline of 94.77 x 189.54 um (17,962.7 um2, 16% below 1.0's 21,499 um2)
+with the same keep-out, pin edges and pin order, modes, clocks and limits, and 73 groups of spare cells for later
+metal-only changes (`signoff/dcoh_compact.toml`, `make compact-gds`). Its macro rows are split: the four data rows hang
+from the core's top edge, the command row stands on its bottom edge east of the keep-out, and the rows between carry the
+wires that cross the columns (specification, Compact derivative; doc/layout_compact.png). Its first whole sign-off run
+gave **SIGNOFF PASS dcoh_compact** (29 passed) and wrote its record (run 15, runs/15-compact-derivative.rst), and the
+project's own checks pass on its layout. Release 1.3, the release run of all four configurations on a clean checkout
+with the derivative held to its record under the release bars, has not been run yet, so the derivative is signed off
+but not released. It does not keep the requirements' starting utilisation of 52%, which its outline leaves no room
+for: it starts at 62.7%.
+
 ## Release 1.2
 
 Release 1.2 is commit e1541ff (tag v1.2). It holds two grades of the same block, both signed off:
@@ -25,26 +38,26 @@ link clock at the configuration's period, 800 ps in the grade). Tags do not trav
 
 ![The 1.25 GHz grade's routed layout: two SRAM columns, the fabric strip west of them, the link region east with the four snoop address copies (cyan) in its south, the keep-out at the south-west corner](doc/layout_1250.png)
 
-| target | required | 1.125 GHz (release 1.1) | 1.25 GHz grade | by |
-|---|---|---|---|---|
-| clk_cxl with 25 ps setup uncertainty | slack >= 0 | 888.9 ps: +38.6 ps (run 09) | 800 ps: +12.4 ps, h2d_req_address into a snoop address copy (run 14) | sign-off slack |
-| clk_fab 1.0 GHz, clk_ring 200 MHz, clk_scan 100 MHz | slack >= 0 | met (run 09) | met (run 14) | sign-off |
-| hold, 8 ps uncertainty, FF | slack >= 0 | +16.0 ps (run 09) | +8.1 ps, a ring input in shift; +15.0 ps in func (run 14) | sign-off |
-| SRAM input hold, FF | >= 10 ps (grade) | +20.1 ps at the clock-tree stage (run 09) | +24.5 ps on the routed layout, every mode (run 14) | `make cts`; `make grade-checks` |
-| port delays 400 / 440 / 2000 ps | as locked | met (run 09) | met (run 14) | sign-off sdc, clocks |
-| link-side Gray pointer bits | < 630 ps (specification) | 173.2 / 158.0 ps, bound 888.9 ps (run 13) | 179.7 / 183.1 ps, bound 600 ps (run 14) | `make grade-gray-bound` |
-| skew in each domain, SRAM clock pins included, SS | <= 80 ps | clk_cxl 75.3, clk_fab 47.9, clk_ring 25.4 ps (run 09) | 56.6, 52.8, 25.8 ps (run 14) | own clock check |
-| insertion from the pin, SS | <= 350 ps | 297, 241, 135 ps (run 09) | 297, 256, 130 ps (run 14) | own clock check |
-| die, starting utilisation | 21,500 um2, 52% | 21,499 um2, 51.9% (run 09) | 21,499 um2, 52.3% (run 14) | sign-off goals, `make checks` |
-| SLVT cells | <= 32% | 3.96% of 57,256 (run 09) | 2.04% of 57,634 (run 14) | own SLVT check |
-| static IR drop per rail | <= 3% | 0.75% / 0.88% at 85.3 mW (run 09) | 0.92% / 0.93% at 91.1 mW (run 14) | sign-off ir, power |
-| throughput at GO latency = 48 | 64 GB/s | 64.0 GB/s (run 09) | 64.0 GB/s (run 14) | bench |
-| snoop to D2H Rsp; GO_WritePull to D2H Data | <= 4; <= 5 cycles | 3; 3 or 4 (run 09) | the same RTL and bench (run 14) | bench |
-| capture pulses, scan shift, four-state reset | all | 86 of 86 windows, 8 of 8 chains, 420 samples known (run 09) | the same (run 14) | own checks |
-| DRC, LVS, routing | clean | clean (run 09) | clean (run 14) | sign-off |
-| bench, coverage, mutants, gate simulation | pass | 18/18; 99.2% lines; 29/30, 19/20; 24/24 (run 09) | the same figures (run 14) | sign-off |
-| hand-off views | written, read back | every mode and corner (run 12) | every mode and corner; LEF equal to 1.0's (run 14) | `make handoff`, `make grade-views` |
-| cells | about 48,000 | 48,384 after synthesis of 1.0 (run 09) | 49,029 (run 14) | sign-off size |
+| target | required | 1.125 GHz (release 1.1) | 1.25 GHz grade | compact derivative | by |
+|---|---|---|---|---|---|
+| clk_cxl with 25 ps setup uncertainty | slack >= 0 | 888.9 ps: +38.6 ps (run 09) | 800 ps: +12.4 ps, h2d_req_address into a snoop address copy (run 14) | 888.9 ps: +50.8 ps, u_go.rsp_cqid into u_go.staged (run 15) | sign-off slack |
+| clk_fab 1.0 GHz, clk_ring 200 MHz, clk_scan 100 MHz | slack >= 0 | met (run 09) | met (run 14) | met (run 15) | sign-off |
+| hold, 8 ps uncertainty, FF | slack >= 0 | +16.0 ps (run 09) | +8.1 ps, a ring input in shift; +15.0 ps in func (run 14) | +5.6 ps, scan_in[0] in shift; +6.4 ps in func (run 15) | sign-off |
+| SRAM input hold, FF | >= 10 ps (grade) | +20.1 ps at the clock-tree stage (run 09) | +24.5 ps on the routed layout, every mode (run 14) | +21.1 ps on the routed layout, every mode (run 15) | `make cts`; `make grade-checks` |
+| port delays 400 / 440 / 2000 ps | as locked | met (run 09) | met (run 14) | met (run 15) | sign-off sdc, clocks |
+| link-side Gray pointer bits | < 630 ps (specification) | 173.2 / 158.0 ps, bound 888.9 ps (run 13) | 179.7 / 183.1 ps, bound 600 ps (run 14) | 180.4 / 161.2 ps, bound 888.9 ps (run 15) | `make grade-gray-bound` |
+| skew in each domain, SRAM clock pins included, SS | <= 80 ps | clk_cxl 75.3, clk_fab 47.9, clk_ring 25.4 ps (run 09) | 56.6, 52.8, 25.8 ps (run 14) | 61.4, 47.5, 25.2 ps (run 15) | own clock check |
+| insertion from the pin, SS | <= 350 ps | 297, 241, 135 ps (run 09) | 297, 256, 130 ps (run 14) | 292, 230, 140 ps (run 15) | own clock check |
+| die, starting utilisation | 21,500 um2, 52% | 21,499 um2, 51.9% (run 09) | 21,499 um2, 52.3% (run 14) | 17,962.7 um2 of at most 18,000, 62.7%: misses 52% by design (run 15) | sign-off goals, `make checks` |
+| SLVT cells | <= 32% | 3.96% of 57,256 (run 09) | 2.04% of 57,634 (run 14) | 4.07% of 57,305 (run 15) | own SLVT check |
+| static IR drop per rail | <= 3% | 0.75% / 0.88% at 85.3 mW (run 09) | 0.92% / 0.93% at 91.1 mW (run 14) | 0.93% / 1.54% at 85.1 mW (run 15) | sign-off ir, power |
+| throughput at GO latency = 48 | 64 GB/s | 64.0 GB/s (run 09) | 64.0 GB/s (run 14) | 64.0 GB/s (run 15) | bench |
+| snoop to D2H Rsp; GO_WritePull to D2H Data | <= 4; <= 5 cycles | 3; 3 or 4 (run 09) | the same RTL and bench (run 14) | 1.1's RTL and bench (run 15) | bench |
+| capture pulses, scan shift, four-state reset | all | 86 of 86 windows, 8 of 8 chains, 420 samples known (run 09) | the same (run 14) | 86 of 86, 8 of 8, 420 samples known (run 15) | own checks |
+| DRC, LVS, routing | clean | clean (run 09) | clean (run 14) | clean (run 15) | sign-off |
+| bench, coverage, mutants, gate simulation | pass | 18/18; 99.2% lines; 29/30, 19/20; 24/24 (run 09) | the same figures (run 14) | pass (run 15) | sign-off |
+| hand-off views | written, read back | every mode and corner (run 12) | every mode and corner; LEF equal to 1.0's (run 14) | every mode and corner; LEF pins on 1.0's edges in 1.0's order (run 15) | `make handoff`, `make grade-views` |
+| cells | about 48,000 | 48,384 after synthesis of 1.0 (run 09) | 49,029 (run 14) | 48,481 after synthesis, 57,305 in layout with 949 spare cells (run 15) | sign-off size |
 
 The SRAMs have a typical-only timing view and no layout in the kit, so every figure that passes through them is an
 estimate. The run records in `runs/` give the paths, causes and fixes.
@@ -59,10 +72,23 @@ estimate. The run records in `runs/` give the paths, causes and fixes.
   `grade-layout-picture` give the grade the project's own checks, hand-off views and picture. The differences between
   the grades for a chip are in the integration notes (1.25 GHz grade).
 
+## What changed for the compact derivative
+
+- A floorplan of its own (`flow/compact.tcl`, read after the release's settings for the derivative's stages only): the
+  split macro rows, 4 um pin channels, a placement density of 0.66, the memory clock trim of the grade, and release
+  1.0's pin order kept along each edge. Three floorplans were built to GDS or global route (run 15); 1.0's, 1.1's
+  and the grade's final DEF and GDS still rebuild with run 14's SHA-256.
+- Spare cells (`flow/spares.tcl`) and their check (`scripts/check_spares.tcl`), the derivative's constraints holding the
+  spare flip-flops' clock pins (`constraints/compact/`), its sign-off configuration and bumps, `make compact-checks`,
+  `compact-views` and `compact-layout-picture`, and `make signoff` with the derivative as a fourth configuration.
+- The design review's rows C1 to C10 (doc/design_review.rst) and the integration notes' section on the derivative.
+
 ## Status
 
-- Closed: every target of both grades, with the figures above. No item is pending: the project keeps no
-  `signoff/pending` list.
+- Closed: every target of both grades, with the figures above. The derivative's sign-off and own checks pass with the
+  figures above, at its outline goal. No item is pending: the project keeps no `signoff/pending` list.
+- Open: release 1.3, the release run of all four configurations, has not been run. The derivative's starting
+  utilisation is 62.7%, not the requirements' 52%, which its outline goal rules out (review row C5).
 - Open weaknesses, each listed in the run records or the review table:
   - Survivors 6 and 93 of the mutant draw live in both grades (6: the design that the draw simulates carries no
     assertion; 93 is equivalent at the ports).
@@ -77,32 +103,40 @@ estimate. The run records in `runs/` give the paths, causes and fixes.
   - The settling time of a synchroniser falls from 734 to 645 ps in the grade; the kit gives no settling constant,
     so no failure rate is derived (review row G3).
   - In the four-state simulator, test=scan fails on every grade: each clock controller's pulse counter has no reset
-    and starts unknown. In Verilator, where sign-off runs the testbench, it passes.
+    and starts unknown. In Verilator, where sign-off runs the testbench, it passes. The derivative has a spare group
+    beside each controller whose AND gates can clear the counter by a metal change.
+  - The derivative's hold margin is 5.6 ps, at scan_in[0] into the first register of chain 0 in shift (6.4 ps in
+    func), and its VSS drop is 1.54%, with eight VSS bumps where the releases have ten.
 
 ## Using it
 
 - `make ci` is the test command; `.ci/run` calls it. It runs the sign-off command's lock, design, bench, coverage and
-  mutant checks of release 1.0, the lock, design and bench checks of ECO 1 and of the 1.25 GHz grade at 800 ps, the
+  mutant checks of release 1.0, the lock, design and bench checks of ECO 1, of the 1.25 GHz grade at 800 ps and of the
+  compact derivative, side by side, the
   flow through placement, the floorplan and scan checks, equivalence of the placed netlist with the RTL, and the early
-  sign-off on the placed DEF, and ends with a line of passed and failed steps. On a clean clone of e1541ff with no home
-  folder it passed 7 of 7 in 19 min 47 s (run 14).
-- `make signoff` builds release 1.0 to GDS, ECO 1 on its routed database and the grade to GDS, then runs the
-  project's own checks on each layout one after another, beside the sign-off command on each (`signoff/dcoh.toml`,
-  held to its 1.0 record, `signoff/dcoh_eco1.toml` and `signoff/dcoh_1250.toml`), three lines at once
-  (`SIGNOFF_PARALLEL`, `SIGNOFF_JOBS` jobs each). `SIGNOFF_FLAGS` goes to the runs of ECO 1 and the grade
-  (`--record`, `--release`), `SIGNOFF_FLAGS_DCOH` to 1.0's. A second call in the same folder runs no stage.
-- `make handoff`, `make eco1-handoff` and `make grade-views` write and read back the hand-off views of 1.0, 1.1 and the
-  grade; the last two hold the abstract to 1.0's outline, pins and obstructions. `make handoff-compare` compares the
+  sign-off on the placed DEF, and ends with a line of passed and failed steps. On a clean clone of 273c1a2 with no home
+  folder it passed 8 of 8 in 20 min 37 s, beside a sign-off run and the derivative's own checks (run 15).
+- `make signoff` builds release 1.0 to GDS, ECO 1 on its routed database, the grade and the compact derivative to GDS,
+  then runs the project's own checks on each layout one after another, beside the sign-off command on each
+  (`signoff/dcoh.toml`, held to its 1.0 record, `signoff/dcoh_eco1.toml`, `signoff/dcoh_1250.toml` and
+  `signoff/dcoh_compact.toml`), three lines at once (`SIGNOFF_PARALLEL`, `SIGNOFF_JOBS` jobs each). `SIGNOFF_FLAGS`
+  goes to the runs of ECO 1, the grade and the derivative (`--record`, `--release`), `SIGNOFF_FLAGS_DCOH` to 1.0's.
+  A second call in the same folder runs no stage.
+- `make handoff`, `make eco1-handoff`, `make grade-views` and `make compact-views` write and read back the hand-off
+  views of 1.0, 1.1, the grade and the derivative; the middle two hold the abstract to 1.0's outline, pins and
+  obstructions, and the last holds every signal pin to 1.0's edge and order. `make handoff-compare` compares the
   timing models with flat timing, and `make test-mode-power` estimates power and drop in shift and capture. `make
   check-cases` shows each own check failing on its bad input (`tests/cases/`). `make model` runs the protocol models
   (outside CI; needs Debian's `rumur`).
 - Stages: `synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds`, `handoff`, then `eco1`. The grade: any stage
   or target as `grade-TARGET` in `build/g1250` (`grade-gds`, `grade-checks`, `grade-views`, `grade-gray-bound`,
-  `grade-layout-picture`, `grade-trial`). Each stage saves a database under `build/` and runs again only when the
-  content of its inputs changes. Pictures: `layout-picture`, `eco1-picture`, `grade-layout-picture`, `ir-maps`.
+  `grade-layout-picture`, `grade-trial`). The derivative: `compact-TARGET` in `build/compact` (`compact-gds`,
+  `compact-global-route`, `compact-checks`, `compact-views`, `compact-bumps-file`, `compact-layout-picture`). Each stage saves a database under `build/` and runs again only when the
+  content of its inputs changes. Pictures: `layout-picture`, `eco1-picture`, `grade-layout-picture`,
+  `compact-layout-picture`, `ir-maps`.
 
-The project needs the sign-off command `signoff` (configurations `signoff/dcoh.toml`, `signoff/dcoh_eco1.toml` and
-`signoff/dcoh_1250.toml`, each with the specification's limits in the `.limits.toml` of its name), the ASAP7 platform of
+The project needs the sign-off command `signoff` (configurations `signoff/dcoh.toml`, `signoff/dcoh_eco1.toml`,
+`signoff/dcoh_1250.toml` and `signoff/dcoh_compact.toml`, each with the specification's limits in the `.limits.toml` of its name), the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator, KLayout, ImageMagick and `patch`. The synthesis,
 place-and-route, simulation and equivalence tools, and everything that names them, are in `tools/`
 (`tools/README.rst` lists their versions and the steps each runs).
@@ -115,9 +149,9 @@ place-and-route, simulation and equivalence tools, and everything that names the
 | `eco/` | ECO 1: the patch to the RTL and testbench, the script that applies it to a copy, and the layout stage |
 | `tb/` | release 1.0's self-checking testbench, its reference model and the host rule monitors |
 | `model/` | Murphi models of the snoop, GO and replay rules |
-| `constraints/` | SDC by clock and interface, and one file per mode (`func`, `shift`, `capture`); `grade_1250/` the grade's clocks, crossing bounds and modes |
+| `constraints/` | SDC by clock and interface, and one file per mode (`func`, `shift`, `capture`); `grade_1250/` the grade's clocks, crossing bounds and modes; `compact/` the derivative's modes with its spare clock pins |
 | `flow/` | one script per stage, in OpenROAD commands; `scripts/` the project's own checks, hand-off readings and pictures |
-| `signoff/` | sign-off configurations of 1.0, ECO 1 and the 1.25 GHz grade, the locked limits and the bumps |
+| `signoff/` | sign-off configurations of 1.0, ECO 1, the 1.25 GHz grade and the compact derivative, the locked limits and the bumps |
 | `tests/cases/` | bad inputs that make each of the project's own checks fail |
-| `doc/` | specification, interface, design review, integration notes; `grid.png`, `ir_vdd.png`, `ir_vss.png`, `eco1.png` and `layout_1250.png` |
+| `doc/` | specification, interface, design review, integration notes; `grid.png`, `ir_vdd.png`, `ir_vss.png`, `eco1.png`, `layout_1250.png` and `layout_compact.png` |
 | `runs/` | the run table, the records of runs that decided something, and `signoff.csv`, the recorded sign-off figures |
