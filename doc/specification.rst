@@ -1278,7 +1278,7 @@ sites, and 2W a whole number of rows). The largest such W within 18,000 um2 is 3
 
 The requirements' 52% would need 20,827 um2 of core against the 17,353 um2 that the outline gives, so the derivative
 does not keep it. Its goal is the outline, and the floorplan check holds it to 62.7%. Release 1.1's routed layout held
-8,540 um2 of cells and taps, and the spares add about 105 um2, so the derivative is expected near (8,645 + 2,809) /
+8,540 um2 of cells and taps, and the spares add about 100 um2, so the derivative is expected near (8,640 + 2,809) /
 16,828 = 68% once routed. It measures 67.3% (8,508 um2 of cells and taps).
 
 Macros and regions
@@ -1308,7 +1308,7 @@ Three floorplans were tried:
 
 C is taken. Release 1.1's density report found its pin channels at 0.136 and 0.169 of their rows' area, and B's 5 um
 channels held 0.117 and 0.096 once routed, so 4 um serves. The memories' hold cells, which run 04 sized at about 130 um2
-for both channels, take 7.7% of C's 1,680 um2 of channel. Global placement aims at a density of 0.66, because the cells
+for both channels, take about 10% of C's 1,273 um2 of channel rows. Global placement aims at a density of 0.66, because the cells
 take about 61% of the rows that it may use (the channels' soft blockages aside). At 0.70 the rows between the split
 columns reached 0.706 on the final layout.
 
