@@ -194,3 +194,14 @@ with ``--record``: dcoh's in run 07, against which every later whole run of rele
      - A 184 edges; final 5 edges of one track after repair, routed clean
      - 0
      - 17,963
+   * - 16 release 1.3
+     - 48
+     - ``make signoff`` from a clean checkout: all four configurations to GDS, own checks, SIGNOFF PASS dcoh,
+       dcoh_eco1, dcoh_1250 and dcoh_compact with ``--release``; ``make signoff-flows`` again in the same folder ran no
+       stage
+     - +50.8 (derivative); +12.4 (grade, 800 ps); +38.6 (1.0 and 1.1)
+     - 0
+     - +5.6 (derivative, shift); +8.1 (grade); +16.3 / +16.0 (1.0 / 1.1)
+     - the layouts of runs 14 and 15
+     - 0
+     - 17,963 (derivative); 21,499

@@ -7,18 +7,21 @@ responses, snoop replay, and two GO_WritePull slots per cycle. It is one flat ha
 about 48,400 cells and ten `fakeregfile_128x64` macros, with functional, scan shift and at-speed capture modes and four
 clocks.
 
-## Compact derivative
+## Release 1.3
 
-The compact derivative is release 1.1 in an outline of 94.77 x 189.54 um (17,962.7 um2, 16% below 1.0's 21,499 um2)
-with the same keep-out, pin edges and pin order, modes, clocks and limits, and 73 groups of spare cells for later
-metal-only changes (`signoff/dcoh_compact.toml`, `make compact-gds`). Its macro rows are split: the four data rows hang
-from the core's top edge, the command row stands on its bottom edge east of the keep-out, and the rows between carry the
-wires that cross the columns (specification, Compact derivative; doc/layout_compact.png). Its first whole sign-off run
-gave **SIGNOFF PASS dcoh_compact** (29 passed) and wrote its record (run 15, runs/15-compact-derivative.rst), and the
-project's own checks pass on its layout. Release 1.3, the release run of all four configurations on a clean checkout
-with the derivative held to its record under the release bars, has not been run yet, so the derivative is signed off
-but not released. It does not keep the requirements' starting utilisation of 52%, which its outline leaves no room
-for: it starts at 62.7%.
+Release 1.3 is commit 7d34698 (tag v1.3). It adds the **compact derivative** to release 1.2's two grades: release 1.1
+in an outline of 94.77 x 189.54 um (17,962.7 um2, 16% below 1.0's 21,499 um2) with the same keep-out, pin edges and
+pin order, modes, clocks and limits, and 73 groups of spare cells for later metal-only changes
+(`signoff/dcoh_compact.toml`, `make compact-gds`). Its macro rows are split: the four data rows hang from the core's top
+edge, the command row stands on its bottom edge east of the keep-out, and the rows between carry the wires that cross
+the columns (specification, Compact derivative; doc/layout_compact.png).
+
+Its release run (run 16, runs/16-release-1.3.rst) built all four configurations from a clean checkout with `make
+signoff` and gave **SIGNOFF PASS** for dcoh, dcoh_eco1, dcoh_1250 and dcoh_compact, each with the release bars, held to
+its record and with the lock check, in 3 h 16 min; the project's own checks passed on all four layouts. `make
+signoff-flows` again in the same folder ran no stage; the whole second `make signoff` was not run. CI passed 8 of 8 on
+a clean clone with no home folder in 17 min 35 s. The derivative does not keep the requirements' starting utilisation
+of 52%, which its outline leaves no room for: it starts at 62.7%.
 
 ## Release 1.2
 
@@ -85,10 +88,10 @@ estimate. The run records in `runs/` give the paths, causes and fixes.
 
 ## Status
 
-- Closed: every target of both grades, with the figures above. The derivative's sign-off and own checks pass with the
-  figures above, at its outline goal. No item is pending: the project keeps no `signoff/pending` list.
-- Open: release 1.3, the release run of all four configurations, has not been run. The derivative's starting
-  utilisation is 62.7%, not the requirements' 52%, which its outline goal rules out (review row C5).
+- Closed: every target of both grades and of the derivative, with the figures above, and release 1.3 (run 16). No item
+  is pending: the project keeps no `signoff/pending` list.
+- Open: the derivative's starting utilisation is 62.7%, not the requirements' 52%, which its outline goal rules out
+  (review row C5). Run 16 ran the stage part of a second `make signoff` only, not its four sign-off runs again.
 - Open weaknesses, each listed in the run records or the review table:
   - Survivors 6 and 93 of the mutant draw live in both grades (6: the design that the draw simulates carries no
     assertion; 93 is equivalent at the ports).
