@@ -34,13 +34,14 @@ Calls
        are not stages). Exit 0 in 54 s; every final file's SHA-256 unchanged (table below)
    * - 2a. ``make signoff-compact SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release`` in the same folder
      - 7d34698
-     - started after call 2; cut off when the session ended, result not recorded here
+     - **SIGNOFF PASS dcoh_compact** (30 passed) with the release bars, held to its record (23 of 23) and with the
+       lock check; exit 0 in 39 min 19 s. No stage ran
    * - bad-input cases, ``make check-cases`` in the release checkout
      - 7d34698
-     - started beside call 2a; result not recorded here
+     - 33 passed, 0 failed, in 27 min 33 s, beside call 2a
 
 The whole second ``make signoff`` (all four sign-off runs again, about three hours) was not run: the session's time
-did not allow it. Call 2 shows the part that the requirement names, that a second call runs no stage.
+did not allow it. Call 2 shows that a second call runs no stage, and call 2a repeats the derivative's sign-off.
 
 Files
 -----
@@ -129,6 +130,6 @@ From call 1, in ``make compact-checks``:
 Not covered
 -----------
 
-* The whole second ``make signoff`` was not run (call 2 ran its stage part only), and calls 2a and the bad-input cases
-  were cut off with the session; their results are not known.
+* The whole second ``make signoff`` was not run: call 2 ran its stage part and call 2a the derivative's sign-off
+  again; 1.0's, ECO 1's and the grade's sign-off runs were not repeated.
 * The derivative's final files could not be compared with run 15's, whose build folder was lost.
