@@ -15,6 +15,8 @@ PNR_HOOKS     := tools/hooks
 SIM           := poppy
 NETLIST_SIM    = $(SIM) sim -nospecify --threads 4
 XCHECK_SIM     = $(SIM) sim --top dcoh_xcheck_tb
+XSTATE_SIM     = $(SIM) sim --top dcoh_tb --top xstate_monitor --timescale 1ns/1ps -nospecify --threads 4
+ECO2_BENCH_SIM = $(SIM) sim --top dcoh_occ_tb --timescale 1ns/1ps
 
 # EQUIVALENCE
 EQUIV         := eqcheck
