@@ -584,3 +584,103 @@ Cases of the compact derivative that did not fail
 * The spares: every register within 12.1 um of a group on floorplan B (15 um allowed), the controller groups 1.3
   and 2.1 um from their counters (10 um allowed), no spare on a chain or clock net, and 24 pins on each low tie, the
   flow's fanout limit.
+
+ECO 2: pulse counters cleared outside test mode
+-----------------------------------------------
+
+Release 1.4 clears each clock controller's pulse counter outside test mode with spare AND gates, as a metal-only
+change on release 1.3. The plan (the specification's section on ECO 2 as first written, the patch and the layout
+facts beside the controllers) was read by one reader who had no part in it, with the requirements, the controller's
+RTL before and after the patch, the clock gate and mux, the constraints and the integration notes' test section. The
+reader worked the cases edge by edge and ran scratch simulations in Icarus of four models side by side (1.3 and 1.4
+RTL, and 1.3's gate cone of the link controller with and without the planned AND, copied by hand from the routed
+netlist with simple cell models), a truth table of the RTL against the planned gates for every 0, 1 and X input, and
+one timing check of the AND at the fast corner with ideal clocks and no wires. Nothing was run on the layout, the
+router or sign-off in that read, and routability was not judged. The read gave T1 to T6. The change's own bench
+(``tb/dcoh_occ_tb.sv``), written afterwards from the corrected specification, gave the pulse counts of T2 in both
+simulators.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - The plan promised no pulse before the first capture once the PLL gave one edge with ``test_mode`` low. With
+       the first synchroniser flop powered up at 1 and ``scan_en`` low, that edge moves the 1 into the second flop,
+       the first edge in test mode loads the counter with 2, and two pulses follow before any shift. In four states
+       the same case leaves the gate enable unknown for two edges on the netlist, which the RTL hides by its own X
+       optimism.
+     - serious (text)
+     - The rule is three edges of each PLL with ``test_mode`` and ``scan_en`` low before entry, which holding both low
+       from power-up through the reset gives. The specification and the integration notes say so. The patch is
+       unchanged.
+     - ``make compact-eco2-scan-xstate`` (the bench's scan run, which keeps both low through its reset, on the
+       patched RTL and ECO 2's routed netlist, with a monitor of the gate enables); not simulated with one edge
+   * - T2
+     - The plan said entry within three edges of a fall of ``scan_en`` in functional mode could still give pulses in
+       1.4 and counted 1.3's window as less than three edges. Simulated: 1.3 gives 2, 2, 2, 1, 0 pulses for entry
+       0, 1, 2, 3, 4 edges after the fall; 1.4 gives 2, 2, 0, 0, 0, because at 0 and 1 the synchroniser still holds
+       the high ``scan_en`` at the first edge in test mode.
+     - text
+     - The specification gives both rows as a table and names the 1.4 pulses at 0 and 1 a capture started by the late
+       synchroniser, which the change does not remove.
+     - ``tb/dcoh_occ_tb.sv`` runs entry_link and entry_fab (entries at 0 to 4 edges, at two phases each)
+   * - T3
+     - The specification referred to integration rules (entry after PLL edges with ``test_mode`` low, ``scan_en``
+       still in functional mode) that the integration notes did not hold.
+     - minor
+     - The integration notes' test section states both rules and what the chip sees when they are broken.
+     - document only
+   * - T4
+     - The plan found the ``test_mode`` net by query from the flop and group names, but the counter's cone holds no
+       ``test_mode``, and the port's net reaches the controllers through two inverters. Joining the AND to the net
+       between them would clear the counter in test mode and remove every capture pulse. The flops' names also carry
+       the suffix that synthesis gave them.
+     - minor
+     - The ECO stage follows the port through buffers and inverters, keeps only the nets of true polarity, and takes
+       the one with a load nearest each AND gate (``net44``, which feeds both controllers' gate-enable gates). The
+       flops are found by their RTL names whatever the suffix.
+     - sign-off equiv and rtl against the patched sources; capture pulses and scan shift on ECO 2's netlist
+   * - T5
+     - No check named in the plan could fail on release 1.3. The capture-pulse simulation enters test mode only
+       together with the rise of ``scan_en``, and the four-state reset check keeps ``test_mode`` at 0, so both pass on
+       1.3 and 1.4 alike.
+     - serious
+     - Two checks that fail on 1.3: the change's bench, and the four-state scan run with a monitor of the
+       controllers' gate enables and clocks. On 1.3's routed netlist the bench's own scan run passes in four states,
+       because an unknown clock moves no flop, so the monitor is what fails it there.
+     - ``make eco2-bench`` (fails on 1.3's sources, passes on 1.4's);
+       tests/cases/eco2_scan_xstate_release13.sh
+   * - T6
+     - A rise of ``test_mode`` near a PLL rising edge can cut the last functional pulse short through the clock gate's
+       enable. This is the same in 1.3 and is not caused by ECO 2.
+     - text (1.3 as well)
+     - The specification states it. The capture-pulse simulation changes ``test_mode`` only while both PLL clocks are
+       low, so the case is not simulated.
+     - none
+
+Cases of ECO 2 that did not fail
+--------------------------------
+
+* The next states of the patched RTL and of the AND of the old next state with ``test_mode`` are equal for all 16
+  known combinations, counter value 3 included. The 30 cases that differ all hold an X input and come from the
+  RTL's X optimism.
+* Entry with ``scan_en`` low for two or more edges (three with a late first flop), entry together with the rise of
+  ``scan_en`` followed by shift and capture, entry with ``scan_en`` high for long, and exit from shift or capture:
+  no hazard, since either both candidate next states are 0 or the gate enable and mux select do not depend on the
+  counter.
+* Functional mode with ``scan_en`` toggling: the counter stays 0 and the clocks are unchanged.
+* The three resets do not reach the controllers.
+* Power-up straight into test mode: unknown until the first shift, as in 1.3; the shift loads 2 and the capture gives
+  two pulses.
+* Hold at the fast corner: the AND2x2 adds about 14 ps to the counters' paths (ideal clocks, no wires); ECO 2's stage
+  measured 41.9 ps of hold slack on them with extracted wires.
+* The case analysis of each sign-off mode: in func the AND outputs are constant 0, in shift and capture they pass the
+  next state; no new crossing.
+* The ties: each TIELOx1 drops from 24 loads to 20, and its M4 trunk still serves the other spares.
+* ``net44`` grows from 6 to 10 pins on its INVx1 driver.

@@ -152,6 +152,11 @@ Test
 * Hold the three reset pins high during shift and capture. The reset synchronisers and the clock controllers' flops are not
   in the chains.
 * The SRAMs are not in the chains.
+* Drive test_mode and scan_en low from power-up through the power-up reset, with both PLLs running, and keep scan_en
+  low in functional mode. From release 1.4 (ECO 2) that clears each controller's pulse counter before test-mode
+  entry, so no PLL pulse reaches a domain between entry and the first capture. An entry less than two PLL edges after
+  a fall of scan_en in functional mode still gives two pulses, and release 1.3 gives up to two for entries up to
+  three edges after it.
 
 Capture sequence
 ~~~~~~~~~~~~~~~~

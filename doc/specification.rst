@@ -1443,3 +1443,171 @@ Each spare flip-flop's clock pin is on its tie, so the timer lists it as unclock
 those pins at the tie's value by case analysis, with the reason beside it, and the flow's own constraint check, the
 hand-off readback and the timing model comparison leave them out for that reason. Sign-off's structure, equivalence,
 crossings, clocks and constrained checks need no entry for the spares.
+
+ECO 2: pulse counters cleared outside test mode
+-----------------------------------------------
+
+Release 1.4 is release 1.3, the compact derivative, with one metal-only change. Each clock controller's two-bit pulse
+counter (``pulses_left``) is cleared on every PLL edge while ``test_mode`` is low, and behaves as before while it is
+high. The change re-cuts only masks above the base layers: it uses spare cells that release 1.3 already holds beside
+the two counters, and adds, removes, moves and resizes no cell. The RTL change is ``eco/eco2.patch``, applied after
+``eco/eco1.patch`` to a copy of the sources, as ECO 1 is. ``rtl/`` stays release 1.0's, and release 1.3's layout
+stays as make builds it. The change has its own configuration, ``signoff/dcoh_compact_eco2.toml``, and is built in
+``build/compact_eco2``.
+
+Counter states
+~~~~~~~~~~~~~~
+
+The counter has no reset. In release 1.3 it is loaded with 2 while the synchronised ``scan_en`` is high and counts down
+to 0 otherwise, whatever ``test_mode`` is. It therefore starts unknown, reaches 0 within three PLL edges once
+``scan_en`` is low, and is reloaded whenever ``scan_en`` is high, also in functional mode. Its next state, with
+``scan_en_sync`` the second synchroniser flop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 22
+
+   * - test_mode
+     - scan_en_sync
+     - release 1.3
+     - release 1.4
+   * - 0
+     - 0
+     - count - 1, held at 0
+     - 0
+   * - 0
+     - 1
+     - 2
+     - 0
+   * - 1
+     - 1
+     - 2
+     - 2
+   * - 1
+     - 0
+     - count - 1, held at 0
+     - count - 1, held at 0
+
+The gate enable is still ``!test_mode | (!scan_en_sync & count != 0)``, so the counter has no effect while
+``test_mode`` is low, and the functional clocks are unchanged.
+
+At the block's clocks
+~~~~~~~~~~~~~~~~~~~~~
+
+* Functional mode, shift and capture: no change. The capture window still opens for exactly two PLL edges after the
+  second PLL edge that sees ``scan_en`` low.
+* Test-mode entry with ``scan_en`` low, k PLL edges after a fall of ``scan_en`` in functional mode (edges counted from
+  the first that sees it low, clocks high at the fall). The counts below are from the scratch models of the design
+  review (ECO 2) and from the bench ``tb/dcoh_occ_tb.sv``:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 30 10 10 10 10 10
+
+     * - pulses before the first shift
+       - k = 0
+       - k = 1
+       - k = 2
+       - k = 3
+       - k >= 4
+     * - release 1.3
+       - 2
+       - 2
+       - 2
+       - 1
+       - 0
+     * - release 1.4
+       - 2
+       - 2
+       - 0
+       - 0
+       - 0
+
+  In release 1.3 the counter holds at entry whatever functional mode left. In release 1.4 it is 0 at entry, but at
+  k = 0 and 1 the synchroniser still holds the high ``scan_en`` at the first edge in test mode, so the counter loads 2
+  there and the synchroniser's fall then opens a normal capture window. That is a capture triggered by the late
+  synchroniser, exactly as the table of counter states gives it, and the change does not remove it.
+* Entry after ``test_mode`` and ``scan_en`` have been low for at least three edges of each PLL gives no pulse before
+  the first capture in release 1.4, and a four-state simulation of test mode knows the gate enable from entry on. Two
+  edges clear the synchroniser when ``scan_en`` has been low since power-up, and the third covers a first stage that
+  takes the fall late. One edge is not enough: a synchroniser that powers up holding 1 loads the counter with 2 at the
+  first edge in test mode, which gives two pulses. The integration notes ask for ``test_mode`` and ``scan_en`` low from
+  power-up through the reset, which covers this.
+* Power-up straight into test mode leaves the counter unknown until the first shift, as in release 1.3.
+
+``test_mode`` is static within each mode and changes asynchronously to both PLL clocks. A change inside a PLL edge's
+setup and hold window can leave the counter metastable or at either value only when its two candidate next states
+differ, that is when ``scan_en_sync`` is high or the counter is not 0:
+
+* Entry with ``scan_en`` low for three PLL edges or more: both next states are 0.
+* Entry together with the rise of ``scan_en``, as a tester does before the first shift: ``scan_en_sync`` is still low
+  at the entry edge and the counter is 0, so both next states are 0. The counter loads 2 two edges later, while the mux
+  already selects clk_scan.
+* Entry with ``scan_en`` high for a long time: the gate enable is 0 and the mux selects clk_scan whatever the counter
+  holds, and the next edge loads 2.
+* Exit from shift or from capture: the gate enable becomes ``!test_mode`` = 1 and the mux selects the PLL clock at the
+  same moment, whatever the counter holds. The next edge or the one after clears it.
+* Entry at k = 0 or 1 above: only counter bit 1 differs between the two candidates (0 against 2), so the domain sees no
+  pulse, two pulses, or a short first pulse if the flop resolves late.
+
+The clock gate itself sees ``test_mode`` through its enable as before. A rise of ``test_mode`` near a PLL rising edge
+can cut the last functional pulse short, and this is not changed by ECO 2. The capture-pulse simulation changes
+``test_mode`` only while both PLL clocks are low, so this case is not simulated.
+
+Gate-level plan
+~~~~~~~~~~~~~~~
+
+Release 1.3 synthesised each counter bit as a ``DFFHQNx1`` flop (``u_occ_cxl.pulses_left[0]$_DFFE_PP_`` and
+``[1]``, and the same under ``u_occ_fab``) whose D pin takes the true next state from the controller's logic. The spare
+groups ``spare_occ_cxl`` and ``spare_occ_fab`` stand beside them, each with two ``AND2x2`` cells (roles ``and2a`` and
+``and2b``) whose inputs are on the group's low tie and whose outputs are open. For each counter bit:
+
+* The next-state net is cut at the flop's D pin and joined to input A of the group's AND gate (``and2a`` for bit 0,
+  ``and2b`` for bit 1). Other loads of that net keep it.
+* Input B leaves the low tie and joins the ``test_mode`` net that reaches the controller's gate enable in its true
+  polarity. The port's net is buffered and inverted twice on its way south, so the stage follows it from the port
+  through buffers and inverters, keeps the nets of true polarity, and takes the one with a load nearest the AND gate.
+  In release 1.3 that is the net behind the second inverter, which feeds both controllers' gate-enable gates beside
+  the groups.
+* The AND output drives a new net to the flop's D pin.
+
+The next state of bit i is then ``test_mode & next_i``, which equals the patched RTL for every counter value,
+counter value 3 included. Each group's low tie keeps its TIELO cell and the inputs of the group's other cells, so the
+other spares stay as they were, and the tie cell drives 20 inputs instead of 24. In all, four next-state nets, the
+``test_mode`` net and the two low-tie nets change their pins, and four nets are new.
+
+Layout plan
+~~~~~~~~~~~
+
+The ECO stage works on release 1.3's final DEF in three sessions of the router and two steps on the DEF between them:
+
+* Edits: the objects are found by query from the flop and group names, the pins are moved as above, and the M1
+  shapes of every pin that a changed net keeps, loses or gains are written out.
+* Cut: from each changed net the wire that served only the pins it lost is removed, branch by branch from the lost
+  pin's via back to the first point that still leads to a kept pin. The rest of its wire stays as released.
+* Route: every other net becomes a special net with its wire shapes, so the router cannot move it, and the router
+  joins each gained pin to what is left of its net, on M2 and M3 alone (``eco2_layers`` in
+  ``flow/compact_eco2.tcl``).
+* Splice: the changed nets' wires go into the edited DEF, and the result is held to the release's DEF. Every
+  component must keep its master, place and orientation, pins and grid must stay, and every net but the changed
+  ones must keep its wire element for element.
+* Checks: the spliced layout is read back, extracted and timed on the counters' paths at each corner in a session of
+  its own, and its database, netlist and DEF are written.
+
+The new wires then lie on M2 and M3 with vias V1 and V2, and the cut removes wire on the same layers, so the masks
+of V1, M2, V2 and M3 change and every other layer stays as released. The run record and the README give the list
+that a layer-by-layer comparison of the two GDS files found. The configuration's ``[frozen]`` table holds ports, pins,
+pin order, outline, placement, base layers, clock trees and every layer from V3 up to release 1.3's final DEF. It
+leaves out M1 because the check counts each V1 via with its lower metal, although the M1 mask does not change.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* func: ``test_mode`` is held at 0 by case analysis, so each AND output is the constant 0 and no path reaches the
+  counter through it.
+* shift and capture: ``test_mode`` is held at 1 and each AND passes the next state. The path from the synchroniser and
+  the counter to the counter gains one AND2x2 and a few micrometres of wire on its PLL clock. It is a short path with
+  most of the 888.9 ps and 1,000 ps periods to spare, and the added delay only adds to its hold margin at the fast
+  corner.
+* The flow's constraints time ``test_mode`` against every clock with a zero input delay and no hold check, so the
+  layout also times the new path from the pin, as it does the controller's gate enable and mux select.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy the RTL, testbench, models, four-state check and design description into FOLDER and patch them there."""
+"""Copy the RTL, testbench, models, four-state check and design description into FOLDER and patch them there, in order."""
 import argparse
 import json
 import pathlib
@@ -12,10 +12,10 @@ parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
                     help="give a clock of the design description another period")
 parser.add_argument("--constraints", metavar="FOLDER",
                     help="name the flow's constraints from this folder in place of constraints/")
-parser.add_argument("patch")
+parser.add_argument("patches", nargs="+", metavar="patch")
 parser.add_argument("folder")
 arguments = parser.parse_args()
-patch = pathlib.Path(arguments.patch).resolve()
+patches = [pathlib.Path(path).resolve() for path in arguments.patches]
 folder = pathlib.Path(arguments.folder)
 
 # COPY
@@ -30,13 +30,14 @@ shutil.copy("scripts/xcheck.sh", folder / "scripts")
 shutil.copy("design.json", folder / "design.json")
 
 # PATCH
-# The patch must apply exactly: no fuzz, no offset beyond the context, no file left half patched.
-result = subprocess.run(["patch", "-p1", "--fuzz=0", "--no-backup-if-mismatch", "--batch", "-i", str(patch)],
-                        cwd=folder, capture_output=True, text=True)
-sys.stdout.write(result.stdout)
-if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
-    sys.stderr.write(result.stderr)
-    sys.exit(f"{patch.name} does not apply cleanly to the sources")
+# Each patch must apply exactly: no fuzz, no offset beyond the context, no file left half patched.
+for patch in patches:
+    result = subprocess.run(["patch", "-p1", "--fuzz=0", "--no-backup-if-mismatch", "--batch", "-i", str(patch)],
+                            cwd=folder, capture_output=True, text=True)
+    sys.stdout.write(result.stdout)
+    if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
+        sys.stderr.write(result.stderr)
+        sys.exit(f"{patch.name} does not apply cleanly to the sources")
 
 # DESIGN DESCRIPTION
 # Its paths count from the project's root, so the copy's own files get the folder in front.
@@ -70,4 +71,4 @@ if arguments.constraints:
         sys.exit(f"--constraints {arguments.constraints}: no " + " ".join(missing))
     design["flow"]["sdc"] = folder_sdc
 (folder / "design.json").write_text(json.dumps(design, indent=2) + "\n")
-print(f"{patch.name} applied in {folder}")
+print(" then ".join(patch.name for patch in patches) + f" applied in {folder}")
