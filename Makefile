@@ -432,6 +432,171 @@ compact-layout-picture: compact-gds scripts/picture.tcl
 	@grep "^picture:" $(COMPACT)/eco/picture.log
 	convert $(COMPACT)/eco/final.png -resize 480x960 -colors 128 doc/layout_compact.png
 
+# ECO 2
+# Release 1.4 is the compact derivative with a metal-only change: each clock controller's pulse counter is cleared
+# outside test mode by two spare AND gates. The patch goes onto a copy of the sources after ECO 1's, and that copy is
+# synthesised only as the reference for equivalence. The layout change is made on release 1.3's final DEF in three
+# sessions: the edits, the router's session with every other net held, and the checks on the spliced result. The
+# folder takes the shape of a build folder, so that the derivative's checks and hand-off rules run on it.
+COMPACT_ECO2          := $(BUILD)/compact_eco2
+COMPACT_ECO2_SRC      := $(COMPACT_ECO2)/src
+COMPACT_ECO2_RTL      := $(addprefix $(COMPACT_ECO2_SRC)/,$(RTL))
+COMPACT_ECO2_CONFIG   := signoff/dcoh_compact_eco2.toml
+COMPACT_ECO2_SETTINGS := flow/compact_eco2.tcl
+COMPACT_ECO2_WORK     := $(COMPACT_ECO2)/eco2
+COMPACT_ECO2_FINAL    := $(COMPACT_ECO2)/eco/final.def $(COMPACT_ECO2)/eco/final.odb $(COMPACT_ECO2)/eco/final.v
+ECO2_HOOKS            := tools/eco2_hooks
+ECO2_RUN               = FLOW_BUILD=$(COMPACT) ECO2_DIR=$(COMPACT_ECO2_WORK) FLOW_HOOKS=$(ECO2_HOOKS) \
+  FLOW_CONSTRAINTS=$(COMPACT_SDC_DIR) FLOW_VARIANT_SETTINGS=$(COMPACT_ECO2_SETTINGS) $(PNR_RUN)
+COMPACT_ECO2_MAKE      = $(MAKE) BUILD=$(COMPACT_ECO2) RTL="$(COMPACT_ECO2_RTL)" SDC="$(COMPACT_SDC)" \
+  FLOW_CONSTRAINTS=$(COMPACT_SDC_DIR) FLOW_VARIANT_SETTINGS=$(COMPACT_ECO2_SETTINGS) \
+  CAPTURE_DESIGN=$(COMPACT_ECO2_SRC)/design.json $(addprefix -o ,$(COMPACT_ECO2_FINAL) $(COMPACT_ECO2)/gds/dcoh.gds)
+
+.PHONY: compact-eco2 compact-eco2-source compact-eco2-checks compact-eco2-views compact-eco2-picture \
+  compact-eco2-scan-xstate signoff-compact-eco2
+
+compact-eco2-source: $(COMPACT_ECO2_SRC)/design.json
+
+$(COMPACT_ECO2)/source.sum: eco/eco1.patch eco/eco2.patch eco/prepare_source.py $(RTL) \
+  $(sort $(wildcard tb/*.sv sim/*.v)) design.json scripts/xcheck.sh
+$(COMPACT_ECO2_SRC)/design.json $(COMPACT_ECO2_RTL) &: $(COMPACT_ECO2)/source.sum
+	@echo "compact eco2: patched sources"
+	@python3 eco/prepare_source.py eco/eco1.patch eco/eco2.patch $(COMPACT_ECO2_SRC) > $(COMPACT_ECO2)/source.log 2>&1 || \
+	  { cat $(COMPACT_ECO2)/source.log; exit 1; }
+
+# The release's layout comes first, from its own stages, and the change's stage reads its final DEF.
+compact-eco2: compact-gds compact-eco2-source
+	$(MAKE) BUILD=$(COMPACT_ECO2) RTL="$(COMPACT_ECO2_RTL)" SDC="$(COMPACT_SDC)" FLOW_CONSTRAINTS=$(COMPACT_SDC_DIR) \
+	  FLOW_VARIANT_SETTINGS=$(COMPACT_SETTINGS) synth
+	$(MAKE) $(COMPACT_ECO2)/gds/dcoh.gds $(COMPACT_ECO2)/signoff/bumps.toml
+
+$(COMPACT_ECO2_WORK)/eco2.sum: $(COMPACT)/eco/final.def $(COMPACT)/place/chains.txt eco/eco2.tcl eco/eco2_route.tcl \
+  eco/eco2_check.tcl eco/eco2_def.py eco/def_wires.py flow/settings.tcl flow/procs.tcl flow/compact.tcl $(COMPACT_ECO2_SETTINGS) \
+  $(COMPACT_SDC) tools/tools.mk $(wildcard $(ECO2_HOOKS)/*.tcl)
+$(COMPACT_ECO2_FINAL) $(COMPACT_ECO2)/place/chains.txt &: $(COMPACT_ECO2_WORK)/eco2.sum
+	@echo "flow: compact eco2"
+	@$(ECO2_RUN) eco/eco2.tcl > $(COMPACT_ECO2_WORK)/edit.log 2>&1 || { tail -n 40 $(COMPACT_ECO2_WORK)/edit.log; exit 1; }
+	@python3 eco/eco2_def.py prune $(COMPACT_ECO2_WORK)/edited.def $(COMPACT_ECO2_WORK)/pins.txt \
+	  $(COMPACT_ECO2_WORK)/pruned.def > $(COMPACT_ECO2_WORK)/prune.log || { cat $(COMPACT_ECO2_WORK)/prune.log; exit 1; }
+	@$(ECO2_RUN) eco/eco2_route.tcl > $(COMPACT_ECO2_WORK)/route.log 2>&1 || \
+	  { tail -n 40 $(COMPACT_ECO2_WORK)/route.log; exit 1; }
+	@python3 eco/eco2_def.py splice $(COMPACT)/eco/final.def $(COMPACT_ECO2_WORK)/pruned.def \
+	  $(COMPACT_ECO2_WORK)/routed_changes.def $(COMPACT_ECO2_WORK)/changed_nets.txt $(COMPACT_ECO2_WORK)/final.def \
+	  --report $(COMPACT_ECO2_WORK)/splice.rpt
+	@for corner in slow fast; do \
+	  ECO2_CORNER=$$corner $(ECO2_RUN) eco/eco2_check.tcl > $(COMPACT_ECO2_WORK)/check_$$corner.log 2>&1 || \
+	    { tail -n 40 $(COMPACT_ECO2_WORK)/check_$$corner.log; exit 1; }; \
+	done
+	@mkdir -p $(COMPACT_ECO2)/eco $(COMPACT_ECO2)/place
+	@cp $(COMPACT_ECO2_WORK)/final.def $(COMPACT_ECO2_WORK)/final.odb $(COMPACT_ECO2_WORK)/final.v $(COMPACT_ECO2)/eco/
+	@cp $(COMPACT)/place/chains.txt $(COMPACT_ECO2)/place/chains.txt
+	@cat $(COMPACT_ECO2_WORK)/edits.txt $(COMPACT_ECO2_WORK)/splice.rpt $(COMPACT_ECO2_WORK)/eco2_slow.rpt \
+	  $(COMPACT_ECO2_WORK)/eco2_fast.rpt
+
+$(COMPACT_ECO2)/gds/gds.sum: $(COMPACT_ECO2)/eco/final.def flow/gds.py
+$(COMPACT_ECO2)/gds/dcoh.gds: $(COMPACT_ECO2)/gds/gds.sum
+	@echo "flow: compact eco2 gds"
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(COMPACT_ECO2)/eco/final.def -rd gds_file=$@ \
+	  > $(@D)/gds.log 2>&1 || { tail -n 40 $(@D)/gds.log; exit 1; }
+
+$(COMPACT_ECO2)/signoff/bumps.toml: $(COMPACT_ECO2)/eco/final.def scripts/bumps.tcl
+	@mkdir -p $(@D)
+	@BUMPS_DEF=$< BUMPS_OUT=$@ FLOW_VARIANT_SETTINGS=$(COMPACT_ECO2_SETTINGS) $(OPENROAD) -no_splash -exit scripts/bumps.tcl \
+	  > $(@D)/bumps.log 2>&1 || { tail -n 40 $(@D)/bumps.log; exit 1; }
+
+# The masks that the change re-cuts: every layer of release 1.3's GDS against ECO 2's.
+$(COMPACT_ECO2)/masks.rpt: $(COMPACT)/gds/dcoh.gds $(COMPACT_ECO2)/gds/dcoh.gds scripts/compare_masks.py
+	@echo "check: masks, compact eco2 against release 1.3"
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/compare_masks.py -rd start=$(COMPACT)/gds/dcoh.gds \
+	  -rd final=$(COMPACT_ECO2)/gds/dcoh.gds > $@.new 2>&1 || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# TEST MODE IN FOUR STATES
+# The bench's scan run in the four-state simulator, on the patched sources and on ECO 2's routed netlist. Each must
+# end with BENCH PASS; release 1.3's sources are its bad input (tests/cases/eco2_scan_xstate_release13.sh).
+XSTATE_DIR ?= $(COMPACT_ECO2)/xstate
+
+compact-eco2-scan-xstate: compact-eco2-source
+	@mkdir -p $(XSTATE_DIR)
+	XSTATE_SIM="$(XSTATE_SIM)" NETLIST_SIM="$(NETLIST_SIM)" tclsh scripts/scan_xstate.tcl \
+	  $(COMPACT_ECO2_SRC)/design.json rtl $(XSTATE_DIR)/rtl
+	XSTATE_SIM="$(XSTATE_SIM)" NETLIST_SIM="$(NETLIST_SIM)" tclsh scripts/scan_xstate.tcl \
+	  $(COMPACT_ECO2_SRC)/design.json $(COMPACT_ECO2)/eco/final.v $(XSTATE_DIR)/netlist
+
+# The derivative's own checks on ECO 2's layout, as compact-checks runs them, with the spares that the change used
+# allowed by its settings, the masks that changed, the four-state scan run, and the change's own bench on both
+# sources.
+compact-eco2-checks: compact-eco2 compact-eco2-views $(COMPACT_ECO2)/masks.rpt
+	@mkdir -p $(COMPACT_ECO2)/checks
+	@for check in check_floorplan report_density check_slvt check_spares; do \
+	  echo "check: $$check, compact eco2"; \
+	  CHECK_DEF=$(COMPACT_ECO2)/eco/final.def FLOW_BUILD=$(COMPACT_ECO2) FLOW_VARIANT_SETTINGS=$(COMPACT_ECO2_SETTINGS) \
+	    $(OPENROAD) -no_splash -exit scripts/$$check.tcl > $(COMPACT_ECO2)/checks/$$check.log 2>&1 || \
+	    { tail -n 40 $(COMPACT_ECO2)/checks/$$check.log; exit 1; }; \
+	  tail -n 1 $(COMPACT_ECO2)/checks/$$check.log; \
+	done
+	$(COMPACT_ECO2_MAKE) clock-check
+	@echo "check: grid drop, compact eco2"
+	@GRID_DEF=$(COMPACT_ECO2)/eco/final.def GRID_BUMPS=$(COMPACT_ECO2)/signoff/bumps.toml FLOW_BUILD=$(COMPACT_ECO2) \
+	  FLOW_VARIANT_SETTINGS=$(COMPACT_ECO2_SETTINGS) $(OPENROAD) -no_splash -exit flow/grid_drop.tcl \
+	  > $(COMPACT_ECO2)/checks/grid_drop.log 2>&1 || { tail -n 40 $(COMPACT_ECO2)/checks/grid_drop.log; exit 1; }
+	@cat $(COMPACT_ECO2)/eco/grid_drop.rpt
+	@for mode in func shift capture; do \
+	  echo "check: memory input hold, compact eco2, $$mode, at least 10 ps at the fast corner"; \
+	  CLOCK_MODE=$$mode MACRO_HOLD_DB=$(COMPACT_ECO2)/eco/final.odb MACRO_HOLD_MIN=10 FLOW_BUILD=$(COMPACT_ECO2) \
+	    FLOW_CONSTRAINTS=$(COMPACT_SDC_DIR) FLOW_VARIANT_SETTINGS=$(COMPACT_ECO2_SETTINGS) $(PNR_RUN) flow/macro_hold.tcl \
+	    > $(COMPACT_ECO2)/eco/macro_hold_$$mode.log 2>&1 || { tail -n 20 $(COMPACT_ECO2)/eco/macro_hold_$$mode.log; exit 1; }; \
+	  head -n 1 $(COMPACT_ECO2)/eco/macro_hold_$$mode.rpt; \
+	done
+	$(COMPACT_ECO2_MAKE) NETLIST=$(COMPACT_ECO2)/eco/final.v CHAIN_RECORD=$(COMPACT_ECO2)/place/chains.txt dft-sims
+	XCHECK_SIM="$(XCHECK_SIM)" XCHECK_DIR=$(realpath $(BUILD))/compact_eco2/xcheck sh $(COMPACT_ECO2_SRC)/scripts/xcheck.sh
+	$(MAKE) compact-eco2-scan-xstate
+	$(MAKE) eco2-bench
+	$(COMPACT_ECO2_MAKE) CHAIN_RECORD=$(COMPACT_ECO2)/place/chains.txt test-mode-power
+	@cat $(COMPACT_ECO2)/test_power/test_mode_power.rpt
+
+# ECO 2's hand-off views, written and read back as release 1.3's are, its models compared with flat timing, and its
+# LEF held equal to release 1.3's, pin for pin.
+compact-eco2-views: compact-eco2 compact-views scripts/compare_lef.py
+	$(COMPACT_ECO2_MAKE) handoff
+	$(COMPACT_ECO2_MAKE) handoff-compare
+	@python3 scripts/compare_lef.py $(COMPACT)/handoff/dcoh.lef $(COMPACT_ECO2)/handoff/dcoh.lef \
+	  > $(COMPACT_ECO2)/handoff/lef_compare.rpt || { cat $(COMPACT_ECO2)/handoff/lef_compare.rpt; exit 1; }
+	@cat $(COMPACT_ECO2)/handoff/lef_compare.rpt
+
+# THE CHANGE'S BENCH
+# tb/dcoh_occ_tb.sv counts the clock pulses at test-mode entry, capture and exit at the ports. It must pass on the
+# patched sources and fail on release 1.3's.
+ECO2_BENCH_RUNS := entry_link entry_fab
+ECO2_BENCH_DIR  ?= $(COMPACT_ECO2)/bench
+
+.PHONY: eco2-bench
+
+eco2-bench: compact-eco2-source compact-source
+	@mkdir -p $(ECO2_BENCH_DIR)
+	@for source in $(COMPACT_ECO2_SRC) $(COMPACT_SRC); do \
+	  case $$source in $(COMPACT_ECO2_SRC)) want=PASS; name=release14 ;; *) want=FAIL; name=release13 ;; esac; \
+	  for run in $(ECO2_BENCH_RUNS); do \
+	    log=$(ECO2_BENCH_DIR)/$${name}_$$run.log; \
+	    $(ECO2_BENCH_SIM) tb/dcoh_occ_tb.sv \
+	      $$(python3 -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $$source/design.json) \
+	      sim/asap7_cells.v sim/fakeregfile_128x64.v +test=$$run +period_ns=0.8889 > $$log 2>&1; \
+	    last=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
+	    if [ "$$last" != "BENCH $$want" ]; then echo "FAIL eco2 bench $$run on $$name: '$$last', expected BENCH $$want, see $$log"; exit 1; fi; \
+	    echo "eco2 bench $$run on $$name: $$last, as expected"; \
+	  done; \
+	done
+
+# doc/eco2.png shows the two spare groups, the counters and the new wires on ECO 2's final layout.
+compact-eco2-picture: compact-eco2 scripts/eco2_picture.tcl
+	@echo "picture: compact eco2"
+	@PICTURE_DEF=$(COMPACT_ECO2)/eco/final.def PICTURE_NETS=$(COMPACT_ECO2_WORK)/changed_nets.txt \
+	  PICTURE_PNG=$(COMPACT_ECO2)/eco2.png QT_QPA_PLATFORM=offscreen FLOW_VARIANT_SETTINGS=$(COMPACT_ECO2_SETTINGS) \
+	  $(OPENROAD) -no_splash -exit scripts/eco2_picture.tcl > $(COMPACT_ECO2)/picture.log 2>&1 || \
+	  { tail -n 40 $(COMPACT_ECO2)/picture.log; exit 1; }
+	convert $(COMPACT_ECO2)/eco2.png -resize 700x -colors 128 doc/eco2.png
+
 # ECO PICTURE
 # doc/eco1.png shows ECO 1's cells on its final layout, highlighted with the signal nets that they touch, among the
 # outlines of the cells around them.
@@ -581,13 +746,14 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
 # The whole run of each configuration, and the project's own checks on each final layout: release 1.0, ECO 1 on
-# its routed database, the 1.25 GHz grade and the compact derivative. The flows run first, one stage at a time. Then
-# the own checks run one after another, beside the four sign-off runs, which read only the flows' files;
-# SIGNOFF_PARALLEL of these five lines run at once, each sign-off run with SIGNOFF_JOBS jobs. One sign-off run of the
-# grade beside its own checks held 25 GB at most (run 13). SIGNOFF_FLAGS can add --record or --release to the runs of
-# ECO 1, the grade and the derivative, and SIGNOFF_FLAGS_DCOH to release 1.0's, which is held to its record. The
-# command takes one of the two at a time, so a first record and the release bars are two runs. A second call in the
-# same build folder rebuilds no stage, since no stage reads what sign-off writes.
+# its routed database, the 1.25 GHz grade, the compact derivative and ECO 2 on the derivative's final layout. The
+# flows run first, one stage at a time. Then the own checks run one after another, beside the five sign-off runs,
+# which read only the flows' files; SIGNOFF_PARALLEL of these six lines run at once, each sign-off run with
+# SIGNOFF_JOBS jobs. One sign-off run of the grade beside its own checks held 25 GB at most (run 13). SIGNOFF_FLAGS
+# can add --record or --release to the runs of ECO 1, the grade, the derivative and ECO 2, and SIGNOFF_FLAGS_DCOH to
+# release 1.0's, which is held to its record. The command takes one of the two at a time, so a first record and the
+# release bars are two runs. A second call in the same build folder rebuilds no stage, since no stage reads what
+# sign-off writes.
 GRADE_CONFIG     := signoff/dcoh_1250.toml
 COMPACT_CONFIG   := signoff/dcoh_compact.toml
 SIGNOFF_PARALLEL ?= 3
@@ -596,9 +762,10 @@ SIGNOFF_PARALLEL ?= 3
 
 signoff: signoff-flows
 	$(MAKE) --output-sync=target -j $(SIGNOFF_PARALLEL) signoff-checks signoff-grade signoff-compact signoff-dcoh \
-	  signoff-eco1
+	  signoff-eco1 signoff-compact-eco2
 
-signoff-flows: gds cts checks grid-drop clock-check $(BUILD)/signoff/bumps.toml eco1 grade-bumps compact-bumps
+signoff-flows: gds cts checks grid-drop clock-check $(BUILD)/signoff/bumps.toml eco1 grade-bumps compact-bumps \
+  compact-eco2
 
 signoff-checks:
 	@CHECK_DEF=$(BUILD)/eco/final.def $(OPENROAD) -no_splash -exit scripts/check_slvt.tcl > $(BUILD)/checks/check_slvt_final.log 2>&1 || \
@@ -609,6 +776,7 @@ signoff-checks:
 	$(MAKE) eco1-checks
 	$(MAKE) grade-checks
 	$(MAKE) compact-checks
+	$(MAKE) compact-eco2-checks
 
 signoff-dcoh:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS_DCOH)
@@ -621,6 +789,10 @@ signoff-grade:
 
 signoff-compact:
 	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/compact $(SIGNOFF_FLAGS)
+
+signoff-compact-eco2:
+	$(SIGNOFF) run $(COMPACT_ECO2_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/compact_eco2 \
+	  $(SIGNOFF_FLAGS)
 
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the real build folder. EQUIV_NETLIST selects the netlist,

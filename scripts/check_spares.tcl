@@ -167,6 +167,34 @@ if {[dict size $clock_nets] == 0} {
 }
 
 # CONNECTIONS
+# A metal-only change lists the spares that it put to use. Each of those must be wired in, off its group's ties and
+# with a load, and every other spare must stand as it was made.
+if {![info exists spares_used]} {
+  set spares_used {}
+}
+set used {}
+foreach name $spares_used {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![regexp {^(spare_.+)_([a-z0-9]+)$} $name -> group role] || ![dict exists $groups $group $role]} {
+    fault "$name is listed as a used spare but is no spare of the layout"
+    continue
+  }
+  dict set used $name 1
+  set low [$block findNet ${group}_lo]
+  set high [$block findNet ${group}_hi]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    set pin $name/[$mterm getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq $low || $net eq $high} {
+      fault "$pin is listed as used but is [expr {$net eq "NULL" ? "open" : "on its group's tie"}]"
+    } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      fault "$pin is listed as used but drives nothing"
+    }
+  }
+  puts "used spare: $name, listed"
+}
 dict for {group members} $groups {
   set low [$block findNet ${group}_lo]
   set high [$block findNet ${group}_hi]
@@ -177,12 +205,13 @@ dict for {group members} $groups {
     }
     foreach iterm [$net getITerms] {
       set name [[$iterm getInst] getName]
-      if {![string match ${group}_* $name]} {
+      if {![string match ${group}_* $name] || [dict exists $used $name]} {
         fault "${group}_$suffix reaches $name/[[$iterm getMTerm] getName]"
       }
     }
   }
   dict for {role inst} $members {
+    if {[dict exists $used [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
@@ -270,5 +299,5 @@ foreach controller $spare_controllers {
 if {[llength $faults]} {
   fail
 }
-puts [format "check_spares: pass, %d groups, %.2f%% of the cells, worst register %.2f um from a group" \
-  [dict size $groups] $share $worst]
+puts [format "check_spares: pass, %d groups, %.2f%% of the cells, worst register %.2f um from a group, %d used" \
+  [dict size $groups] $share $worst [dict size $used]]

@@ -61,6 +61,13 @@ compact_function_checks() {
   verdict build/ci/compact.out
 }
 
+compact_eco2_function_checks() {
+  make compact-eco2-source || return 1
+  signoff run signoff/dcoh_compact_eco2.toml --only "$CI_COMPACT_ECO2_CHECKS" --out build/signoff/ci-compact-eco2 -j 12 | \
+    tee build/ci/compact_eco2.out
+  verdict build/ci/compact_eco2.out
+}
+
 early_checks() {
   signoff run signoff/dcoh.toml --early build/place/placed.def --out build/signoff/ci-early -j 8 | tee build/ci/early.out
   verdict build/ci/early.out
@@ -70,8 +77,10 @@ CI_FUNCTION_CHECKS="${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 CI_ECO1_CHECKS="${CI_ECO1_CHECKS:-lock,design,bench}"
 CI_GRADE_CHECKS="${CI_GRADE_CHECKS:-lock,design,bench}"
 CI_COMPACT_CHECKS="${CI_COMPACT_CHECKS:-lock,design,bench}"
+CI_COMPACT_ECO2_CHECKS="${CI_COMPACT_ECO2_CHECKS:-lock,design,bench}"
 
-# The three benches of release 1.1's sources run side by side, each into its own log, and count as three steps.
+# The four benches of release 1.1's sources and of ECO 2's run side by side, each into its own log, and count as four
+# steps.
 parallel_steps() {
   local pids=""
   local name
@@ -92,7 +101,7 @@ parallel_steps() {
 }
 
 step function function_checks
-parallel_steps eco1 g1250 compact
+parallel_steps eco1 g1250 compact compact_eco2
 step place make place
 step checks make checks
 step equivalence make equivalence
