@@ -524,14 +524,15 @@ compact-eco2-scan-xstate: compact-eco2-source
 	XSTATE_SIM="$(XSTATE_SIM)" NETLIST_SIM="$(NETLIST_SIM)" tclsh scripts/scan_xstate.tcl \
 	  $(COMPACT_ECO2_SRC)/design.json $(COMPACT_ECO2)/eco/final.v $(XSTATE_DIR)/netlist
 
-# The derivative's own checks on ECO 2's layout, as compact-checks runs them, with the spares that the change used
-# allowed by its settings, the masks that changed, the four-state scan run, and the change's own bench on both
+# The derivative's own checks on ECO 2's layout, as compact-checks runs them, with the release's floorplan as the
+# start of the floorplan check, the spares that the change used allowed by its settings, the masks that changed, the four-state scan run, and the change's own bench on both
 # sources.
 compact-eco2-checks: compact-eco2 compact-eco2-views $(COMPACT_ECO2)/masks.rpt
 	@mkdir -p $(COMPACT_ECO2)/checks
 	@for check in check_floorplan report_density check_slvt check_spares; do \
 	  echo "check: $$check, compact eco2"; \
-	  CHECK_DEF=$(COMPACT_ECO2)/eco/final.def FLOW_BUILD=$(COMPACT_ECO2) FLOW_VARIANT_SETTINGS=$(COMPACT_ECO2_SETTINGS) \
+	  CHECK_DEF=$(COMPACT_ECO2)/eco/final.def CHECK_START_DEF=$(COMPACT)/floorplan/floorplan.def \
+	    FLOW_BUILD=$(COMPACT_ECO2) FLOW_VARIANT_SETTINGS=$(COMPACT_ECO2_SETTINGS) \
 	    $(OPENROAD) -no_splash -exit scripts/$$check.tcl > $(COMPACT_ECO2)/checks/$$check.log 2>&1 || \
 	    { tail -n 40 $(COMPACT_ECO2)/checks/$$check.log; exit 1; }; \
 	  tail -n 1 $(COMPACT_ECO2)/checks/$$check.log; \

@@ -62,6 +62,27 @@ dcoh_compact,setup_slack_ns,0.050834
 dcoh_compact,synth_cells,48481
 dcoh_compact,timed_endpoints,70288
 dcoh_compact,wire_length_um,403097
+dcoh_compact_eco2,bench_cycles,4099
+dcoh_compact_eco2,bench_lines_per_cycle_L128,0.361
+dcoh_compact_eco2,bench_lines_per_cycle_L72,0.634
+dcoh_compact_eco2,bench_lines_per_cycle_L96,0.48
+dcoh_compact_eco2,bench_one_line_interval,21
+dcoh_compact_eco2,bench_window_end_ns,2596.7
+dcoh_compact_eco2,bench_window_start_ns,818.7
+dcoh_compact_eco2,bench_write_gbps,64
+dcoh_compact_eco2,cell_area_um2,8416.09
+dcoh_compact_eco2,core_area_um2,17353.3
+dcoh_compact_eco2,die_area_um2,17962.7
+dcoh_compact_eco2,excepted_endpoints,1164
+dcoh_compact_eco2,exceptions,19
+dcoh_compact_eco2,hold_slack_ns,0.005581
+dcoh_compact_eco2,max_delays_ns,0.8889
+dcoh_compact_eco2,period_ns,0.8889
+dcoh_compact_eco2,power_mw,85.0557
+dcoh_compact_eco2,setup_slack_ns,0.050833
+dcoh_compact_eco2,synth_cells,48514
+dcoh_compact_eco2,timed_endpoints,70284
+dcoh_compact_eco2,wire_length_um,403108
 dcoh_eco1,bench_cycles,4099
 dcoh_eco1,bench_lines_per_cycle_L128,0.361
 dcoh_eco1,bench_lines_per_cycle_L72,0.634
