@@ -969,3 +969,50 @@ corner, within the comparison's tolerance (run 15). Its hold margin at the fast 
 shift and 6.4 ps in functional mode, where 1.1 has 16.0 ps, so a chip must leave the scan inputs at least the
 input delay that the block was signed off with.
 
+
+ECO 2
+-----
+
+Release 1.4 is the compact derivative with ECO 2 (``signoff/dcoh_compact_eco2.toml``, built by ``make compact-eco2``
+in ``build/compact_eco2``): each clock controller's pulse counter is cleared on every PLL edge while ``test_mode`` is
+low. The outline, pins, bumps, cells and their places, clock trees and every layer but four are release 1.3's. What
+a chip changes for it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - release 1.3
+     - release 1.4
+   * - masks
+     - as released
+     - V1, M2, V2 and M3 re-cut; every other layer, M1 and the base layers included, unchanged (run 17)
+   * - GDS
+     - ``build/compact/gds/dcoh.gds``
+     - ``build/compact_eco2/gds/dcoh.gds``
+   * - abstract (LEF)
+     - ``build/compact/handoff/dcoh.lef``
+     - equal to 1.3's: outline, 1,508 pins and 14 obstruction shapes (``make compact-eco2-views``)
+   * - netlist
+     - 57,305 cells, spares with inputs on their ties
+     - the same cells; the AND gates ``spare_occ_cxl_and2a``, ``_and2b``, ``spare_occ_fab_and2a`` and ``_and2b``
+       drive the counters' D pins from their next state and ``test_mode``
+   * - timing models, SPEF, constraints
+     - six models, three SDC files
+     - written again from ECO 2's layout and read back the same way; the models differ from flat timing by at most
+       setup -12.08 ps and hold -13.05 ps (shift, slow corner); the SDC files are unchanged
+   * - power, drop
+     - 85.06 mW; 0.93% / 1.54%
+     - the same (sign-off, run 17)
+   * - test-mode entry
+     - the counter may hold 1 or 2 at entry, or be unknown in a four-state simulation, so up to two pulses can
+       reach a domain before the first shift
+     - the counter is 0 at entry once ``test_mode`` and ``scan_en`` were low for three PLL edges, so no pulse
+       reaches a domain before the first capture, and a four-state simulation of test mode knows the controllers'
+       gate enables
+
+A chip's test program needs no change if it holds ``test_mode`` and ``scan_en`` low from power-up through the reset,
+as the Test section asks. Its four-state simulation of test mode, which stopped at unknown controller clocks with
+release 1.3, runs with release 1.4's netlist. Both controllers still stand in the fabric strip near (18, 121) um,
+about 76 um from clk_cxl's pin, which a metal-only change cannot move.

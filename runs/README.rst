@@ -5,7 +5,7 @@ One row for each run that decided something. Slacks are at the slow corner with 
 "hold" is the worst hold slack at the fast corner. Placement figures use ideal clocks. Area is the die's. The records
 beside this table give the paths, causes and fixes. ``signoff.csv`` holds the figures that the sign-off command wrote
 with ``--record``: dcoh's in run 07, against which every later whole run of release 1.0 is held, dcoh_eco1's in run
-09, dcoh_1250's in run 13 and dcoh_compact's in run 15.
+09, dcoh_1250's in run 13, dcoh_compact's in run 15 and dcoh_compact_eco2's in run 17.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +205,14 @@ with ``--record``: dcoh's in run 07, against which every later whole run of rele
      - the layouts of runs 14 and 15
      - 0
      - 17,963 (derivative); 21,499
+   * - 17 ECO 2
+     - 48
+     - metal-only change on release 1.3: spare AND gates clear the pulse counters outside test mode; edits, cut,
+       route with every other net held, splice; masks V1, M2, V2, M3; SIGNOFF PASS dcoh_compact_eco2 with its record,
+       cells added, removed, moved and resized 0
+     - +50.8 (sign-off)
+     - 0
+     - +5.6 (sign-off, shift, scan_in[0])
+     - 1.3's wires; the changed nets routed with 0 violations
+     - 0
+     - 17,963
