@@ -106,9 +106,13 @@ used, listed), memory input hold 21.1 ps in every mode, grid drop 0.84% / 1.31%,
 faults in every mode and corner, models against flat timing 6 of 6 (largest setup -12.08 ps, hold -13.05 ps, both in
 shift at the slow corner), and the LEF equal to release 1.3's (1,508 pins and 14 obstruction shapes). The first run
 of ``make compact-eco2-checks`` stopped at the floorplan check, which looked for a floorplan in ECO 2's folder; it now
-starts from the release's. The four bad-input cases of ECO 2 each failed as they should (the spare check without the
-list of used spares, the four-state scan run on release 1.3's netlist, the splice with one component moved, the mask
-comparison with one M2 rectangle added).
+starts from the release's. Scan shift passed 8 of 8 chains and the capture-pulse simulation 86 of 86 windows on ECO 2's
+routed netlist, the four-state reset check 420 samples, the four-state scan run passed on the patched RTL and on the
+routed netlist, and the change's bench passed on 1.4's sources and failed on 1.3's. Test-mode power (an estimate, as
+for 1.3): shift 11.34 mW, capture 12.70 mW in test mode and 88.74 mW over the worst pulse pair, drop at most 0.93% /
+1.46%, equal to release 1.3's. ``make check-cases`` on ECO 2's four cases gave 4 passed, 0 failed: each check failed
+as it should (the spare check without the list of used spares, the four-state scan run on release 1.3's netlist, the
+splice with one component moved, the mask comparison with one M2 rectangle added).
 
 Not run or open
 ---------------
