@@ -216,3 +216,13 @@ with ``--record``: dcoh's in run 07, against which every later whole run of rele
      - 1.3's wires; the changed nets routed with 0 violations
      - 0
      - 17,963
+   * - 18 release 1.4
+     - 48
+     - ``make signoff`` from a clean checkout: all five configurations to GDS, own checks, SIGNOFF PASS dcoh,
+       dcoh_eco1, dcoh_1250, dcoh_compact and dcoh_compact_eco2 with ``--release``, in 4 h 37 min
+     - +50.8 (derivative and ECO 2); +12.4 (grade, 800 ps); +38.6 (1.0 and 1.1)
+     - 0
+     - +5.6 (derivative and ECO 2, shift); +8.1 (grade); +16.3 / +16.0 (1.0 / 1.1)
+     - the layouts of runs 16 and 17
+     - 0
+     - 17,963 (derivative, ECO 2); 21,499

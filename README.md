@@ -20,8 +20,13 @@ net keeps its wires (`signoff/dcoh_compact_eco2.toml`, `make compact-eco2`, doc/
 unchanged (layer-by-layer comparison, run 17).
 
 ECO 2 gave **SIGNOFF PASS** with its record, with cells_added, cells_removed, cells_moved and cells_resized at 0 and
-nets_rerouted 11, the changed nets alone (run 17, runs/17-eco2.rst). Its release run of all five configurations is
-run 18.
+nets_rerouted 11, the changed nets alone (run 17, runs/17-eco2.rst). Its release run (run 18,
+runs/18-release-1.4.rst) built all five configurations from a clean checkout of 60feba0 with `make signoff` and gave
+**SIGNOFF PASS** for dcoh, dcoh_eco1, dcoh_1250, dcoh_compact and dcoh_compact_eco2, each with the release bars, held
+to its record and with the lock check, in 4 h 37 min; the project's own checks passed on all five layouts, and ECO 2's
+four-state scan run passed on its RTL and routed netlist. The four earlier configurations' final DEF and GDS equal
+run 16's. CI passed 9 of 9 on a clean clone with no home folder in 14 min 57 s. The whole second `make signoff` was
+not run.
 
 ![ECO 2: the spare groups beside the two clock controllers (green), the pulse counters (yellow) and the rewired nets (cyan)](doc/eco2.png)
 
@@ -106,11 +111,12 @@ estimate. The run records in `runs/` give the paths, causes and fixes.
 
 ## Status
 
-- Closed: every target of both grades, of the derivative and of ECO 2, with the figures above, and release 1.3 (run
-  16). ECO 2 holds its four cell figures at 0 against release 1.3. No item is pending: the project keeps no
+- Closed: every target of both grades, of the derivative and of ECO 2, with the figures above, and releases 1.3 (run
+  16) and 1.4 (run 18). ECO 2 holds its four cell figures at 0 against release 1.3. No item is pending: the project keeps no
   `signoff/pending` list.
 - Open: the derivative's starting utilisation is 62.7%, not the requirements' 52%, which its outline goal rules out
-  (review row C5). Run 16 ran the stage part of a second `make signoff` only, not its four sign-off runs again.
+  (review row C5). Runs 16 and 18 ran the stage part of a second `make signoff` at most, not its sign-off runs
+  again.
 - Open weaknesses, each listed in the run records or the review table:
   - Survivors 6 and 93 of the mutant draw live in both grades (6: the design that the draw simulates carries no
     assertion; 93 is equivalent at the ports).
