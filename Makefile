@@ -223,6 +223,9 @@ GRADE_RTL     := $(addprefix $(GRADE_SRC)/,$(RTL))
 GRADE_SDC_DIR := constraints/grade_1250
 GRADE_SDC     := $(sort $(SDC) $(wildcard $(GRADE_SDC_DIR)/*.sdc))
 GRADE_SETTINGS := flow/grade_1250.tcl
+GRADE_PATCHES  := eco/eco1.patch
+GRADE_CLOCK    := --clock clk_cxl=0.8
+GRADE_BOUND_POINTERS :=
 GRADE_MAKE     = $(MAKE) BUILD=$(GRADE) RTL="$(GRADE_RTL)" SDC="$(GRADE_SDC)" FLOW_CONSTRAINTS=$(GRADE_SDC_DIR) \
   FLOW_VARIANT_SETTINGS=$(GRADE_SETTINGS) CAPTURE_DESIGN=$(GRADE_SRC)/design.json
 
@@ -230,11 +233,11 @@ GRADE_MAKE     = $(MAKE) BUILD=$(GRADE) RTL="$(GRADE_RTL)" SDC="$(GRADE_SDC)" FL
 
 grade-source: $(GRADE_SRC)/design.json
 
-$(GRADE)/source.sum: eco/eco1.patch eco/prepare_source.py $(RTL) $(sort $(wildcard tb/*.sv sim/*.v)) design.json \
+$(GRADE)/source.sum: $(GRADE_PATCHES) eco/prepare_source.py $(RTL) $(sort $(wildcard tb/*.sv sim/*.v)) design.json \
   scripts/xcheck.sh $(GRADE_SDC_DIR)/dcoh.sdc
 $(GRADE_SRC)/design.json $(GRADE_RTL) &: $(GRADE)/source.sum
-	@echo "grade: patched sources with clk_cxl at 0.8 ns"
-	@python3 eco/prepare_source.py --clock clk_cxl=0.8 --constraints $(GRADE_SDC_DIR) eco/eco1.patch $(GRADE_SRC) \
+	@echo "$(GRADE): patched sources $(GRADE_CLOCK)"
+	@python3 eco/prepare_source.py $(GRADE_CLOCK) --constraints $(GRADE_SDC_DIR) $(GRADE_PATCHES) $(GRADE_SRC) \
 	  > $(GRADE)/source.log 2>&1 || \
 	  { cat $(GRADE)/source.log; exit 1; }
 
@@ -272,8 +275,8 @@ grade-bumps: grade-gds
 	$(GRADE_MAKE) $(GRADE)/signoff/bumps.toml
 
 grade-gray-bound: grade-gds
-	@echo "check: gray pointer bound, grade"
-	@CLOCK_MODE=func BOUND_DB=$(GRADE)/eco/final.odb BOUND_OUT=$(GRADE)/eco/gray_bound.rpt FLOW_BUILD=$(GRADE) \
+	@echo "check: gray pointer bound, $(GRADE)"
+	@$(if $(GRADE_BOUND_POINTERS),BOUND_POINTERS="$(GRADE_BOUND_POINTERS)") CLOCK_MODE=func BOUND_DB=$(GRADE)/eco/final.odb BOUND_OUT=$(GRADE)/eco/gray_bound.rpt FLOW_BUILD=$(GRADE) \
 	  FLOW_CONSTRAINTS=$(GRADE_SDC_DIR) $(PNR_RUN) scripts/gray_bound.tcl > $(GRADE)/eco/gray_bound.log 2>&1 || \
 	  { tail -n 20 $(GRADE)/eco/gray_bound.log; cat $(GRADE)/eco/gray_bound.rpt; exit 1; }
 	@tail -n 4 $(GRADE)/eco/gray_bound.rpt
@@ -281,14 +284,14 @@ grade-gray-bound: grade-gds
 grade-checks: grade-gds grade-bumps grade-views grade-gray-bound
 	@mkdir -p $(GRADE)/checks
 	@for check in check_floorplan report_density check_slvt; do \
-	  echo "check: $$check, grade"; \
+	  echo "check: $$check, $(GRADE)"; \
 	  CHECK_DEF=$(GRADE)/eco/final.def FLOW_BUILD=$(GRADE) $(OPENROAD) -no_splash -exit scripts/$$check.tcl \
 	    > $(GRADE)/checks/$$check.log 2>&1 || { tail -n 40 $(GRADE)/checks/$$check.log; exit 1; }; \
 	  tail -n 1 $(GRADE)/checks/$$check.log; \
 	done
 	$(GRADE_MAKE) clock-check grid-drop
 	@for mode in func shift capture; do \
-	  echo "check: memory input hold, grade, $$mode, at least 10 ps at the fast corner"; \
+	  echo "check: memory input hold, $(GRADE), $$mode, at least 10 ps at the fast corner"; \
 	  CLOCK_MODE=$$mode MACRO_HOLD_DB=$(GRADE)/eco/final.odb MACRO_HOLD_MIN=10 FLOW_BUILD=$(GRADE) \
 	    FLOW_CONSTRAINTS=$(GRADE_SDC_DIR) $(PNR_RUN) flow/macro_hold.tcl > $(GRADE)/eco/macro_hold_$$mode.log 2>&1 || \
 	    { tail -n 20 $(GRADE)/eco/macro_hold_$$mode.log; exit 1; }; \
@@ -310,6 +313,12 @@ grade-views: grade-gds $(BUILD)/handoff/readback.rpt scripts/compare_lef.py
 	@cat $(GRADE)/handoff/lef_compare.rpt
 
 # PROJECT CHECKS
+# placed-checks names the same checks for the variants' targets, where grade-checks and compact-checks are the
+# routed layout's.
+.PHONY: placed-checks
+
+placed-checks: checks
+
 checks: $(BUILD)/place/placed.def $(BUILD)/floorplan/floorplan.def
 	@mkdir -p $(BUILD)/checks
 	@for check in check_floorplan report_density check_slvt; do \
@@ -357,6 +366,7 @@ COMPACT_RTL      := $(addprefix $(COMPACT_SRC)/,$(RTL))
 COMPACT_SETTINGS := flow/compact.tcl
 COMPACT_SDC_DIR  := constraints/compact
 COMPACT_SDC      := $(sort $(SDC) $(wildcard $(COMPACT_SDC_DIR)/*.sdc))
+COMPACT_PATCHES  := eco/eco1.patch
 COMPACT_MAKE      = $(MAKE) BUILD=$(COMPACT) RTL="$(COMPACT_RTL)" SDC="$(COMPACT_SDC)" FLOW_CONSTRAINTS=$(COMPACT_SDC_DIR) \
   FLOW_VARIANT_SETTINGS=$(COMPACT_SETTINGS) CAPTURE_DESIGN=$(COMPACT_SRC)/design.json
 
@@ -364,11 +374,11 @@ COMPACT_MAKE      = $(MAKE) BUILD=$(COMPACT) RTL="$(COMPACT_RTL)" SDC="$(COMPACT
 
 compact-source: $(COMPACT_SRC)/design.json
 
-$(COMPACT)/source.sum: eco/eco1.patch eco/prepare_source.py $(RTL) $(sort $(wildcard tb/*.sv sim/*.v)) design.json \
+$(COMPACT)/source.sum: $(COMPACT_PATCHES) eco/prepare_source.py $(RTL) $(sort $(wildcard tb/*.sv sim/*.v)) design.json \
   scripts/xcheck.sh
 $(COMPACT_SRC)/design.json $(COMPACT_RTL) &: $(COMPACT)/source.sum
-	@echo "compact: patched sources"
-	@python3 eco/prepare_source.py eco/eco1.patch $(COMPACT_SRC) > $(COMPACT)/source.log 2>&1 || \
+	@echo "$(COMPACT): patched sources"
+	@python3 eco/prepare_source.py $(COMPACT_PATCHES) $(COMPACT_SRC) > $(COMPACT)/source.log 2>&1 || \
 	  { cat $(COMPACT)/source.log; exit 1; }
 
 # Any stage or target of the derivative, by its name: compact-synth, compact-place, compact-gds and so on.
@@ -393,7 +403,7 @@ compact-bumps-file: compact-bumps
 compact-checks: compact-gds compact-bumps compact-views
 	@mkdir -p $(COMPACT)/checks
 	@for check in check_floorplan report_density check_slvt check_spares; do \
-	  echo "check: $$check, compact"; \
+	  echo "check: $$check, $(COMPACT)"; \
 	  CHECK_DEF=$(COMPACT)/eco/final.def FLOW_BUILD=$(COMPACT) FLOW_VARIANT_SETTINGS=$(COMPACT_SETTINGS) \
 	    $(OPENROAD) -no_splash -exit scripts/$$check.tcl > $(COMPACT)/checks/$$check.log 2>&1 || \
 	    { tail -n 40 $(COMPACT)/checks/$$check.log; exit 1; }; \
@@ -401,7 +411,7 @@ compact-checks: compact-gds compact-bumps compact-views
 	done
 	$(COMPACT_MAKE) clock-check grid-drop
 	@for mode in func shift capture; do \
-	  echo "check: memory input hold, compact, $$mode, at least 10 ps at the fast corner"; \
+	  echo "check: memory input hold, $(COMPACT), $$mode, at least 10 ps at the fast corner"; \
 	  CLOCK_MODE=$$mode MACRO_HOLD_DB=$(COMPACT)/eco/final.odb MACRO_HOLD_MIN=10 FLOW_BUILD=$(COMPACT) \
 	    FLOW_CONSTRAINTS=$(COMPACT_SDC_DIR) FLOW_VARIANT_SETTINGS=$(COMPACT_SETTINGS) $(PNR_RUN) flow/macro_hold.tcl \
 	    > $(COMPACT)/eco/macro_hold_$$mode.log 2>&1 || { tail -n 20 $(COMPACT)/eco/macro_hold_$$mode.log; exit 1; }; \
@@ -598,6 +608,39 @@ compact-eco2-picture: compact-eco2 scripts/eco2_picture.tcl
 	  { tail -n 40 $(COMPACT_ECO2)/picture.log; exit 1; }
 	convert $(COMPACT_ECO2)/eco2.png -resize 700x -colors 128 doc/eco2.png
 
+# ECO 3: RELEASE 1.5
+# Three repairs of the link and fabric sides (specification, ECO 3), laid out anew in each shipped configuration. Each
+# layout is built by the stages, settings and constraints of the layout that it replaces, in a folder of its own, from
+# sources patched with ECO 3 after the patches of that layout. The grade's and the derivative's targets serve all three
+# with their variables set here; the 1.125 GHz layout takes release 1.0's constraints and settings and its Gray
+# pointer bounds of one link period.
+ECO3_PATCHES   := eco/eco1.patch eco/eco3.patch
+ECO3           := $(BUILD)/eco3
+ECO3_1250      := $(BUILD)/eco3_1250
+ECO3_COMPACT   := $(BUILD)/eco3_compact
+ECO3_MAKE       = $(MAKE) GRADE=$(ECO3) GRADE_PATCHES="$(ECO3_PATCHES)" GRADE_CLOCK= GRADE_SDC_DIR=constraints \
+  GRADE_SETTINGS= GRADE_BOUND_POINTERS="$(ECO3_BOUNDS)"
+ECO3_1250_MAKE  = $(MAKE) GRADE=$(ECO3_1250) GRADE_PATCHES="$(ECO3_PATCHES)"
+ECO3_COMPACT_MAKE = $(MAKE) COMPACT=$(ECO3_COMPACT) COMPACT_PATCHES="eco/eco1.patch eco/eco2.patch eco/eco3.patch"
+ECO3_BOUNDS    := cpl_wr_ptr_gray {u_go.cpl_wr_ptr_gray[*} 8 clk_fab 888.9 \
+  q_free_ptr_gray {u_reader.q_free_ptr_gray[*} 8 clk_fab 888.9 q_wr_ptr_gray {u_axi.q_wr_ptr_gray[*} 8 clk_cxl 888.9
+
+.PHONY: eco3-layouts eco3-all-checks
+
+# Any target of the grade or the derivative for each layout: eco3-gds, eco3-1250-checks, eco3-compact-views and so on.
+eco3-1250-%:
+	$(ECO3_1250_MAKE) grade-$*
+
+eco3-compact-%:
+	$(ECO3_COMPACT_MAKE) compact-$*
+
+eco3-%:
+	$(ECO3_MAKE) grade-$*
+
+eco3-layouts: eco3-gds eco3-bumps eco3-1250-gds eco3-1250-bumps eco3-compact-gds eco3-compact-bumps
+
+eco3-all-checks: eco3-checks eco3-1250-checks eco3-compact-checks
+
 # ECO PICTURE
 # doc/eco1.png shows ECO 1's cells on its final layout, highlighted with the signal nets that they touch, among the
 # outlines of the cells around them.
@@ -746,38 +789,44 @@ early: $(BUILD)/place/placed.def
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
-# The whole run of each configuration, and the project's own checks on each final layout: release 1.0, ECO 1 on
-# its routed database, the 1.25 GHz grade, the compact derivative and ECO 2 on the derivative's final layout. The
-# flows run first, one stage at a time. Then the own checks run one after another, beside the five sign-off runs,
-# which read only the flows' files; SIGNOFF_PARALLEL of these six lines run at once, each sign-off run with
-# SIGNOFF_JOBS jobs. One sign-off run of the grade beside its own checks held 25 GB at most (run 13). SIGNOFF_FLAGS
-# can add --record or --release to the runs of ECO 1, the grade, the derivative and ECO 2, and SIGNOFF_FLAGS_DCOH to
-# release 1.0's, which is held to its record. The command takes one of the two at a time, so a first record and the
-# release bars are two runs. A second call in the same build folder rebuilds no stage, since no stage reads what
-# sign-off writes.
-GRADE_CONFIG     := signoff/dcoh_1250.toml
-COMPACT_CONFIG   := signoff/dcoh_compact.toml
-SIGNOFF_PARALLEL ?= 3
+# The whole run of each configuration of release 1.5, and the project's own checks on each final layout: ECO 3 laid
+# out at 1.125 GHz, in the 1.25 GHz grade and in the compact derivative. The flows run first, one stage at a time,
+# with the released layouts of release 1.0, the grade and the derivative, which the [frozen] tables and the views'
+# comparisons start from. Then the own checks run one after another, beside the three sign-off runs, which read only
+# the flows' files; SIGNOFF_PARALLEL of these four lines run at once, each sign-off run with SIGNOFF_JOBS jobs.
+# SIGNOFF_FLAGS can add --record or --release to the runs. The command takes one of the two at a time, so a first
+# record and the release bars are two runs. A second call in the same build folder rebuilds no stage, since no stage
+# reads what sign-off writes. The targets signoff-dcoh, signoff-eco1, signoff-grade, signoff-compact and
+# signoff-compact-eco2 run the earlier releases' configurations on their own layouts, outside make signoff.
+GRADE_CONFIG        := signoff/dcoh_1250.toml
+COMPACT_CONFIG      := signoff/dcoh_compact.toml
+ECO3_CONFIG         := signoff/dcoh_eco3.toml
+ECO3_1250_CONFIG    := signoff/dcoh_1250_eco3.toml
+ECO3_COMPACT_CONFIG := signoff/dcoh_compact_eco3.toml
+SIGNOFF_PARALLEL    ?= 3
 
-.PHONY: signoff-flows signoff-checks signoff-dcoh signoff-eco1 signoff-grade signoff-compact
+.PHONY: signoff-flows signoff-checks signoff-eco3 signoff-eco3-1250 signoff-eco3-compact signoff-dcoh signoff-eco1 \
+  signoff-grade signoff-compact
 
 signoff: signoff-flows
-	$(MAKE) --output-sync=target -j $(SIGNOFF_PARALLEL) signoff-checks signoff-grade signoff-compact signoff-dcoh \
-	  signoff-eco1 signoff-compact-eco2
+	$(MAKE) --output-sync=target -j $(SIGNOFF_PARALLEL) signoff-checks signoff-eco3 signoff-eco3-1250 \
+	  signoff-eco3-compact
 
-signoff-flows: gds cts checks grid-drop clock-check $(BUILD)/signoff/bumps.toml eco1 grade-bumps compact-bumps \
-  compact-eco2
+signoff-flows: gds grade-gds compact-gds eco3-layouts
 
 signoff-checks:
-	@CHECK_DEF=$(BUILD)/eco/final.def $(OPENROAD) -no_splash -exit scripts/check_slvt.tcl > $(BUILD)/checks/check_slvt_final.log 2>&1 || \
-	  { tail -n 40 $(BUILD)/checks/check_slvt_final.log; exit 1; }
-	@tail -n 1 $(BUILD)/checks/check_slvt_final.log
-	$(MAKE) NETLIST=$(BUILD)/eco/final.v CHAIN_RECORD=$(BUILD)/place/chains.txt dft-sims
-	$(MAKE) xcheck
-	$(MAKE) eco1-checks
-	$(MAKE) grade-checks
-	$(MAKE) compact-checks
-	$(MAKE) compact-eco2-checks
+	$(MAKE) eco3-all-checks
+
+signoff-eco3:
+	$(SIGNOFF) run $(ECO3_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/eco3 $(SIGNOFF_FLAGS)
+
+signoff-eco3-1250:
+	$(SIGNOFF) run $(ECO3_1250_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/eco3_1250 \
+	  $(SIGNOFF_FLAGS)
+
+signoff-eco3-compact:
+	$(SIGNOFF) run $(ECO3_COMPACT_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/eco3_compact \
+	  $(SIGNOFF_FLAGS)
 
 signoff-dcoh:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS_DCOH)

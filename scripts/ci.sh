@@ -39,47 +39,37 @@ verdict() {
 }
 
 function_checks() {
-  signoff run signoff/dcoh.toml --only "$CI_FUNCTION_CHECKS" --out build/signoff/ci-function -j 12 | tee build/ci/function.out
+  make eco3-source || return 1
+  signoff run signoff/dcoh_eco3.toml --only "$CI_FUNCTION_CHECKS" --out build/signoff/ci-function -j 12 | \
+    tee build/ci/function.out
   verdict build/ci/function.out
 }
 
-eco1_function_checks() {
-  make build/eco1/src/design.json || return 1
-  signoff run signoff/dcoh_eco1.toml --only "$CI_ECO1_CHECKS" --out build/signoff/ci-eco1 -j 12 | tee build/ci/eco1.out
-  verdict build/ci/eco1.out
+eco3_1250_function_checks() {
+  make eco3-1250-source || return 1
+  signoff run signoff/dcoh_1250_eco3.toml --only "$CI_GRADE_CHECKS" --out build/signoff/ci-eco3-1250 -j 12 | \
+    tee build/ci/eco3_1250.out
+  verdict build/ci/eco3_1250.out
 }
 
-g1250_function_checks() {
-  make grade-source || return 1
-  signoff run signoff/dcoh_1250.toml --only "$CI_GRADE_CHECKS" --out build/signoff/ci-g1250 -j 12 | tee build/ci/g1250.out
-  verdict build/ci/g1250.out
-}
-
-compact_function_checks() {
-  make compact-source || return 1
-  signoff run signoff/dcoh_compact.toml --only "$CI_COMPACT_CHECKS" --out build/signoff/ci-compact -j 12 | tee build/ci/compact.out
-  verdict build/ci/compact.out
-}
-
-compact_eco2_function_checks() {
-  make compact-eco2-source || return 1
-  signoff run signoff/dcoh_compact_eco2.toml --only "$CI_COMPACT_ECO2_CHECKS" --out build/signoff/ci-compact-eco2 -j 12 | \
-    tee build/ci/compact_eco2.out
-  verdict build/ci/compact_eco2.out
+eco3_compact_function_checks() {
+  make eco3-compact-source || return 1
+  signoff run signoff/dcoh_compact_eco3.toml --only "$CI_COMPACT_CHECKS" --out build/signoff/ci-eco3-compact -j 12 | \
+    tee build/ci/eco3_compact.out
+  verdict build/ci/eco3_compact.out
 }
 
 early_checks() {
-  signoff run signoff/dcoh.toml --early build/place/placed.def --out build/signoff/ci-early -j 8 | tee build/ci/early.out
+  signoff run signoff/dcoh_eco3.toml --early build/eco3/place/placed.def --out build/signoff/ci-early -j 8 | \
+    tee build/ci/early.out
   verdict build/ci/early.out
 }
 
 CI_FUNCTION_CHECKS="${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
-CI_ECO1_CHECKS="${CI_ECO1_CHECKS:-lock,design,bench}"
 CI_GRADE_CHECKS="${CI_GRADE_CHECKS:-lock,design,bench}"
 CI_COMPACT_CHECKS="${CI_COMPACT_CHECKS:-lock,design,bench}"
-CI_COMPACT_ECO2_CHECKS="${CI_COMPACT_ECO2_CHECKS:-lock,design,bench}"
 
-# The four benches of release 1.1's sources and of ECO 2's run side by side, each into its own log, and count as four
+# The benches of the grade's and the derivative's sources run side by side, each into its own log, and count as two
 # steps.
 parallel_steps() {
   local pids=""
@@ -101,10 +91,10 @@ parallel_steps() {
 }
 
 step function function_checks
-parallel_steps eco1 g1250 compact compact_eco2
-step place make place
-step checks make checks
-step equivalence make equivalence
+parallel_steps eco3_1250 eco3_compact
+step place make eco3-place
+step checks make eco3-placed-checks
+step equivalence make eco3-equivalence
 step early early_checks
 
 echo "ci: failed:${failures:- none}"
