@@ -130,8 +130,10 @@ says so.
        data has left" would replay it.
      - serious as written
      - No design change. The release cycle is the ordering point, because a released line cannot be recalled without
-       breaking stream order, and a CXL host does not snoop a line whose pull is outstanding. The specification and the
-       interface define "left" this way.
+       breaking stream order. A snoop whose hit is marked after the release is ordered after the line, and one whose hit
+       is marked before it replays the tracker, whose GO is answered with bogus data. Every snoop therefore has an
+       outcome that the interface defines at the pins, whenever the host sends it. The specification and the interface
+       define "left" this way.
      - test=snoop with snoops from six edges before to eight after a lone write's GO, and up to one edge before the GO
    * - R13
      - A host that snoops a line in every window between issue and GO replays that tracker for ever and stalls its
@@ -220,8 +222,9 @@ says so.
        ``wr_ptr``, which the fabric reset keeps, still takes the update computed before. The pointer then passes a slot
        that was not written, or a count changes without its write.
      - serious
-     - All logic sees each reset through one more register and uses it synchronously. Kept state is written only from
-       single decision flops.
+     - All logic sees each reset through one more register and uses it synchronously. A write that enters the queue
+       moves ``wr_ptr`` and, one edge later through ``queue_event``, the kept counts. Only the kept reset clears
+       ``wr_ptr`` and ``queue_event``.
      - test=reset_fab with the fabric reset falling at 21 phases of clk_fab while writes stream in; test=reset_link at
        six phases of clk_cxl
    * - R27
@@ -284,8 +287,8 @@ says so.
      - Both shortcuts go into the pipeline model, with fault runs for S1 and S3.
      - make model, as the protocol model notes record
    * - H1
-     - A host sends GO_WritePull for CQIDs that wait for no GO, one in every cycle. Bogus answers go ahead of releases, so
-       no line leaves while it does so.
+     - A host sends GO_WritePull for CQIDs that wait for no GO, one in every cycle. Answers to unexpected GOs go ahead of
+       releases, so no line leaves while it does so.
      - minor
      - None in the design, since a host that keeps the CXL rules pulls only requests it has received. The interface
        states the rule and the outcome: lines wait with their order kept, more than 8 waiting unexpected GOs are dropped
@@ -684,3 +687,52 @@ Cases of ECO 2 that did not fail
   next state; no new crossing.
 * The ties: each TIELOx1 drops from 24 loads to 20, and its M4 trunk still serves the other spares.
 * ``net44`` grows from 6 to 10 pins on its INVx1 driver.
+
+ECO 3: release order, fabric reset count and D2H Data order
+------------------------------------------------------------
+
+Release 1.5 repairs three faults in the GO unit and the fabric side (the specification's section on ECO 3). The
+repair as first written (marks gated by the trackers' own hit views, ``queue_event`` kept, and lines ahead of
+snooped trackers' bogus answers, lowest index first) was read by one reader who had no part in it, with the
+requirements, the specification's sections on GO and release, snoops, reset assertion, kept state and the link
+handshake, the interface's GO, snoop and reset sections, the patch and the RTL before and after it. The reader worked
+cases edge by edge and ran a scratch harness in Verilator of the tracker, issue arbiter, GO unit, D2H data path and
+snoop unit, driven by a host model. The fabric-reset cases and the timing, scan and crossing points rest on reading
+alone; nothing was run on the top level, the gate level or the protocol models in that read. The read gave E1 to E3.
+It found no wrong or missed mark in the first repair, and no split decision of kept state in the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - Trackers T0, T1 and T2 wait in the list in that order with no D2H Data credit. A snoop to T1's line is sampled
+       at edge 43, and credits are sampled at 43 and 44 only. T0 is released at 45 and T1 is hit in that cycle. T1's
+       dead entry then has one cycle at the front of the list, where it did not count as a line, so T1's bogus answer
+       took the one credit and T2's data waited for the host's next credit, far past *g* + 4 at *g* = 45.
+     - serious
+     - A hit entry at the front counts as a line for the bogus answers' test (``line_candidate``), so the line behind
+       it keeps the credit and is released at *g* + 2. The specification's bound text says *g* + 2 in that case.
+     - the review's harness (T2 at edge 49 with one credit); bench ``+test=snoop`` and ``+test=credits`` with the
+       bench's latency assertion
+   * - E2
+     - Trackers 0 to 5 are kept in snoop and replay loops by a host that keeps every credit rule: each request is
+       snooped and then pulled. Tracker 6 is snooped once. Its bogus answer never goes in 20,000 cycles, because a GO
+       is sampled in half of the cycles and a lower-index bogus answer takes every other one. Its stream stops.
+     - serious
+     - Snooped trackers take turns in index order from the one after the tracker answered last (``bogus_after``, 48
+       flops on clk_cxl, read only from registers). In the harness the once-snooped tracker's answer then left within
+       5 to 15 cycles with 4 to 16 trackers in loops.
+     - the review's harness; not in the bench, whose host does not loop snoops on chosen trackers
+   * - E3
+     - The specification said that ``eco/eco3.patch`` adds the bench's three tests, and the patch as read held only
+       RTL.
+     - minor
+     - The patch carries the tests (``error_at_snoop_release``, ``reset_fab_burst``, ``bogus_after_go``) and the
+       bench's latency assertion as the specification states.
+     - ``+test=go``, ``+test=reset_fab`` and ``+test=snoop`` entries of the patched bench

@@ -12,6 +12,18 @@ the grid and the bumps are those of 1.0, and the 1.1 abstract's outline and ever
 (``make eco1-handoff`` compares them). The views below are 1.1's unless a figure says otherwise. The compact derivative,
 a smaller outline of 1.1 with spare cells, has a section of its own at the end.
 
+Release 1.5 carries ECO 3, a repair of three functional faults, in all three configurations (1.125 GHz, the 1.25 GHz
+grade and the compact derivative with ECO 2), and the Beaver-DCOH interface describes it. Releases 1.0 to 1.4 lack the
+repair, and a chip with one of them sees three differences at the ports:
+
+* A snooped tracker's bogus answer goes ahead of lines, and the latency bound's edge g also waits for the last waiting
+  bogus answer. With the repair, bogus answers wait behind lines.
+* An error write that takes a tracker just after a snoop matched that tracker's previous write can be taken out of the
+  release order. It is then never answered, and its stream stops until a link reset.
+* A burst whose last beat enters the queue in the first cycle of a fabric reset is sent to the host without being
+  counted. Its SLVERR then reaches the fabric after the reset, with no write open on its stream, and the fabric side
+  accepts no write until a link reset.
+
 The outline was derived from the synthesised netlist at 48 trackers and 52% starting utilisation (Beaver-DCOH
 specification, Floorplan) and is fixed at RTL freeze. Two instances, one for each port, may be placed mirrored about the
 y axis, which puts the keep-out in the south-east corner and swaps the west and east pin edges.
@@ -86,8 +98,14 @@ Clocks
      - the three scan muxes
 
 The three functional clocks are asynchronous to each other. Every path between them inside the block goes through the SRAMs,
-Gray-coded pointers or two-flop synchronisers, so the chip needs no relation between them. Inside the block, insertion from
-each pin is at most 350 ps in functional and capture modes, with at most 80 ps skew in each domain.
+Gray-coded pointers or two-flop synchronisers, so the chip needs no phase relation between them. It needs one relation of
+frequency: the period of clk_cxl must not exceed that of clk_fab. After a link reset the link side comes up only once it
+has seen the fabric side's ready signal low and then high, and with nothing to flush that low lasts only a few clk_fab
+cycles, which a slower clk_cxl can miss. The link side then stays down for good. The rated clocks meet the rule
+(clk_cxl at 0.889 ns, or 0.8 ns in the 1.25 GHz grade, against 1.0 ns), and any clock may run below its rated frequency
+within it. Reset widths, which are counted
+in cycles of the slowest clock that uses each pin, grow with the periods. Inside the block, insertion from each pin is at
+most 350 ps in functional and capture modes, with at most 80 ps skew in each domain.
 
 Resets
 ------
@@ -117,9 +135,16 @@ at the ports is in the Beaver-DCOH interface (Resets).
 * A fabric reset alone leaves the link side working. Writes already accepted still go to the host, and their responses are
   dropped. The fabric master must be reset with the block, as AXI requires.
 * A link reset alone is answered on B with SLVERR for every write still open. The fabric side sees the reset within eight
-  clk_fab edges of the pin's fall, so a write whose data the host already had, or which was in flight, may still be
-  answered OKAY. The block accepts writes again only after the fabric has taken the SLVERR responses and both sides have
-  gone through the link handshake. If the fabric holds BREADY low, the link side stays down until it releases it.
+  clk_fab edges of the pin's fall, so a write whose data the host already had, or whose GO_WritePull the block had
+  sampled, may still be answered OKAY. The link side comes up, and the block accepts writes again, once the SLVERR
+  responses are in the fabric side's response buffer and both sides have gone through the link handshake. The buffer
+  holds five responses, so up to five can still wait on B when AWREADY and STATUS bit 0 rise. They keep their place
+  ahead of later responses. If the fabric holds BREADY low with more than that to answer, the link side stays down
+  until it takes them.
+* When rst_cxl_n and rst_fab_n are both applied, the fall of each must be at least four cycles of the slower of clk_cxl
+  and clk_fab (4 ns at the rated clocks) away from the rise of the other, before or after it. Each of the two domains
+  decides from its own copies of both pins whether both resets are asserted. With closer edges one domain can clear its
+  kept pointers while the other keeps them.
 * The link layer must send no H2D Rsp for requests made before a link reset.
 
 Test
@@ -244,8 +269,9 @@ addressing by hop count and the register map are in the Beaver-DCOH interface (R
 
 Since release 1.1 the node watches rst_cxl_n through a synchroniser of its own and reads STATUS bit 0 as 0 from the
 second clk_ring edge after the pin falls until its first snapshot after the reset, at most eight clk_ring edges after
-the later of the rises of rst_cxl_n and rst_ring_n. Software can therefore poll STATUS for the link state. The counters
-are not held, and software still reads them only after that window. rst_cxl_n keeps its 16 ns minimum width.
+the later of the rises of rst_cxl_n and rst_ring_n at the rated clocks. Software can therefore poll STATUS for the link
+state. The counters are not held, and software still reads them only after that window. rst_cxl_n keeps its 16 ns
+minimum width.
 
 Host and integration rules
 --------------------------

@@ -15,7 +15,9 @@ Conventions
 * Line addresses are 46 bits: byte address bits 51 to 6.
 * ``TRACKERS`` is 48. CQID is 12 bits and carries the tracker index in bits 5 to 0, with bits 11 to 6 zero.
 * "Reset" of a domain means its pin is low. A domain is *in reset* from the falling edge of its pin until its synchronised
-  reset has been released.
+  reset has been released. A reset *ends* at the third rising edge of the domain's clock after its pin rises. With the
+  rules under Resets, an access after a fabric reset alone is first taken at the seventh clk_fab edge after the rise of
+  rst_fab_n, and the host first samples ``h2d_req_crd`` high at the fifth clk_cxl edge after the rise of rst_cxl_n.
 
 Ports
 -----
@@ -129,8 +131,9 @@ write takes one slot of the 128-entry queue and, on the link side, one tracker. 
 host. Any other write is never sent, and completes with SLVERR in its stream's order. Where AWLEN is not 0 the
 write still consumes its beats up to WLAST, so the next write pairs with the right beat.
 
-A new STREAM_EN value applies to every write whose AW is accepted 20 ns or more after the ring node samples the frame
-that writes it. Writes accepted earlier may see either value.
+A write takes its stream's enable when both its AW and its first W beat have been taken. It sees a new STREAM_EN value
+when that happens 20 ns or more after the ring node samples the frame that writes it, and the old value when it happens
+before that sample. In between it may see either value.
 
 ``axi_wready`` is low while the fabric side is in reset or within three clk_fab cycles of leaving it, and while the W buffer
 is full. ``axi_awready`` is low while any of these holds: the fabric side is in reset or within three clk_fab cycles of leaving it; the
@@ -174,42 +177,65 @@ write of its stream (the stream head). Error writes are eligible as soon as they
 release order like lines, and complete without D2H Data, so they need no D2H Data credit.
 
 One line is released per cycle, and only with a D2H Data credit. Among eligible trackers the one that became eligible first is
-released. Trackers that become eligible at one edge go in this order: a GO on slot 0, a GO on slot 1, a line made
-head by its predecessor's release, then an error write. The released line is read from the data buffer and sent on
-D2H Data with the stored UQID, ``bogus`` 0 and ``poison`` as written. A GO_ERR_WritePull line is sent the same way and then
-completes with SLVERR. Exactly one D2H Data message answers every GO_WritePull and GO_ERR_WritePull.
-
-Latency bound. Let edge g be the first edge at which all of these hold: the GO has been sampled, the tracker is its
-stream head (its predecessor has been released), and no older eligible line and no bogus answer is waiting ahead of it. If a D2H Data credit is held from edge g on, the host samples the line's D2H Data at edge g+4 at the
-latest, 4 cycles pin to pin, inside the architecture's bound of 5.
+released. A GO sampled at edge g makes its tracker eligible at g+1 if the tracker is then its stream head, and a line whose
+D2H Data the host samples at edge d makes its successor eligible at d-2 if the successor holds a GO or is an error write.
+Trackers that become eligible at one edge go in this order: a GO on slot 0, a GO on slot 1, a line made head by its
+predecessor's release, then an error write. The released line is read from the data buffer and sent on D2H Data with the
+stored UQID, ``bogus`` 0 and ``poison`` as written. A GO_ERR_WritePull line is sent the same way and then completes with
+SLVERR. Exactly one D2H Data message answers every GO_WritePull and GO_ERR_WritePull.
 
 Bogus answers. A GO_WritePull or GO_ERR_WritePull that names no tracker waiting for one is unexpected: a CQID with nonzero upper
 bits, an index of 48 or more, a free tracker, a tracker that has not sent its request, or a tracker that already has a GO. It is
 answered with one D2H Data carrying its UQID and ``bogus`` 1, and counted in UNEXPECTED_RSP. When both slots of one cycle name
 the same tracker, slot 0 is the GO and slot 1 is unexpected. Other opcodes are ignored and counted. Up to 8 unexpected GOs wait
-for their answers; more are counted and dropped. Bogus answers go ahead of releases of lines. An error write needs no credit, so it is released in its turn even while
-a bogus answer waits for a D2H Data credit.
+for their answers; more are counted and dropped. The GO of a tracker that a snoop has hit is answered with bogus data too
+(see Snoops).
+
+Order of D2H Data. One D2H Data message leaves per cycle, and each needs a D2H Data credit. With a credit, the block sends
+in this order of preference:
+
+1. the oldest answer to an unexpected GO,
+2. otherwise the eligible line whose turn it is, if no snoop has hit it,
+3. otherwise the bogus answer of a snooped tracker. Snooped trackers take turns in index order, starting after the
+   tracker answered last.
+
+The host samples a snooped tracker's bogus answer at edge h only if no GO_WritePull or GO_ERR_WritePull was sampled on
+either slot at edge h-3, and no line was first in the release order then, one that a snoop had just hit included. An
+error write whose turn it is completes without a credit and without data, and a bogus answer may take the credit in
+that same cycle. Bogus answers of snooped trackers therefore wait behind lines, and in the
+cycle after a GO is sampled they leave the credit to that GO's line. Such an answer, and so the replay of its tracker,
+waits for as long as lines are released or a GO is sampled in every cycle. It is sent in the first cycle with a credit in
+which neither holds.
+
+Latency bound. Let edge g be the first edge at which all of these hold: the GO has been sampled, the tracker is its stream
+head (its predecessor has been released), no older eligible write (line or error write) waits ahead of it, and no answer to
+an unexpected GO waits. If a D2H Data credit is held from edge g on, the host samples the line's D2H Data at edge g+4 at the
+latest, 4 cycles pin to pin, inside the architecture's bound of 5. Bogus answers of snooped trackers do not change this,
+whether they arise before or after g.
 
 Snoops
 ~~~~~~
 
 The block starts with no H2D Req credits at the host. After the link side leaves reset it returns 8 credits, one per cycle, and
 then one for each D2H Rsp sent. Every snoop is answered with one D2H Rsp RspIHitI carrying its UQID, in snoop order. With a
-D2H Rsp credit and no older response waiting, a snoop sampled at edge s is answered at host edge s+3, 3 cycles pin to pin, inside the architecture's bound of 4.
+D2H Rsp credit and no older response waiting, a snoop sampled at edge s is answered at host edge s+3, 3 cycles pin to pin,
+inside the architecture's bound of 4. A response that waits for a credit is sampled by the host three edges after the block
+samples the credit that it uses. Responses leave one per cycle.
 
 A snoop sampled at edge s *hits* a tracker when the line addresses are equal, the tracker's D2H Req was sampled by the host at an
 edge up to s+1, and its line's D2H Data was not sampled by the host at an edge up to s+4. The release is the ordering point: a
 line whose release is decided before the hit is marked is ordered before the snoop and is not affected. A hit tracker is
-replayed. Its GO, held or still to come, is answered with one bogus D2H Data carrying that GO's UQID, and the tracker then sends
-its request again with the same CQID. A tracker that is waiting to send (new, behind the same line, or already replaying) is
-not hit. A second snoop to a replaying tracker changes nothing.
+replayed. Its GO, held or still to come, is answered with one bogus D2H Data carrying that GO's UQID, in the order given under
+GO and data, and the tracker then sends its request again with the same CQID. A tracker that is waiting to send (new, behind
+the same line, or already replaying) is not hit. A second snoop to a replaying tracker changes nothing.
 
 Throughput
 ~~~~~~~~~~
 
 With the GO latency L (D2H Req sampled by the host to GO_WritePull sampled by the block) and credits always present, the block
-sustains one line per clk_fab cycle (64 GB/s) for L up to 48 cycles. Beyond that, it sustains about 48 / (L + 4) lines per
-clk_cxl cycle. Writes to one line are serialised: one per about L + 5 cycles.
+sustains one line per clk_fab cycle (64 GB/s) for L up to 50 cycles with GOs on slot 0 and up to 49 with GOs on slot 1.
+Beyond that, it sustains 48 / (L + 4) lines per clk_cxl cycle with GOs on slot 0 and 48 / (L + 5) with GOs on slot 1, and
+a mix of slots lies between. Writes to one line are serialised: one per about L + 5 cycles.
 
 Host assumptions
 ~~~~~~~~~~~~~~~~
@@ -217,7 +243,8 @@ Host assumptions
 * The host returns D2H Req credits and sends GOs without waiting for the data of other requests, with up to 48 pulls open.
 * The host drops the payload of a D2H Data with ``bogus`` set. The block uses Bogus on ItoMWr and WrCur pulls after a snoop.
 * A write completes once the host stops snooping its line. A host that snoops a line in every window between request and GO
-  replays that write for as long as it does so.
+  replays that write for as long as it does so. A snooped write's bogus answer, and so its replay, also waits while lines
+  are released or a GO is sampled in every cycle (see Order of D2H Data).
 * The host sends no H2D Rsp for requests made before a link reset.
 * The host sends GO_WritePull and GO_ERR_WritePull only for requests that it has sampled and not yet pulled. Any other is
   unexpected (see Bogus answers), and its answer goes ahead of every line. While an unexpected GO waits in every cycle, no
@@ -234,10 +261,14 @@ Resets
 
 Each reset pin must be held low for at least 16 cycles of the slowest clock that uses it: 16 ns for rst_fab_n and rst_cxl_n,
 80 ns for rst_ring_n. The ring node's synchroniser of rst_cxl_n asserts asynchronously, so 16 ns stays enough for
-rst_cxl_n although clk_ring now watches it. At power-up all three are held low together for at least 80 ns while the clocks run. No port accepts a
-transfer while the logic behind it is in reset. As AXI requires, the fabric holds its valid signals low while rst_fab_n is
-low. Inside, every reset pin passes a synchroniser that asserts asynchronously, so a short pulse is caught, and logic
-sees the reset only through one more register, so it asserts and releases at a clock edge.
+rst_cxl_n although clk_ring now watches it. At power-up all three are held low together for at least 80 ns while the clocks
+run. When rst_cxl_n and rst_fab_n are both applied, the fall of each is at least four cycles of the slower of clk_cxl and
+clk_fab (4 ns at the rated clocks) away from the rise of the other, before or after it. The link and fabric domains each
+decide from their own copies of both pins whether both resets are asserted, and a fall closer to the other's rise can
+make them decide differently. No port accepts a transfer while the logic behind it is in reset. As AXI requires, the
+fabric holds its valid signals low while rst_fab_n is low. Inside, every reset pin passes a synchroniser that asserts
+asynchronously, so a short pulse is caught, and logic sees the reset only through one more register, so it asserts and
+releases at a clock edge.
 
 =========  =====================================================================================================================
 reset      what happens when it alone is applied
@@ -247,31 +278,35 @@ fabric     The AXI logic resets. AWREADY, WREADY and BVALID are low from the sec
            counts as after that edge, and the fabric's valids sampled at that edge still count.
            The queue's write pointer, the completion buffer's read pointer and the per-stream counts of
            unanswered writes are kept. The link side finishes every write already in the queue, and the fabric side drops the
-           responses of writes accepted before the reset. An access in the first cycle after the three cycles is accepted.
-link       Trackers, credits, counters and the link side of the queue clear. D2H outputs go low from the second clk_cxl
-           edge after the pin falls, so the host samples them low from the third edge on. A fall exactly on a clk_cxl
-           edge counts as after that edge, so that edge is not counted. The fabric side stops
+           responses of writes accepted before the reset. This includes a burst whose last beat enters the queue in the
+           cycle that ends at the second clk_fab edge after the pin falls. An access in the first cycle after the three
+           cycles is accepted.
+link       Trackers, credits, counters and the link side of the queue clear. D2H outputs and h2d_req_crd go low from the
+           second clk_cxl edge after the pin falls, so the host samples them low from the third edge on. A fall exactly
+           on a clk_cxl edge counts as after that edge, so that edge is not counted. The fabric side stops
            accepting, answers every write accepted since the last fabric reset and not yet answered with SLVERR
            in stream order, and empties its crossing state. It sees the link reset by the eighth rising clk_fab
            edge after the pin's fall. Until then it keeps accepting writes (which are then answered with SLVERR)
            and may present responses with their normal status. A write whose D2H Data the host sampled before the
-           pin fell, or which was in flight then, may be answered with either status, since the host drops all
-           state of a link reset.
+           pin fell, or which was in flight then (its GO_WritePull sampled before the pin fell), may be answered with
+           either status, since the host drops all state of a link reset.
            The link side then drops every queued write, so no write accepted before the reset is sent after it, and comes up.
            The fabric side accepts again once it sees the link side up. The block accepts D2H credits from the first
            cycle after the reset ends and returns H2D Req credits from the cycle after that. A D2H credit that the block
            samples at the edge just before the one at which h2d_req_crd is first sampled high counts, and so does every
            later one. An earlier one does not.
 ring       Ring registers return to their reset values (every stream enabled). The fabric side follows within three clk_fab
-           cycles. Ring outputs are invalid during the reset.
+           cycles. ``ring_out_valid`` is sampled low from the third clk_ring edge after the pin falls. Frames sampled on
+           ``ring_in`` before the reset ends are dropped, and every later frame passes.
 =========  =====================================================================================================================
 
 Register ring
 -------------
 
 Frames move through the ring's nodes in a daisy chain, one per clk_ring cycle. A node registers each frame and passes it on two
-cycles later with ``hop`` decreased by one (modulo 16). A valid frame that arrives with ``hop`` 0 addresses this node: a write
-loads the register and is passed on unchanged apart from ``hop``, and a read is passed on with the register's value in ``data``.
+cycles later with ``hop`` decreased by one (modulo 16): a frame sampled on ``ring_in`` at edge e is sampled from ``ring_out``
+at edge e+2. A valid frame that arrives with ``hop`` 0 addresses this node: a write loads the register and is passed on
+unchanged apart from ``hop``, and a read is passed on with the register's value in ``data``.
 Writes to read-only or unused addresses are ignored, and reads of unused addresses return zero.
 
 Link-side counters reach the ring as snapshots, taken again every few clk_ring cycles, so while the link side runs a read
@@ -281,7 +316,7 @@ returns a value at most 16 clk_ring cycles old. Counters are 32 bits, clear on a
 address  name            type  reset       content
 =======  ==============  ====  ==========  ======================================================================
 0x00     ID              RO    0xDC010030  bits 31 to 16 block code, 15 to 8 version, 7 to 0 TRACKERS
-0x01     STREAM_EN       RW    0x0000FFFF  bit k enables stream k
+0x01     STREAM_EN       RW    0x0000FFFF  bit k enables stream k; bits 31 to 16 read 0
 0x02     STATUS          RO    0           bit 0 link side up; bits 15 to 8 trackers in use
 0x03     LINES_SENT      RO    0           D2H Data messages with real data
 0x04     ERROR_WRITES    RO    0           writes completed with SLVERR as illegal or disabled

@@ -214,9 +214,26 @@ entry is eligible as soon as it is the head of its stream.
 
 Eligible heads wait in an age-ordered list, at most one per stream, entered in the order in which they became eligible.
 Within one cycle a head with a GO on slot 0 enters first, then one with a GO on slot 1, then a successor whose predecessor
-left, and a new error head last. One D2H Data message is sent per cycle. A waiting bogus answer goes first. Otherwise the
-oldest entry of the list is released, and a line needs a D2H Data credit for it. An error entry at the front of the list
-completes in its turn, needs no credit and reads no data.
+left, and a new error head last. The release candidate is the oldest entry of the list, else the first waiting entrant,
+else the GO on slot 0 of the direct path below.
+
+One D2H Data message is sent per cycle, and each needs a D2H Data credit. With a credit, the message is chosen in this
+order:
+
+1. an answer to an unexpected GO, from its 8-entry queue,
+2. otherwise the release candidate, if it is a line that is not snooped,
+3. otherwise a snooped tracker's bogus answer, but only in a cycle in which no GO_WritePull or GO_ERR_WritePull was
+   sampled on either slot at the edge that starts the cycle, and the release candidate, if any, is an error entry.
+   A hit entry, which has its last cycle at the front of the list before it leaves, counts as a line here, so the
+   line behind it keeps the credit. Snooped trackers take turns in index order from the one after the tracker
+   answered last (``bogus_after``), so trackers kept in snoop and replay loops cannot hold a higher one back.
+
+An error entry at the front of the list completes in its turn, needs no credit and reads no data, and a bogus answer may
+take the credit in that cycle. The test of case 3 reads only registers (the H2D Rsp input registers, the list and the
+entrants), which keeps the release decision out of the trackers' state logic. Bogus answers therefore wait behind lines,
+and in the cycle after a GO is sampled they leave the credit to that GO's line. A bogus answer, and so the replay of its
+tracker, waits for as long as lines are released or a GO is sampled in every cycle, and is sent in the first cycle with a
+credit in which neither holds.
 
 A GO normally takes the staged path. It is taken at g+1, when the head enters the list, and released at g+2. A lone stream
 head is released directly, in the cycle in which its GO is taken, when all of these hold:
@@ -224,7 +241,9 @@ head is released directly, in the cycle in which its GO is taken, when all of th
 * the GO is on slot 0 and names a stream head that is not snooped,
 * the age list is empty and no entrant waits to join it,
 * no snoop hit is registered in that cycle,
-* no bogus answer waits, and a D2H Data credit is held.
+* no answer to an unexpected GO waits, and a D2H Data credit is held.
+
+Bogus answers of snooped trackers do not hold back the direct path.
 
 The direct path takes its slot and stream by the CQID alone, without the tracker states, so that the read address and the
 successor compare can follow in the same cycle. The GO still moves its tracker to HELD at *g* + 1 and the release is
@@ -256,12 +275,17 @@ list needs to see that release.
      - host samples D2H Data
 
 Latency bound. Let *g* be the latest of these edges: the edge at which the GO is sampled, the edge at which the line's
-predecessor in its stream is released (so that the line becomes head), and the edge at which the last older eligible line is
-released or the last waiting bogus answer is sent. If a D2H Data credit is held from *g* on, the host samples the line's data
-at *g* + 4 at the latest. A line that became head or waited behind an older line already holds its place in the list and is
-released at *g* + 1, so its data is sampled at *g* + 3. A line whose GO is the last event is released at *g* + 1 on the
-direct path and at *g* + 2 on the staged path. This meets the bound stated in the Beaver-DCOH interface (Link side, GO and
-data). A burst of GOs for several heads is served one per cycle in GO order.
+predecessor in its stream is released (so that the line becomes head), the edge at which the last older eligible write (line
+or error entry) is released, and the edge at which the last waiting answer to an unexpected GO is sent. If a D2H Data credit
+is held from *g* on, the host samples the line's data at *g* + 4 at the latest, whatever bogus answers of snooped trackers
+arise before or after *g*, since none of them takes the credit in the cycle after a GO is sampled or while a line is the
+release candidate. A line that became head, or waited behind an older write or an answer to an unexpected GO, already holds
+its place in the list and is released at *g* + 1, or at *g* + 2 when a hit entry ahead of it still has its cycle at
+the front, so its data is sampled by *g* + 4. A line whose GO is the last event is
+released at *g* + 1 on the direct path and at *g* + 2 on the staged path. This meets the bound stated in the Beaver-DCOH
+interface (Link side, GO and data). A burst of GOs for several heads is served one per cycle in GO order when they come on
+one slot. With both slots in use, a GO on slot 1 that follows a direct release leaves one idle cycle, because the direct
+path releases at *g* + 1 and the staged path at *g* + 2. Every line still meets its bound.
 
 Snoops and replays
 ~~~~~~~~~~~~~~~~~~
@@ -292,11 +316,16 @@ The release is the block's ordering point. A line released at edge *s* + 2 or ea
 in which the hit is marked. Its D2H Data could not be recalled without breaking stream order, so the snoop is ordered
 after it, and its data reaches the host at *s* + 4 at the latest. A release at *s* + 1 is seen through the registered
 release, and a release at *s* + 2, which can only come from the list, is compared with the mark in the same cycle. A hit
-tracker that would have been released at *s* + 3 or later is held back and replayed. A host does not snoop a line whose
-pull is outstanding, so this is safe for a host that keeps the CXL rules.
+tracker that would have been released at *s* + 3 or later is held back and replayed.
+
+An entry of the list or an entrant is marked when its tracker index equals the registered hit's and the hit tracker's
+own view still holds the hit, that is, the tracker is still ISSUED or HELD and is not retiring. A tracker that was freed
+and taken by another write after the hit was registered, such as an error entry, is therefore not marked, and that write
+completes in its turn. The registered hit alone holds back the direct path.
 
 A hit tracker keeps its first UQID. Its GO, held or still to come, is answered with one D2H Data carrying that UQID with Bogus
-set, and the tracker becomes ready again when that answer is sent. It then sends its request again with the same CQID.
+set, and the tracker becomes ready again when that answer is sent. The answer takes the credit only as `GO and release`_
+allows, behind lines. The tracker then sends its request again with the same CQID.
 Exactly one D2H Data message follows every GO_WritePull and GO_ERR_WritePull.
 
 Unexpected GOs (a CQID that names no tracker waiting for one) are answered the same way from an 8-entry queue of UQIDs. The
@@ -363,28 +392,34 @@ the next command, allocated into the tracker while it retires, takes it at *a* +
 L + 4 cycles per line, or L + 5 when the release takes the staged path. When the trackers limit the rate, each command is
 allocated as a tracker frees, no older tracker is ready, and the command is issued in its allocation cycle.
 
-The rate is the smaller of the fabric rate and TRACKERS / (L + 4). The fabric rate holds while
-TRACKERS / (L + 4) >= 0.889, that is L <= 1.125 TRACKERS - 4 = 50 at 48 trackers.
+The rate is the smaller of the fabric rate and TRACKERS / (L + 4) for GOs on slot 0, or TRACKERS / (L + 5) for GOs on
+slot 1, which take the staged path. The fabric rate of 0.889 therefore holds up to L = 1.125 TRACKERS - 4 = 50 on slot 0
+and up to L = 49 on slot 1, at 48 trackers. A mix of slots lies between.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 30 30 24
 
    * - L (cycles)
-     - lines per clk_cxl cycle
-     - GB/s
+     - slot 0, lines per clk_cxl cycle
+     - slot 1, lines per clk_cxl cycle
+     - GB/s, slot 0 / slot 1
    * - 48
      - 0.889 (fabric limited)
-     - 64.0
+     - 0.889 (fabric limited)
+     - 64.0 / 64.0
    * - 72
      - 48 / 76 = 0.632
-     - 45.5
+     - 48 / 77 = 0.623
+     - 45.5 / 44.9
    * - 96
      - 48 / 100 = 0.480
-     - 34.6
+     - 48 / 101 = 0.475
+     - 34.6 / 34.2
    * - 128
      - 48 / 132 = 0.364
-     - 26.2
+     - 48 / 133 = 0.361
+     - 26.2 / 26.0
 
 The other resources do not bind first. A slot is busy from its write until ``free_ptr`` passes it back to the fabric, about
 L + 20 cycles, so while the fabric rate holds the slots in use are about 0.889 (L + 20) = 60 at L = 48. When the trackers
@@ -519,9 +554,12 @@ Reset assertion
 
 Because all logic sees a reset only through that register, every flop enters and leaves reset at a clock edge. State that a
 reset keeps therefore never sees a reset edge between two clock edges, which could otherwise split one update (a ``wr_ptr``
-advance without its SRAM write, or a count change without its write). Kept state is written only from single decision flops,
-so every kept register takes the same decision at the same edge. Synchronous resets also let every flop be a scan flop,
-since the kit's scan flops have no asynchronous reset.
+advance without its SRAM write, or a count change without its write). Every write that enters the queue reaches all the
+kept state that tracks it. ``wr_ptr`` advances on the queue decision, and the per-stream counts take the same decision one
+edge later from ``queue_event``, a flop that only the kept reset clears, as it clears ``wr_ptr``. A burst's last beat that
+is still queued in the first cycle of a fabric reset therefore moves ``wr_ptr`` and is counted, goes to the link side, and
+has its response dropped like every write accepted before the reset. Synchronous resets also let every flop be a scan
+flop, since the kit's scan flops have no asynchronous reset.
 
 Kept state
 ~~~~~~~~~~
@@ -549,6 +587,10 @@ are both asserted).
      - Tells the completions of older writes from new ones, and keeps the limit of 128 unanswered writes, which protects
        the completion FIFO.
    * - fabric
+     - ``queue_event``
+     - Carries the queue decision from ``wr_ptr`` to ``outstanding`` one edge later. A write queued in the first cycle of
+       a fabric reset is kept by ``wr_ptr``, so it must be counted too.
+   * - fabric
      - state of the link handshake
      - A fabric reset alone must not start a flush, which would clear ``outstanding`` while old completions are still on
        their way.
@@ -569,11 +611,12 @@ Each reset alone
   the queue. The fabric side drops those completions. AWREADY and WREADY stay low until three fabric cycles after the reset
   ends, so that the enable synchronisers have settled.
 * Link. This is a link reset, after which the host sends nothing for earlier requests. Trackers, credits and counters clear
-  and D2H outputs go low. The link handshake below then flushes both sides. No write accepted before the reset is issued
-  after it. The fabric side takes the reset from its own synchroniser of rst_cxl_n and one register, so it sees it at the
-  first clk_fab edge after the pin falls, inside the eight edges that the interface allows. Responses already taken from
-  the completion FIFO into the B buffer keep their status, so a write whose D2H Data the host sampled before the reset,
-  or which was in flight then, may still be answered OKAY. The flush answers every other open write with SLVERR.
+  and D2H outputs and ``h2d_req_crd`` go low. The link handshake below then flushes both sides. No write accepted before
+  the reset is issued after it. The fabric side takes the reset from its own synchroniser of rst_cxl_n and one register, so
+  it sees it at the first clk_fab edge after the pin falls, inside the eight edges that the interface allows. Responses
+  already taken from the completion FIFO into the B buffer keep their status, so a write whose D2H Data the host sampled
+  before the reset, or which was in flight then (its GO_WritePull sampled before the pin fell), may still be answered
+  OKAY. The flush answers every other open write with SLVERR.
 * Ring. Ring registers return to their reset values (every stream enabled), and the enable synchronisers follow within three
   fabric cycles.
 
@@ -605,12 +648,16 @@ Fabric side, with states RUN, FLUSH and READY:
 1. In RUN, a low synchronised ``link_up`` moves it to FLUSH, and so does the link reset as seen in the fabric domain.
    ``fab_ready`` falls and nothing is accepted.
 2. In FLUSH, it drains the writes already in its skid buffers and answers them and each stream's other ``live`` writes with
-   SLVERR in stream order on B, honouring BREADY. Once the link reset has ended, it sets the completion read pointer to the
-   synchronised ``cpl_wr_ptr``, which discards the FIFO, and clears ``outstanding`` and ``live``.
+   SLVERR in stream order, through the response buffer to B. Once the link reset has ended and every answer is in the
+   buffer, it sets the completion read pointer to the synchronised ``cpl_wr_ptr``, which discards the FIFO, and clears
+   ``outstanding`` and ``live``.
 3. In READY, ``fab_ready`` is high and nothing is accepted yet. A high synchronised ``link_up`` moves it to RUN.
 
-Power-up, with both resets, starts in FLUSH with nothing to answer. The flush waits on BREADY, so a link reset ends only when
-the fabric has taken those responses.
+Power-up, with both resets, starts in FLUSH with nothing to answer. The flush ends once its answers are in the fabric
+side's response buffer, which holds five responses (four entries and the B output register), so the link side can come up
+with up to five of them still waiting on B. Later responses queue behind them, and the limit of 128 unanswered writes
+counts them. With BREADY low and more to answer than the buffer holds, the flush, and with it the link side, waits until
+the fabric takes responses.
 
 Pulse width
 ~~~~~~~~~~~
@@ -1611,3 +1658,65 @@ Timing of the new paths
   corner.
 * The flow's constraints time ``test_mode`` against every clock with a zero input delay and no hold check, so the
   layout also times the new path from the pin, as it does the controller's gate enable and mux select.
+
+ECO 3: release order, fabric reset count and D2H Data order
+------------------------------------------------------------
+
+Release 1.5 repairs three faults of the sources that every configuration shares, in each configuration that ships:
+the 1.125 GHz block (release 1.1), the 1.25 GHz grade and the compact derivative with ECO 2. Each fault comes from
+legal input at the ports:
+
+* An error write that takes the tracker of a line released in the cycle in which a snoop to that line is compared was
+  marked dead by the registered hit and left the age list without a release. Its stream then stopped. The list and
+  its entrants are now marked only while the tracker's own view still holds the hit (Snoops and replays).
+* A burst's last beat queued in the first cycle of a fabric reset moved the kept ``wr_ptr``, but its count was lost
+  with ``queue_event``. Its completion was then delivered with no write open, and the counts wrapped, which held
+  AWREADY low. ``queue_event`` is now kept state (Reset assertion, Kept state).
+* Bogus answers of snooped trackers went ahead of every line, so snoops to held lines after a line's GO pushed its
+  data past *g* + 4. Lines now go first, and snooped trackers take turns for the cycles that lines leave free (GO and
+  release).
+
+The RTL change is ``eco/eco3.patch``, applied after ``eco/eco1.patch``, and after ``eco/eco2.patch`` for the
+derivative, to a copy of the sources. It also adds the bench's three directed tests. ``rtl/`` and ``tb/`` stay
+release 1.0's, and every earlier release's layout stays as make builds it.
+
+Layout plan
+~~~~~~~~~~~
+
+Each configuration is laid out anew by the stages, settings and constraints of the layout that it replaces, in a
+folder of its own. The first repair adds a 48-input OR of the trackers' hit views and an AND into each of the 20 marks
+of the list and its entrants, the third changes the release and bogus-answer selection and adds a 48-bit turn mask,
+and both sit in the GO unit,
+whose paths from the H2D Rsp registers are the link side's longest. Releases 1.1 and 1.2 hold no spare cells, and a
+change of this size placed by hand among the release logic would cost the margin that the flow's timing repair keeps.
+A new run by the committed stages takes minutes, keeps the floorplan, macros, pins, grid, bumps and constraints of
+the layout that it replaces, and meets the same limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 26 30
+
+   * - configuration
+     - build folder, make
+     - patches
+     - frozen start
+   * - ``signoff/dcoh_eco3.toml``
+     - ``build/eco3``, ``eco3-gds``
+     - ECO 1, ECO 3
+     - release 1.0's final layout, whose ports, pins and outline ECO 1 kept
+   * - ``signoff/dcoh_1250_eco3.toml``
+     - ``build/eco3_1250``, ``eco3-1250-gds``
+     - ECO 1, ECO 3, clk_cxl at 800 ps
+     - the 1.25 GHz grade's final layout
+   * - ``signoff/dcoh_compact_eco3.toml``
+     - ``build/eco3_compact``, ``eco3-compact-gds``
+     - ECO 1, ECO 2, ECO 3
+     - release 1.3's final layout, whose ports, pins and outline ECO 2 kept
+
+Each configuration includes the limits of the configuration that it replaces, except the derivative's, which includes
+the derivative's own limits: those of ECO 2 add goals of a metal-only change (no cell added, removed, moved or
+resized), and the specification's limits in the two files are the same. Each ``[frozen]`` table holds ports, pins, pin
+order and outline to its start, so every new layout drops into the slot of the one that it replaces. Cells, placement,
+clock trees and every routing layer are new, and so are the derivative's spare cells, which hold the same lattice.
+ECO 1's and ECO 2's layout stages stay in the tree with their make targets (``eco1``, ``compact-eco2``), outside ``make
+signoff`` and CI.
