@@ -763,12 +763,12 @@ Both check that every accepted line reaches the host once with real data and in 
 GO_WritePull, that no CQID and no line has two requests outstanding, that nothing deadlocks, and that every write completes
 once the host stops snooping its line.
 
-The pipeline model does not have the two shortcuts that were added to the RTL later, to reach the fabric rate with 48
+The pipeline model also has the two shortcuts that were added to the RTL later, to reach the fabric rate with 48
 trackers: the direct release of a lone stream head in its GO cycle, and the issue of a new command in its allocation cycle.
-The message model has no time, so the two paths are one step there. The edges of the shortcuts, and the snoop and
-same-line rules around them, are checked by the testbench alone (test=go, test=snoop, test=order, and the reference
-model's checks in every run). The models' results, their writer's decisions and what each model leaves out are in the
-notes beside them (Protocol models).
+It has ECO 3's order of D2H Data messages, lines ahead of bogus answers, with two differences: it takes bogus answers
+lowest index first, and it removes a hit entry from the order at once. The message model has no time, so the two paths
+are one step there. The models' results, their writer's decisions and what each model leaves out are in the notes beside
+them (Protocol models).
 
 Host assumptions
 ----------------

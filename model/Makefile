@@ -43,7 +43,7 @@ $(MODELS): %: $(BUILD)/%.verifier
 # Each run sets FAULT in a copy of a model and must fail with the given
 # message. A fault that passes, or fails in another way, fails the target.
 FAULT_RUNS := message-1 message-2 pipeline-1 pipeline-2 pipeline-3 pipeline-4 pipeline-5 \
-  pipeline-6 pipeline-7
+  pipeline-6 pipeline-7 pipeline-8
 
 fault-message-1: EXPECT := deadlock
 fault-message-2: EXPECT := error entries neither wait nor hold back
@@ -54,6 +54,7 @@ fault-pipeline-4: EXPECT := D2H Data later than the release bound
 fault-pipeline-5: EXPECT := liveness property
 fault-pipeline-6: EXPECT := stream lists hold every live tracker in order
 fault-pipeline-7: EXPECT := eligible order lists exactly the eligible trackers
+fault-pipeline-8: EXPECT := D2H Data later than the release bound
 
 .PHONY: $(addprefix fault-,$(FAULT_RUNS))
 

@@ -15,6 +15,7 @@ const
   --   snoop mark is withheld only for releases from the eligible order
   -- 7 a GO taken at the edge at which its tracker becomes head is not entered
   --   in the eligible order
+  -- 8 bogus answers go first, ahead of the eligible order and the direct release
   FAULT: 0;
 
 type
@@ -192,6 +193,16 @@ begin
   return true;
 end;
 
+function first_bogus(): tracker_ptr_t;
+begin
+  for u: tracker_t do
+    if tracker[u].phase = BOGUS then
+      return u;
+    endif;
+  endfor;
+  return NONE;
+end;
+
 function tracker_free(): boolean;
 begin
   return exists t: tracker_t do tracker[t].phase = FREE endexists;
@@ -356,7 +367,7 @@ var
   hit_registered: boolean;
   ready_waiting: boolean;
   pick: tracker_ptr_t;
-  pick_bogus: boolean;
+  bogus: tracker_ptr_t;
   pick_direct: boolean;
   pick_line: boolean;
   pick_uqid: uqid_t;
@@ -436,20 +447,15 @@ begin
   endfor;
 
   -- RELEASE PICK
-  -- A waiting bogus answer goes first, lowest index first, then the eligible
-  -- order. An error entry needs no D2H Data credit.
+  -- The first entry of the eligible order that is an error entry or has a
+  -- D2H Data credit. An error entry needs no credit.
   pick := NONE;
-  pick_bogus := false;
   pick_direct := false;
-  if bogus_waiting & data_credits > 0 then
-    for u: tracker_t do
-      if pick = NONE & tracker[u].phase = BOGUS then
-        pick := u;
-        pick_bogus := true;
-      endif;
-    endfor;
+  bogus := NONE;
+  if FAULT = 8 & data_credits > 0 then
+    bogus := first_bogus();
   endif;
-  if pick = NONE then
+  if bogus = NONE then
     if FAULT = 4 then
       for u: tracker_t do
         if pick = NONE & eligible(u) & (tracker[u].phase = ERROR_ENTRY | data_credits > 0) then
@@ -469,10 +475,10 @@ begin
   endif;
 
   -- DIRECT RELEASE
-  if pick = NONE & go_in[0].valid then
+  if pick = NONE & bogus = NONE & go_in[0].valid then
     t := go_in[0].cqid;
     if tracker[t].phase = ISSUED & is_head(t) & order_count = 0 & !hit_registered
-       & !bogus_waiting & data_credits > 0 then
+       & data_credits > 0 then
       pick := t;
       pick_direct := true;
     endif;
@@ -480,16 +486,20 @@ begin
 
   pick_line := false;
   if pick != NONE then
-    if pick_bogus then
-      pick_uqid := tracker[pick].uqid;
-    elsif tracker[pick].phase != ERROR_ENTRY then
+    if tracker[pick].phase != ERROR_ENTRY then
       pick_line := true;
       pick_uqid := (pick_direct ? go_in[0].uqid : tracker[pick].uqid);
     endif;
-    if !pick_bogus then
-      pick_stream := tracker[pick].stream;
-      pick_next := tracker[pick].next;
-    endif;
+    pick_stream := tracker[pick].stream;
+    pick_next := tracker[pick].next;
+  endif;
+
+  -- BOGUS ANSWER
+  -- Lowest index first, and only in a cycle in which no line leaves and no GO
+  -- was sampled at its edge, so that a GO finds the credit for its line. An
+  -- error entry leaves the credit to a bogus answer.
+  if FAULT != 8 & data_credits > 0 & !pick_line & !go_in[0].valid & !go_in[1].valid then
+    bogus := first_bogus();
   endif;
 
   -- SCENARIOS THAT MUST BE REACHED
@@ -497,10 +507,14 @@ begin
     go_in[0].valid & go_in[1].valid
     & (exists k: age_t do k < candidate_count & candidate[k] = go_in[0].cqid endexists)
     & (exists k: age_t do k < candidate_count & candidate[k] = go_in[1].cqid endexists);
-  cover "error entry passes a line without a D2H Data credit"
-    pick != NONE & order_count > 1 & pick != order[0];
   cover "bogus answer picked"
-    pick_bogus;
+    bogus != NONE;
+  cover "bogus answer waits behind a line"
+    bogus_waiting & pick_line;
+  cover "bogus answer waits in the cycle after a GO"
+    bogus_waiting & data_credits > 0 & !pick_line & bogus = NONE;
+  cover "bogus answer sent as an error entry completes"
+    bogus != NONE & pick != NONE;
   cover "lone stream head released in its GO cycle"
     pick_direct;
   cover "direct release while a slot 1 GO goes to another stream head"
@@ -511,7 +525,7 @@ begin
     pick_direct & snoop_in.valid & snoop_in.line = tracker[pick].line;
 
   -- RELEASE ORDER CHECKS
-  if pick != NONE & !pick_bogus then
+  if pick != NONE then
     for u: tracker_t do
       if u != pick & live(u) then
         assert !(tracker[u].stream = tracker[pick].stream & tracker[u].age < tracker[pick].age)
@@ -529,7 +543,7 @@ begin
   -- stream head with nothing ahead of it and a D2H Data credit in hand.
   for u: tracker_t do
     listed := false;
-    preceded := bogus_waiting;
+    preceded := false;
     for k: age_t do
       if k < candidate_count then
         if candidate[k] = u then
@@ -699,7 +713,7 @@ begin
   if req_credit_in then
     req_credits := req_credits + 1;
   endif;
-  if pick_bogus | pick_line then
+  if bogus != NONE | pick_line then
     data_credits := data_credits - 1;
   endif;
   if data_credit_in then
@@ -717,17 +731,20 @@ begin
     clear_data(data_out);
   endif;
   clear_data(release);
-  if pick_bogus | pick_line then
+  if bogus != NONE then
     release.valid := true;
-    release.bogus := pick_bogus;
+    release.bogus := true;
+    release.cqid := bogus;
+    release.uqid := tracker[bogus].uqid;
+  elsif pick_line then
+    release.valid := true;
+    release.bogus := false;
     release.cqid := pick;
     release.uqid := pick_uqid;
-    if pick_line then
-      release.line := tracker[pick].line;
-      if !isundefined(pick_due) then
-        assert pick_due > 0 "D2H Data later than the release bound";
-        release.due := pick_due - 1;
-      endif;
+    release.line := tracker[pick].line;
+    if !isundefined(pick_due) then
+      assert pick_due > 0 "D2H Data later than the release bound";
+      release.due := pick_due - 1;
     endif;
   endif;
 
@@ -752,11 +769,12 @@ begin
   endif;
 
   -- TRACKER UPDATES
+  if bogus != NONE then
+    tracker[bogus].phase := READY;
+    undefine tracker[bogus].uqid;
+  endif;
   if pick != NONE then
-    if pick_bogus then
-      tracker[pick].phase := READY;
-      undefine tracker[pick].uqid;
-    elsif pick_direct & FAULT = 6 then
+    if pick_direct & FAULT = 6 then
       tracker[pick].phase := RETIRING;
       tracker[pick].last := false;
       tracker[pick].uqid := pick_uqid;
@@ -813,7 +831,7 @@ begin
   endfor;
 
   -- STREAM LISTS
-  if pick != NONE & !pick_bogus then
+  if pick != NONE then
     if head[pick_stream] = pick then
       head[pick_stream] := pick_next;
     endif;
@@ -824,7 +842,7 @@ begin
   if new_tracker != NONE then
     old_head := head[command.stream];
     old_tail := tail[command.stream];
-    if pick != NONE & !pick_bogus & pick_stream = command.stream & pick_next = NONE then
+    if pick != NONE & pick_stream = command.stream & pick_next = NONE then
       -- The stream's only tracker leaves as the new one joins.
       cover "write joins its stream as the only tracker leaves" true;
       if FAULT != 1 then
