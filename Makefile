@@ -344,18 +344,22 @@ layout-picture: $(BUILD)/eco/final.def
 	convert $(BUILD)/eco/grid.png -resize 300x600 -colors 64 doc/grid.png
 
 # GRADE PICTURE
-# doc/layout_1250.png shows the 1.25 GHz grade's final layout as doc/layout.png shows release 1.0's, with the four
+# GRADE_PICTURE (doc/layout_1250.png) shows the 1.25 GHz grade's final layout as doc/layout.png shows release 1.0's, with the four
 # copies of the snoop address register in the link region and the memory clock trim buffers highlighted.
 .PHONY: grade-layout-picture
+
+GRADE_PICTURE      := doc/layout_1250.png
+GRADE_PICTURE_SIZE := 525x1045
+GRADE_PICTURE_HIGHLIGHT := u_snoop.snoop_address* 2 *clk_trim* 3
 
 grade-layout-picture: grade-gds scripts/picture.tcl
 	@echo "picture: grade layout"
 	@PICTURE_DEF=$(GRADE)/eco/final.def PICTURE_PNG=$(GRADE)/eco/final.png PICTURE_GRID_PNG=$(GRADE)/eco/grid.png \
-	  PICTURE_HIGHLIGHT="u_snoop.snoop_address* 2 *clk_trim* 3" QT_QPA_PLATFORM=offscreen \
+	  PICTURE_HIGHLIGHT="$(GRADE_PICTURE_HIGHLIGHT)" QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit scripts/picture.tcl > $(GRADE)/eco/picture.log 2>&1 || \
 	  { tail -n 40 $(GRADE)/eco/picture.log; exit 1; }
 	@grep "^picture:" $(GRADE)/eco/picture.log
-	convert $(GRADE)/eco/final.png -resize 525x1045 -colors 128 doc/layout_1250.png
+	convert $(GRADE)/eco/final.png -resize $(GRADE_PICTURE_SIZE) -colors 128 $(GRADE_PICTURE)
 
 # COMPACT DERIVATIVE
 # Release 1.1 in an outline of 18,000 um2 at most, with spare cells, built from release 1.1's patched sources in a
@@ -619,7 +623,8 @@ ECO3           := $(BUILD)/eco3
 ECO3_1250      := $(BUILD)/eco3_1250
 ECO3_COMPACT   := $(BUILD)/eco3_compact
 ECO3_MAKE       = $(MAKE) GRADE=$(ECO3) GRADE_PATCHES="$(ECO3_PATCHES)" GRADE_CLOCK= GRADE_SDC_DIR=constraints \
-  GRADE_SETTINGS= GRADE_BOUND_POINTERS="$(ECO3_BOUNDS)"
+  GRADE_SETTINGS= GRADE_BOUND_POINTERS="$(ECO3_BOUNDS)" GRADE_PICTURE=doc/layout.png GRADE_PICTURE_SIZE=240x480 \
+  GRADE_PICTURE_HIGHLIGHT="u_snoop.snoop_address* 2"
 ECO3_1250_MAKE  = $(MAKE) GRADE=$(ECO3_1250) GRADE_PATCHES="$(ECO3_PATCHES)"
 ECO3_COMPACT_MAKE = $(MAKE) COMPACT=$(ECO3_COMPACT) COMPACT_PATCHES="eco/eco1.patch eco/eco2.patch eco/eco3.patch"
 ECO3_BOUNDS    := cpl_wr_ptr_gray {u_go.cpl_wr_ptr_gray[*} 8 clk_fab 888.9 \
@@ -639,7 +644,55 @@ eco3-%:
 
 eco3-layouts: eco3-gds eco3-bumps eco3-1250-gds eco3-1250-bumps eco3-compact-gds eco3-compact-bumps
 
-eco3-all-checks: eco3-checks eco3-1250-checks eco3-compact-checks
+eco3-all-checks: eco3-checks eco3-1250-checks eco3-compact-checks eco3-compact-test-mode
+
+# The derivative carries ECO 2, so its layout also gets ECO 2's own checks: the bench's scan run in four states on its
+# sources and routed netlist, and the pulse counts of tb/dcoh_occ_tb.sv on its sources.
+.PHONY: eco3-compact-test-mode
+
+eco3-compact-test-mode: eco3-compact-gds
+	@mkdir -p $(ECO3_COMPACT)/xstate $(ECO3_COMPACT)/occ
+	XSTATE_SIM="$(XSTATE_SIM)" NETLIST_SIM="$(NETLIST_SIM)" tclsh scripts/scan_xstate.tcl \
+	  $(ECO3_COMPACT)/src/design.json rtl $(ECO3_COMPACT)/xstate/rtl
+	XSTATE_SIM="$(XSTATE_SIM)" NETLIST_SIM="$(NETLIST_SIM)" tclsh scripts/scan_xstate.tcl \
+	  $(ECO3_COMPACT)/src/design.json $(ECO3_COMPACT)/eco/final.v $(ECO3_COMPACT)/xstate/netlist
+	@for run in $(ECO2_BENCH_RUNS); do \
+	  log=$(ECO3_COMPACT)/occ/$$run.log; \
+	  $(ECO2_BENCH_SIM) tb/dcoh_occ_tb.sv \
+	    $$(python3 -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(ECO3_COMPACT)/src/design.json) \
+	    sim/asap7_cells.v sim/fakeregfile_128x64.v +test=$$run +period_ns=0.8889 > $$log 2>&1; \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
+	  if [ "$$last" != "BENCH PASS" ]; then echo "FAIL occ bench $$run on the derivative's ECO 3 sources: '$$last', see $$log"; exit 1; fi; \
+	  echo "occ bench $$run on the derivative's ECO 3 sources: $$last"; \
+	done
+
+# ECO 3'S TESTS BEFORE THE REPAIR
+# The patched bench on release 1.1's RTL: the three bench runs that carry ECO 3's tests must fail there, each with
+# the errors of its new test, while the repaired RTL passes them in every configuration's bench.
+ECO3_BEFORE := $(BUILD)/eco3_before
+# Each bench run, and the words that only its new test's errors carry.
+ECO3_TESTS  := go,error_at_snoop_release:error_write_E snoop,bogus_after_go:held_GOs_snooped \
+  reset_fab,reset_fab_burst:after_the_AW_of_a
+
+.PHONY: eco3-bench-before
+
+eco3-bench-before:
+	@python3 eco/prepare_source.py eco/eco1.patch $(ECO3_BEFORE)/release11 > $(ECO3_BEFORE).log 2>&1 || \
+	  { cat $(ECO3_BEFORE).log; exit 1; }
+	@python3 eco/prepare_source.py eco/eco1.patch eco/eco3.patch $(ECO3_BEFORE)/eco3/src >> $(ECO3_BEFORE).log 2>&1 || \
+	  { cat $(ECO3_BEFORE).log; exit 1; }
+	@cp $(ECO3_BEFORE)/release11/rtl/*.sv $(ECO3_BEFORE)/eco3/src/rtl/
+	-$(SIGNOFF) run $(ECO3_CONFIG) --only design,bench -D build=$(ECO3_BEFORE) --out $(ECO3_BEFORE)/signoff -j 4 \
+	  > $(ECO3_BEFORE)/signoff.log 2>&1
+	@for entry in $(ECO3_TESTS); do \
+	  test=$${entry%%:*}; words=$$(echo $${entry#*:} | tr _ ' '); \
+	  log=$(ECO3_BEFORE)/signoff/bench/run.test=$$test.log; \
+	  if ! grep -q "^BENCH FAIL$$" $$log 2>/dev/null || ! grep -q "BENCH ERROR.*$$words" $$log; then \
+	    echo "FAIL eco3 tests before the repair: $$test did not fail with its new test's errors, see $$log"; exit 1; \
+	  fi; \
+	  echo "$$test on release 1.1's RTL: BENCH FAIL, as expected, $$(grep -c "BENCH ERROR.*$$words" $$log) errors of the new test; first:"; \
+	  grep -m 1 "BENCH ERROR.*$$words" $$log; \
+	done
 
 # ECO PICTURE
 # doc/eco1.png shows ECO 1's cells on its final layout, highlighted with the signal nets that they touch, among the
@@ -793,7 +846,8 @@ bench:
 # out at 1.125 GHz, in the 1.25 GHz grade and in the compact derivative. The flows run first, one stage at a time,
 # with the released layouts of release 1.0, the grade and the derivative, which the [frozen] tables and the views'
 # comparisons start from. Then the own checks run one after another, beside the three sign-off runs, which read only
-# the flows' files; SIGNOFF_PARALLEL of these four lines run at once, each sign-off run with SIGNOFF_JOBS jobs.
+# the flows' files; SIGNOFF_PARALLEL of these four lines run at once, each sign-off run with SIGNOFF_JOBS jobs. Each
+# sign-off run holds about 10 GB in one of its steps, and three at once ran out of the machine's 47 GB (run 19).
 # SIGNOFF_FLAGS can add --record or --release to the runs. The command takes one of the two at a time, so a first
 # record and the release bars are two runs. A second call in the same build folder rebuilds no stage, since no stage
 # reads what sign-off writes. The targets signoff-dcoh, signoff-eco1, signoff-grade, signoff-compact and
@@ -803,7 +857,7 @@ COMPACT_CONFIG      := signoff/dcoh_compact.toml
 ECO3_CONFIG         := signoff/dcoh_eco3.toml
 ECO3_1250_CONFIG    := signoff/dcoh_1250_eco3.toml
 ECO3_COMPACT_CONFIG := signoff/dcoh_compact_eco3.toml
-SIGNOFF_PARALLEL    ?= 3
+SIGNOFF_PARALLEL    ?= 2
 
 .PHONY: signoff-flows signoff-checks signoff-eco3 signoff-eco3-1250 signoff-eco3-compact signoff-dcoh signoff-eco1 \
   signoff-grade signoff-compact

@@ -839,7 +839,8 @@ only the 1.25 GHz grade's and the compact derivative's views have been compared 
 --------------
 
 The grade (``signoff/dcoh_1250.toml``, built by ``make grade-gds`` in ``build/g1250``) runs clk_cxl at 800 ps and
-is release 1.1's logic. It drops into the same slot: ``make grade-views`` holds its LEF's outline, all 1,508 pins and
+is release 1.1's logic. Release 1.5's grade (``signoff/dcoh_1250_eco3.toml``, ``make eco3-1250-gds``) adds ECO 3 and
+is laid out anew in the same slot. It drops into the same slot: ``make grade-views`` holds its LEF's outline, all 1,508 pins and
 the 14 obstruction shapes equal to release 1.0's, and its GDS passes the same reading (outline, keep-out, ten empty
 memory cells at the same places). What differs for the chip:
 
@@ -915,7 +916,9 @@ Compact derivative
 ------------------
 
 The derivative (``signoff/dcoh_compact.toml``, built by ``make compact-gds`` in ``build/compact``) is release 1.1's
-logic at 1.125 GHz in a smaller outline, with spare cells for later metal-only changes. Its signals, modes, clocks,
+logic at 1.125 GHz in a smaller outline, with spare cells for later metal-only changes. Release 1.4 adds ECO 2 to it,
+and release 1.5 (``signoff/dcoh_compact_eco3.toml``, ``make eco3-compact-gds``) adds ECO 3 after ECO 2 and lays it out
+anew in the same slot. Its signals, modes, clocks,
 port budgets and pin edges are 1.1's, and ``make compact-views`` holds every signal pin of its LEF to the edge and the
 place in the order along that edge that release 1.0's LEF gives it. What a chip must change for the derivative:
 

@@ -724,7 +724,7 @@ Clocks and modes
 
 The 1.25 GHz grade runs clk_cxl at 0.8 ns from the same link PLL, through the same controller, with every other clock,
 uncertainty, mode and port delay unchanged and every crossing bounded to 0.8 ns. It is built from release 1.1's sources
-without change, in the same outline, pins, grid and bumps, so that it fits the same slot. Its constraints are the files
+without change (release 1.5 adds ECO 3), in the same outline, pins, grid and bumps, so that it fits the same slot. Its constraints are the files
 of ``constraints/grade_1250``, and its budgets and plan are under `1.25 GHz grade`_.
 
 Clock controllers
