@@ -298,7 +298,7 @@ grade-checks: grade-gds grade-bumps grade-views grade-gray-bound
 	  head -n 1 $(GRADE)/eco/macro_hold_$$mode.rpt; \
 	done
 	$(GRADE_MAKE) NETLIST=$(GRADE)/eco/final.v CHAIN_RECORD=$(GRADE)/place/chains.txt dft-sims
-	XCHECK_SIM="$(XCHECK_SIM)" XCHECK_DIR=$(realpath $(BUILD))/g1250/xcheck sh $(GRADE_SRC)/scripts/xcheck.sh
+	XCHECK_SIM="$(XCHECK_SIM)" XCHECK_DIR=$(realpath $(BUILD))/$(notdir $(GRADE))/xcheck sh $(GRADE_SRC)/scripts/xcheck.sh
 	$(GRADE_MAKE) CHAIN_RECORD=$(GRADE)/place/chains.txt test-mode-power
 	@cat $(GRADE)/test_power/test_mode_power.rpt
 
@@ -422,7 +422,7 @@ compact-checks: compact-gds compact-bumps compact-views
 	  head -n 1 $(COMPACT)/eco/macro_hold_$$mode.rpt; \
 	done
 	$(COMPACT_MAKE) NETLIST=$(COMPACT)/eco/final.v CHAIN_RECORD=$(COMPACT)/place/chains.txt dft-sims
-	XCHECK_SIM="$(XCHECK_SIM)" XCHECK_DIR=$(realpath $(BUILD))/compact/xcheck sh $(COMPACT_SRC)/scripts/xcheck.sh
+	XCHECK_SIM="$(XCHECK_SIM)" XCHECK_DIR=$(realpath $(BUILD))/$(notdir $(COMPACT))/xcheck sh $(COMPACT_SRC)/scripts/xcheck.sh
 	$(COMPACT_MAKE) CHAIN_RECORD=$(COMPACT)/place/chains.txt test-mode-power
 	@cat $(COMPACT)/test_power/test_mode_power.rpt
 

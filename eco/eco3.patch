@@ -221,7 +221,7 @@
        if (!uq_droppable[u])
 --- a/tb/dcoh_tb.sv
 +++ b/tb/dcoh_tb.sv
-@@ -1079,6 +1079,220 @@
+@@ -1079,6 +1079,410 @@
    endtask
  
    // ================================================================
@@ -439,10 +439,200 @@
 +  endtask
 +
 +  // ================================================================
++  // TURNS OF SNOOPED TRACKERS
++  // ================================================================
++  // D2H Data as the host samples it, logged during a round
++  bit          data_log_on = 0;
++  logic [11:0] data_log_uqid[$];
++  bit          data_log_bogus[$];
++
++  always @(posedge p.clk_cxl)
++    if (data_log_on && p.d2h_data_valid) begin
++      data_log_uqid.push_back(p.d2h_data_uqid);
++      data_log_bogus.push_back(p.d2h_data_bogus);
++    end
++
++  // The trackers are filled by streams of 16 writes, the first one shortened by offset. Each stream head is held
++  // without a GO and every write behind it holds one, so no line can leave. With no D2H Data credit the tracker K nearest target is snooped and
++  // answered alone on a single credit. All other holders of a GO but the two gap trackers are then snooped. Once
++  // credits come every cycle, their bogus answers must leave in index order from K + 1, wrapping after 47.
++  task automatic bogus_turns_round(int target, int offset, int gap_a, int gap_b);
++    int     first;
++    int     k;
++    int     g;
++    int     n;
++    int     nearest;
++    int     below = 0;
++    int     above = 0;
++    int     bogus0;
++    int     replays0;
++    int     index[TRACKERS];
++    bit     head[TRACKERS];
++    bit     snooped[TRACKERS];
++    int     waiting[$];
++    int     expected[$];
++    int     answered[$];
++    int     tracker_of[int];
++    int     wrong;                  // first answer out of turn
++    string  what;
++    string  list_expected = "";
++    string  list_answered = "";
++
++    host_defaults();
++    u_host.credit_mode[CH_DATA] = CRD_NONE;
++    power_up();
++    u_host.go_mode = GO_MANUAL;
++
++    // trackers filled, every stream head without a GO
++    first = u_ref.w.size();
++    for (int i = 0; i < TRACKERS; i++) begin
++      head[i] = i == 0 || (i + offset) / 16 != (i - 1 + offset) / 16;
++      push((i + offset) / 16, new_line());
++    end
++    wait_held(TRACKERS);
++    u_host.held_q.delete();
++    for (int i = 0; i < TRACKERS; i++)
++      index[i] = u_ref.w[first + i].cqid;
++
++    // GOs behind the heads, out of index order
++    g = u_host.edge_count + 4;
++    n = 0;
++    for (int j = 0; j < TRACKERS; j++) begin
++      int i = (j * 29) % TRACKERS;
++      if (!head[i])
++        u_host.manual_go(index[i], g + n++ / 2);
++    end
++    wait_cxl(TRACKERS / 2 + 16);
++    for (int i = 0; i < TRACKERS; i++)
++      if (!head[i]) begin
++        if (u_ref.w[first + i].go_edge == 0)
++          fail($sformatf("bench: bogus turns: write %0d on tracker %0d took no GO", first + i, index[i]));
++        tracker_of[u_ref.w[first + i].uqid] = index[i];
++      end
++    if (u_ref.given[CH_DATA] != u_ref.used[CH_DATA])
++      fail($sformatf("bench: bogus turns: the block holds %0d D2H Data credits",
++                     u_ref.given[CH_DATA] - u_ref.used[CH_DATA]));
++
++    // tracker K, nearest the target
++    k = -1;
++    nearest = TRACKERS;
++    for (int i = 0; i < TRACKERS; i++)
++      if (!head[i] && (index[i] > target ? index[i] - target : target - index[i]) < nearest) begin
++        k = i;
++        nearest = index[i] > target ? index[i] - target : target - index[i];
++      end
++    what = $sformatf("bogus turns after tracker %0d", index[k]);
++
++    // K snooped and answered alone
++    bogus0   = u_ref.bogus_total;
++    replays0 = u_ref.cnt_replays;
++    data_log_uqid.delete();
++    data_log_bogus.delete();
++    data_log_on = 1;
++    u_host.manual_snoop(u_ref.w[first + k].line, u_host.edge_count + 2);
++    wait_cxl(12);
++    if (!u_ref.w[first + k].hit)
++      fail($sformatf("bench: %s: the snoop missed tracker %0d", what, index[k]));
++    @(negedge p.clk_cxl);
++    u_host.on_data_owed = 1;
++    u_host.credit_mode[CH_DATA] = CRD_ON_DATA;
++    for (int edges = 0; edges < 200 && data_log_uqid.size() == 0; edges++)
++      @(posedge p.clk_cxl);
++    u_host.credit_mode[CH_DATA] = CRD_NONE;
++    wait_cxl(10);
++    if (data_log_uqid.size() != 1 || !data_log_bogus[0] || data_log_uqid[0] != u_ref.w[first + k].uqid)
++      fail($sformatf("%s: one D2H Data credit gave %0d messages, the first UQID %0d bogus %0b, not the bogus answer (UQID %0d) of tracker %0d",
++                     what, data_log_uqid.size(), data_log_uqid.size() > 0 ? data_log_uqid[0] : 0,
++                     data_log_bogus.size() > 0 ? data_log_bogus[0] : 0, u_ref.w[first + k].uqid, index[k]));
++
++    // the others snooped, out of index order
++    g = u_host.edge_count + 2;
++    n = 0;
++    for (int j = 0; j < TRACKERS; j++) begin
++      int i = (j * 19 + 7) % TRACKERS;
++      snooped[i] = !head[i] && i != k && index[i] != gap_a && index[i] != gap_b;
++      if (snooped[i]) begin
++        u_host.manual_snoop(u_ref.w[first + i].line, g + n++);
++        waiting.push_back(index[i]);
++        if (index[i] < index[k])
++          below++;
++        else
++          above++;
++      end
++    end
++    for (int edges = 0; edges < 500 && u_host.snoop_q.size() > 0; edges++)
++      @(posedge p.clk_cxl);
++    wait_cxl(12);
++    for (int i = 0; i < TRACKERS; i++)
++      if (snooped[i] && !u_ref.w[first + i].hit)
++        fail($sformatf("bench: %s: the snoop missed tracker %0d", what, index[i]));
++    if (below < 3 || above < 3)
++      fail($sformatf("bench: %s: %0d waiting trackers below it and %0d above, too few to tell the turns", what, below,
++                     above));
++    if (data_log_uqid.size() != 1)
++      fail($sformatf("%s: %0d D2H Data messages with no credit", what, data_log_uqid.size() - 1));
++
++    // expected order of turns
++    for (int d = 1; d < TRACKERS; d++)
++      foreach (waiting[m])
++        if (waiting[m] == (index[k] + d) % TRACKERS)
++          expected.push_back(waiting[m]);
++
++    // a credit every cycle, no GO
++    @(negedge p.clk_cxl);
++    u_host.credit_mode[CH_DATA] = CRD_PLENTY;
++    for (int edges = 0; edges < 400 && data_log_uqid.size() < 1 + waiting.size(); edges++)
++      @(posedge p.clk_cxl);
++    wait_cxl(10);
++    data_log_on = 0;
++    for (int m = 1; m < data_log_uqid.size(); m++) begin
++      if (!data_log_bogus[m])
++        fail($sformatf("%s: real data with UQID %0d while no stream head held a GO", what, data_log_uqid[m]));
++      answered.push_back(tracker_of.exists(data_log_uqid[m]) ? tracker_of[data_log_uqid[m]] : -1);
++    end
++    foreach (expected[m])
++      list_expected = {list_expected, $sformatf(" %0d", expected[m])};
++    foreach (answered[m])
++      list_answered = {list_answered, $sformatf(" %0d", answered[m])};
++    $display("%s (%0d waiting below it, %0d above): answered%s", what, below, above, list_answered);
++    wrong = -1;
++    for (int m = 0; m < expected.size() && wrong < 0; m++)
++      if (m >= answered.size() || answered[m] != expected[m])
++        wrong = m;
++    if (wrong < 0 && answered.size() > expected.size())
++      wrong = expected.size();
++    if (wrong >= 0)
++      fail($sformatf("%s: bogus answer %0d went to %0s in the turn of %0s. Expected%s, answered%s", what, wrong + 1,
++                     wrong < answered.size() ? $sformatf("tracker %0d", answered[wrong]) : "no tracker",
++                     wrong < expected.size() ? $sformatf("tracker %0d", expected[wrong]) : "no tracker",
++                     list_expected, list_answered));
++
++    // heads released, then every replay served
++    g = u_host.edge_count + 20;
++    n = 0;
++    for (int i = 0; i < TRACKERS; i++)
++      if (head[i])
++        u_host.manual_go(index[i], g + n++);
++    serve_until_idle(6, 6000, what);
++    if (u_ref.bogus_total - bogus0 != 1 + waiting.size() || u_ref.cnt_replays - replays0 != 1 + waiting.size())
++      fail($sformatf("%s: %0d bogus answers and %0d replays for %0d snooped trackers", what, u_ref.bogus_total - bogus0,
++                     u_ref.cnt_replays - replays0, 1 + waiting.size()));
++  endtask
++
++  // The first round has K in the middle and leaves trackers 5 and 39 unsnooped. The second moves the stream heads and
++  // puts K near the top, so that the turns wrap early.
++  task automatic test_bogus_turns();
++    bogus_turns_round(20, 0, 5, 39);
++    bogus_turns_round(42, 8, 12, 45);
++    u_host.go_mode = GO_FIXED;
++    check_counters();
++  endtask
++
++  // ================================================================
    // LINK RESET
    // ================================================================
    task automatic test_reset_link();
-@@ -1507,6 +1721,113 @@
+@@ -1507,6 +1911,113 @@
      check_counters();
    endtask
  
@@ -556,12 +746,13 @@
    // ================================================================
    // REGISTER RING
    // ================================================================
-@@ -2134,6 +2455,9 @@
+@@ -2134,6 +2645,10 @@
            "host_snoop_credit":  host_snoop_credit();
            "host_ring_in_reset": host_ring_in_reset();
            "reset_link_status":  test_reset_link_status();
 +          "error_at_snoop_release": test_error_at_snoop_release();
 +          "bogus_after_go":     test_bogus_after_go();
++          "bogus_turns":        test_bogus_turns();
 +          "reset_fab_burst":    test_reset_fab_burst();
            default:              fail($sformatf("unknown test %s", name));
          endcase
@@ -575,7 +766,7 @@
 -      "+test=go",
 -      "+test=snoop",
 +      "+test=go,error_at_snoop_release",
-+      "+test=snoop,bogus_after_go",
++      "+test=snoop,bogus_after_go,bogus_turns",
        "+test=reset_link,reset_on_edge,reset_link_status,host_ring_in_reset",
 -      "+test=reset_fab",
 +      "+test=reset_fab,reset_fab_burst",
