@@ -41,6 +41,27 @@ dcoh_1250,setup_slack_ns,0.012384
 dcoh_1250,synth_cells,49029
 dcoh_1250,timed_endpoints,70288
 dcoh_1250,wire_length_um,390617
+dcoh_1250_eco3,bench_cycles,4542
+dcoh_1250_eco3,bench_lines_per_cycle_L128,0.346
+dcoh_1250_eco3,bench_lines_per_cycle_L72,0.627
+dcoh_1250_eco3,bench_lines_per_cycle_L96,0.482
+dcoh_1250_eco3,bench_one_line_interval,21
+dcoh_1250_eco3,bench_window_end_ns,2595.7
+dcoh_1250_eco3,bench_window_start_ns,817.7
+dcoh_1250_eco3,bench_write_gbps,64
+dcoh_1250_eco3,cell_area_um2,8443.29
+dcoh_1250_eco3,core_area_um2,20831.9
+dcoh_1250_eco3,die_area_um2,21499.1
+dcoh_1250_eco3,excepted_endpoints,1196
+dcoh_1250_eco3,exceptions,12
+dcoh_1250_eco3,hold_slack_ns,0.007936
+dcoh_1250_eco3,max_delays_ns,1.4
+dcoh_1250_eco3,period_ns,0.8
+dcoh_1250_eco3,power_mw,90.9126
+dcoh_1250_eco3,setup_slack_ns,0.004929
+dcoh_1250_eco3,synth_cells,49375
+dcoh_1250_eco3,timed_endpoints,70576
+dcoh_1250_eco3,wire_length_um,390204
 dcoh_compact,bench_cycles,4099
 dcoh_compact,bench_lines_per_cycle_L128,0.361
 dcoh_compact,bench_lines_per_cycle_L72,0.634
@@ -83,6 +104,27 @@ dcoh_compact_eco2,setup_slack_ns,0.050833
 dcoh_compact_eco2,synth_cells,48514
 dcoh_compact_eco2,timed_endpoints,70284
 dcoh_compact_eco2,wire_length_um,403108
+dcoh_compact_eco3,bench_cycles,4099
+dcoh_compact_eco3,bench_lines_per_cycle_L128,0.361
+dcoh_compact_eco3,bench_lines_per_cycle_L72,0.634
+dcoh_compact_eco3,bench_lines_per_cycle_L96,0.48
+dcoh_compact_eco3,bench_one_line_interval,21
+dcoh_compact_eco3,bench_window_end_ns,2596.7
+dcoh_compact_eco3,bench_window_start_ns,818.7
+dcoh_compact_eco3,bench_write_gbps,64
+dcoh_compact_eco3,cell_area_um2,8587.52
+dcoh_compact_eco3,core_area_um2,17353.3
+dcoh_compact_eco3,die_area_um2,17962.7
+dcoh_compact_eco3,excepted_endpoints,1164
+dcoh_compact_eco3,exceptions,19
+dcoh_compact_eco3,hold_slack_ns,0.016359
+dcoh_compact_eco3,max_delays_ns,0.8889
+dcoh_compact_eco3,period_ns,0.8889
+dcoh_compact_eco3,power_mw,85.1758
+dcoh_compact_eco3,setup_slack_ns,0.04175
+dcoh_compact_eco3,synth_cells,49038
+dcoh_compact_eco3,timed_endpoints,70572
+dcoh_compact_eco3,wire_length_um,405226
 dcoh_eco1,bench_cycles,4099
 dcoh_eco1,bench_lines_per_cycle_L128,0.361
 dcoh_eco1,bench_lines_per_cycle_L72,0.634
@@ -104,3 +146,24 @@ dcoh_eco1,setup_slack_ns,0.038593
 dcoh_eco1,synth_cells,48481
 dcoh_eco1,timed_endpoints,70288
 dcoh_eco1,wire_length_um,391557
+dcoh_eco3,bench_cycles,4099
+dcoh_eco3,bench_lines_per_cycle_L128,0.361
+dcoh_eco3,bench_lines_per_cycle_L72,0.634
+dcoh_eco3,bench_lines_per_cycle_L96,0.48
+dcoh_eco3,bench_one_line_interval,21
+dcoh_eco3,bench_window_end_ns,2596.7
+dcoh_eco3,bench_window_start_ns,818.7
+dcoh_eco3,bench_write_gbps,64
+dcoh_eco3,cell_area_um2,8493.91
+dcoh_eco3,core_area_um2,20831.9
+dcoh_eco3,die_area_um2,21499.1
+dcoh_eco3,excepted_endpoints,1164
+dcoh_eco3,exceptions,18
+dcoh_eco3,hold_slack_ns,0.010386
+dcoh_eco3,max_delays_ns,0.8889
+dcoh_eco3,period_ns,0.8889
+dcoh_eco3,power_mw,85.4596
+dcoh_eco3,setup_slack_ns,0.044325
+dcoh_eco3,synth_cells,49032
+dcoh_eco3,timed_endpoints,70576
+dcoh_eco3,wire_length_um,395736
