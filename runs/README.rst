@@ -5,7 +5,8 @@ One row for each run that decided something. Slacks are at the slow corner with 
 "hold" is the worst hold slack at the fast corner. Placement figures use ideal clocks. Area is the die's. The records
 beside this table give the paths, causes and fixes. ``signoff.csv`` holds the figures that the sign-off command wrote
 with ``--record``: dcoh's in run 07, against which every later whole run of release 1.0 is held, dcoh_eco1's in run
-09, dcoh_1250's in run 13, dcoh_compact's in run 15 and dcoh_compact_eco2's in run 17.
+09, dcoh_1250's in run 13, dcoh_compact's in run 15, dcoh_compact_eco2's in run 17, and dcoh_eco3's, dcoh_1250_eco3's and
+dcoh_compact_eco3's in run 19.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +227,13 @@ with ``--record``: dcoh's in run 07, against which every later whole run of rele
      - the layouts of runs 16 and 17
      - 0
      - 17,963 (derivative, ECO 2); 21,499
+   * - 19 ECO 3
+     - 48
+     - release 1.5's three layouts anew (ECO 3), own checks, SIGNOFF PASS dcoh_eco3, dcoh_1250_eco3 and
+       dcoh_compact_eco3 with ``--record``
+     - +44.3 (1.125 GHz); +4.9 (grade, 800 ps); +41.8 (derivative)
+     - 0
+     - +10.4 (1.125 GHz, shift); +7.9 (grade, shift); +16.4 (derivative)
+     - 0
+     - 0
+     - 21,499; 21,499; 17,963 (derivative)
