@@ -734,5 +734,5 @@ It found no wrong or missed mark in the first repair, and no split decision of k
        RTL.
      - minor
      - The patch carries the tests (``error_at_snoop_release``, ``reset_fab_burst``, ``bogus_after_go``) and the
-       bench's latency assertion as the specification states.
+       bench's restated latency assertion.
      - ``+test=go``, ``+test=reset_fab`` and ``+test=snoop`` entries of the patched bench

@@ -207,11 +207,11 @@ cycle after a GO is sampled they leave the credit to that GO's line. Such an ans
 waits for as long as lines are released or a GO is sampled in every cycle. It is sent in the first cycle with a credit in
 which neither holds.
 
-Latency bound. Let edge g be the first edge at which all of these hold: the GO has been sampled, the tracker is its stream
-head (its predecessor has been released), no older eligible write (line or error write) waits ahead of it, and no answer to
-an unexpected GO waits. If a D2H Data credit is held from edge g on, the host samples the line's D2H Data at edge g+4 at the
-latest, 4 cycles pin to pin, inside the architecture's bound of 5. Bogus answers of snooped trackers do not change this,
-whether they arise before or after g.
+Latency bound. Let edge g be the first edge at which all of these hold: the GO has been sampled, the tracker is its stream head
+(its predecessor has been released), no older eligible write (line or error write) waits ahead of it (an older eligible line
+that a snoop sampled at edge s hits waits ahead of it until edge s+2), and no answer to an unexpected GO waits. If a D2H Data
+credit is held from edge g on, the host samples the line's D2H Data at edge g+4 at the latest, 4 cycles pin to pin, inside the
+architecture's bound of 5. Bogus answers of snooped trackers do not change this, whether they arise before or after g.
 
 Snoops
 ~~~~~~

@@ -275,17 +275,18 @@ list needs to see that release.
      - host samples D2H Data
 
 Latency bound. Let *g* be the latest of these edges: the edge at which the GO is sampled, the edge at which the line's
-predecessor in its stream is released (so that the line becomes head), the edge at which the last older eligible write (line
-or error entry) is released, and the edge at which the last waiting answer to an unexpected GO is sent. If a D2H Data credit
-is held from *g* on, the host samples the line's data at *g* + 4 at the latest, whatever bogus answers of snooped trackers
-arise before or after *g*, since none of them takes the credit in the cycle after a GO is sampled or while a line is the
-release candidate. A line that became head, or waited behind an older write or an answer to an unexpected GO, already holds
-its place in the list and is released at *g* + 1, or at *g* + 2 when a hit entry ahead of it still has its cycle at
-the front, so its data is sampled by *g* + 4. A line whose GO is the last event is
-released at *g* + 1 on the direct path and at *g* + 2 on the staged path. This meets the bound stated in the Beaver-DCOH
-interface (Link side, GO and data). A burst of GOs for several heads is served one per cycle in GO order when they come on
-one slot. With both slots in use, a GO on slot 1 that follows a direct release leaves one idle cycle, because the direct
-path releases at *g* + 1 and the staged path at *g* + 2. Every line still meets its bound.
+predecessor in its stream is released (so that the line becomes head), the edge at which the last older eligible write
+(line or error entry) is released, the edge *s* + 2 at which the hit of a snoop sampled at *s* on an older eligible line
+is marked, and the edge at which the last waiting answer to an unexpected GO is sent. If a D2H Data credit is held from
+*g* on, the host samples the line's data at *g* + 4 at the latest, whatever bogus answers of snooped trackers arise
+before or after *g*, since none of them takes the credit in the cycle after a GO is sampled or while a line is the
+release candidate. A line that became head, or waited behind an older write or an answer to an unexpected GO, already
+holds its place in the list and is released at *g* + 1, or at *g* + 2 when a hit entry ahead of it still has its cycle
+at the front, so its data is sampled by *g* + 4. A line whose GO is the last event is released at *g* + 1 on the direct
+path and at *g* + 2 on the staged path. This meets the bound stated in the Beaver-DCOH interface (Link side, GO and
+data). A burst of GOs for several heads is served one per cycle in GO order when they come on one slot. With both slots
+in use, a GO on slot 1 that follows a direct release leaves one idle cycle, because the direct path releases at *g* + 1
+and the staged path at *g* + 2. Every line still meets its bound.
 
 Snoops and replays
 ~~~~~~~~~~~~~~~~~~

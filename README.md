@@ -87,6 +87,9 @@ travel with a clone of the main branch, so the commits name the releases.
     takes bogus answers lowest index first.
   - A bogus answer, and its replay, waits while a line is released or a GO sampled in every cycle; the review reasoned
     a bound of about 254 cycles without other snoops, which was not run.
+  - The bench's latency check does not count the edge s + 2 at which the hit of a snoop on an older eligible line is
+    marked (specification, Latency bound): it is stricter than the bound there, and a run that reaches that case would
+    fail although the block is right. Read from the reference model's code, not run; no bench run has failed there.
   - The grade's setup margin is 4.9 ps, on an input port's budget path, and its hold margin 7.9 ps at a ring input in
     shift; 1.125 GHz keeps 5.2 ps of clk_cxl skew margin.
   - In the four-state simulator, test=scan fails at 1.125 GHz and in the grade, whose controllers lack ECO 2's counter
